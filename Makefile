@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+CONFIG := signoff/mmr_frontend.toml
+BUILD ?= build/mmr_frontend
+THREADS ?= 8
+export TMPDIR := /tmp
+
+.PHONY: all test cases model-check signoff signoff-early ci clean
+
+all: place
+
+include $(wildcard flow/flow.mk)
+include $(wildcard tb/bench.mk)
+include $(wildcard murphi/model.mk)
+
+# reference model and generated cases
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# the test command named in the README
+test:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+signoff-early: place
+	signoff run $(CONFIG) --early $(BUILD)/place.odb
+
+signoff:
+	signoff run $(CONFIG)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/mmr_frontend build/signoff

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone. A second review of the plan followed, also by reading only. Each row
+gives the failing case that was shown, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it. Run
+names are the testbench runs of doc/verification.rst and the flow runs of runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fragment ending mid-word (99.1.7 part A: 255 bytes and an mCRC, then
+       SMD-C0 and 257 bytes) is stored one lane late from byte 255 and leaves
+       marked good; in 99.1.5 part B an mCRC filling a word is streamed as data.
+     - serious
+     - The write controller keeps a byte offset and a held partial word per
+       class, merges each continuation at that offset, holds the last four
+       bytes of every mPacket until ``/T/``, and publishes only complete words
+       before them.
+     - bench run ``conformance`` (99.1.5 B, 99.1.7 A to C with express frames
+       between fragments); Murphi model of the write pipeline
+   * - R2
+     - A streamed 1,518-byte frame leaves at the port's pace, about 602 core
+       cycles, so 380 cycles cannot hold for it.
+     - serious
+     - 380 cycles is the drain of a stored frame. ``drain_cycles`` is measured
+       on a frame completely stored before ``out_ready`` rises.
+     - bench run ``workload``, FIGURE drain_cycles; goal bench_drain_cycles
+   * - R3
+     - A 65-byte express frame with SMD-E in lane 1 needs a fifth receive cycle
+       (120.0 ns against 115.2 ns).
+     - serious
+     - The aligner carries the bytes that share the terminate word, and the
+       CRC unit folds up to 7 bytes in the terminate cycle, so the descriptor
+       is written at the fourth edge after ``/T/``.
+     - bench run ``latency``, FIGURE express_latency_ns; goal
+       bench_express_latency_ns
+   * - R4
+     - With ``DESC_DEPTH`` = 2 a preempted frame that reserved its entry at
+       SMD-S blocks two back-to-back minimum express frames.
+     - serious
+     - An entry is taken only when a frame closes. A close that finds the FIFO
+       full stays pending, and a new frame of that class is refused and
+       counted.
+     - bench run ``backpressure`` (bursts of 200 minimum express frames with a
+       preempted frame waiting)
+   * - R5
+     - One descriptor FIFO in completion order blocks express frames behind a
+       long preemptable frame and can merge two express frames.
+     - serious
+     - One descriptor FIFO per class. The first word of a class's next frame
+       is published at least two receive cycles after the previous frame's
+       descriptor.
+     - bench run ``backpressure`` (``out_ready`` low for 5 us during P1, P2, E1,
+       E2)
+   * - R6
+     - A reset half a cycle before an express descriptor is written aborted a
+       complete frame, queued frames were cleared uncounted, and the stopped
+       frame had no descriptor.
+     - serious
+     - Pointers and event counts hold through the reset. The core side
+       delivers every frame whose descriptor was written, ends each open frame
+       with an error beat and a stopped descriptor, and only then raises
+       ``flushed``.
+     - bench run ``stop_restart`` (resets at every receive cycle from T to T+8
+       after an express terminate, a stop with ``out_ready`` low)
+   * - R7
+     - A core reset alone left the receive pointers ahead of the reset core
+       pointers, so old words were replayed as frames.
+     - serious
+     - ``flushed`` is held high through a core reset. A running receive side
+       that sees it refuses frames, clears its pointers and comes up through
+       the handshake.
+     - bench run ``resets`` (``core_rst_n`` for 10 cycles at full load, AXI
+       access in the first cycle after release); Murphi message model
+   * - R8
+     - Erred SMDs, SMD-C without a frame, verify, respond and refused frames
+       write nothing and never reached the counters.
+     - serious
+     - ``rx_events`` keeps a 4-bit Gray count per event, synchronized like the
+       pointers, and ``core_regs`` adds the steps.
+     - bench run ``conformance`` (99.2.7) and ``backpressure`` (refusals);
+       counters read over AXI
+   * - R9
+     - A Gray pointer from ``core_clk`` bounded to 12.8 ns can have two steps
+       in flight.
+     - minor
+     - Every asynchronous crossing is bounded to 8.0 ns.
+     - signoff crossings and timing checks
+   * - R10
+     - A receive clock tree reaches input registers at the north edge, its
+       lane and its descriptor FIFOs, so its earliest leaf sits late and hold on
+       the receive inputs needs delay.
+     - minor
+     - 0.4 to 1.2 ns of hold delay is budgeted on each of the 144 receive
+       inputs.
+     - clock tree figures per domain; hold on ``rx_data*`` and ``rx_ctrl*`` at
+       both corners
+   * - R11
+     - The cell area was estimated low (0.49 mm2 of storage before logic).
+     - minor
+     - The floorplan derives the outline from the synthesized area.
+     - synthesis area at the depths tried (runs/); CI floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronous port reset that lands in the setup window of the SRAM
+       write registers or the pointers can write a wrong address or publish a
+       half-cleared descriptor, and the damaged frame is then delivered as
+       good.
+     - serious
+     - The SRAM write registers, descriptor storage, pointers and event counts
+       are not on the asynchronous reset. Their enables come from registers
+       that reset to 0, a Gray pointer moves one step a cycle from its own
+       register, and a word is published a cycle after it is written, so a
+       reset can only cancel a pending update. The core side waits four cycles
+       before it takes its copies.
+     - bench run ``stop_restart``; recovery and removal in timing sign-off.
+       Zero-delay simulation cannot show the hazard itself.
+   * - S2
+     - After a one-cycle ``core_rst_n`` the core side could take the old high
+       ``port_up`` as the end of the handshake and replay old SRAM data.
+     - serious
+     - After a core reset each core side holds ``flushed`` for 32 core cycles
+       before it looks at ``port_up``, longer than a running receive side needs
+       to drop it.
+     - bench run ``resets`` (one-cycle ``core_rst_n``); Murphi message model
+   * - S3
+     - A preempted frame whose stored words were all sent and that is then
+       aborted had no byte left for a last beat.
+     - serious
+     - The reader holds a full beat until a later word or the descriptor is
+       visible. A frame closed with no stored byte produces only a
+       descriptor.
+     - bench runs ``stop_restart`` and ``conformance``
+   * - S4
+     - Event counters gained the events from before a core reset or a port
+       restart.
+     - serious
+     - The receive side clears its event counts with its pointers. While
+       ``flushed`` is high the core side copies the counts without counting.
+     - bench run ``resets`` (counters read 0 after a core reset)
+   * - S5
+     - A frame over 2,047 bytes was reported good with a wrapped length.
+     - serious
+     - A frame is at most 2,000 bytes. The 2,001st byte closes it as oversize
+       with its first 2,000 bytes.
+     - bench run ``conformance`` (2,112-byte frame)
