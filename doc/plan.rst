@@ -1,0 +1,333 @@
+mmr_frontend plan
+=================
+
+``mmr_frontend`` is the receive side of the MAC merge sublayer for four
+2.5 Gb/s ports of a TSN switch, in IHP SG13G2. Each port delivers a 32-bit
+stream with four control bits on its own recovered clock. The block finds each
+mPacket's start delimiter, separates express from preemptable traffic, checks
+CRC and mCRC, reassembles preemptable frames, extracts a 128-bit header vector
+and stores each frame in one of two 512x32 two-port SRAMs of its port. Readers on
+``core_clk`` drain the SRAMs onto one 128-bit beat bus and a separate descriptor
+bus. Registers and counters are reached over AXI4-Lite. The behaviour at the
+ports is specified in doc/interface.rst, and the receive rules are those of IEEE
+802.3br as exercised by groups 1 and 2 of the MAC Merge Frame Preemption
+Conformance Test Plan.
+
+The block is one flat level. There are no hardened partitions, so no flat timing
+across levels is needed.
+
+Units
+-----
+
+Each port has a receive pipeline in its own domain (``rx_clk<p>``), one word per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``rx_input``
+     - registers ``rx_data<p>`` and ``rx_ctrl<p>`` once, placed near the pins
+   * - ``rx_lane_align``
+     - finds the SMD after the preamble in any lane, realigns the data so that
+       byte 0 of the mPacket is in lane 0, classifies the delimiter and carries
+       the bytes that share the terminate word
+   * - ``rx_crc``
+     - CRC-32 over 1 to 4 bytes a cycle and up to 7 in the terminate cycle, one
+       running state for express (also verify and respond) and one for
+       preemptable; compares the CRC field with both the CRC and the mCRC
+   * - ``rx_frag_seq``
+     - frame count, frag_count sequence, minimum and maximum length, discard of
+       unfinished frames, verify and respond events
+   * - ``rx_header_parse``
+     - destination and source address, VLAN tag and EtherType, with one
+       context per class so that parsing resumes across fragments
+   * - ``rx_write_ctrl``
+     - per class a byte offset, a held partial word, the last four bytes of the
+       mPacket and the open frame's descriptor; writes and publishes words;
+       pushes the descriptor when the frame closes
+   * - ``rx_events``
+     - 4-bit Gray counts of the receive events
+   * - ``desc_fifo``
+     - the descriptor entries of one class, written on ``rx_clk<p>``
+   * - ``rx_port``
+     - the receive side of one port and its half of the port handshake
+
+On ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``core_reader``
+     - one per port; reads one word a cycle from the express or preemptable
+       SRAM, express first, packs four words into a beat per class, takes the
+       descriptors and ends each frame at its end pointer; the core half of the
+       port handshake
+   * - ``core_out_arb``
+     - round robin per beat onto ``out_*`` and per descriptor onto ``desc_*``
+   * - ``core_regs``
+     - counters, ``STATUS``, ``CLEAR``, ``SCRATCH`` and ``ID``
+   * - ``axi_slave``
+     - AXI4-Lite on ``axi_clk``, synchronous 2:1 with ``core_clk``
+
+Wrappers keep kit cells and special structures apart: ``sram_2p_512x32``
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``), ``clock_mux`` (``sg13g2_mux2_2``),
+``clock_gate`` (``sg13g2_slgcp_1``), ``reset_sync`` and ``sync_2ff``.
+
+Receive to core crossing
+------------------------
+
+Each port crosses from ``rx_clk<p>`` to ``core_clk`` through the signals below.
+Every multi-bit value that crosses is a Gray count, or data that is held
+still while a Gray count says that it is valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - Direction
+     - Content
+   * - write pointer, per class
+     - to core
+     - 10-bit Gray word pointer (address and wrap bit) of the last published word
+   * - read pointer, per class
+     - to receive
+     - 10-bit Gray pointer of the next word to read, for free space
+   * - descriptor write count, per class
+     - to core
+     - 4-bit Gray count of entries written
+   * - descriptor read count, per class
+     - to receive
+     - 4-bit Gray count of entries taken
+   * - descriptor entry, per class
+     - to core
+     - the entry at the reader's index, held still until it is taken
+   * - event counts
+     - to core
+     - five 4-bit Gray counts
+   * - ``port_up``
+     - to core
+     - the receive side is up
+   * - ``flushed``
+     - to receive
+     - the core side has flushed the port
+
+A descriptor entry has 155 bits: the header vector (127:0), the status (131:128),
+the length (142:132), the bytes in the last word minus one (144:143) and the end
+pointer (154:145). The express FIFO has (``DESC_DEPTH`` + 1) / 2 entries and the
+preemptable FIFO ``DESC_DEPTH`` / 2. Both sides keep a binary entry index next to
+their Gray count, which runs modulo 16, so any depth up to four per class works.
+
+The write side's storage (SRAM write registers, descriptor entries, Gray
+pointers, event counts) is not on the asynchronous reset. Its update enables come
+from registers that reset to 0, each Gray count moves one step a cycle from its
+own register, and a word is published one cycle after it is written, so an
+asynchronous reset can only cancel an update and never leaves a count or an
+address half changed.
+
+The handshake has three receive states and four core states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Behaviour
+   * - ``DOWN``
+     - receive side, ``port_up`` = 0. Entered on ``rx_rst_n<p>`` or when
+       ``flushed`` is seen in ``RUN``. Once ``flushed`` is seen, clears its
+       pointers, descriptor counts and event counts, and goes to ``UP_WAIT``.
+   * - ``UP_WAIT``
+     - receive side, ``port_up`` = 1, accepts nothing. Goes to ``RUN`` when
+       ``flushed`` falls.
+   * - ``RUN``
+     - receive side, ``port_up`` = 1, accepts frames from the next SMD-E or
+       SMD-S.
+   * - ``RUN``
+     - core side, ``flushed`` = 0, reads frames. Goes to ``DRAIN`` when
+       ``port_up`` falls.
+   * - ``DRAIN``
+     - core side. Waits four cycles, delivers every frame whose descriptor is
+       visible, ends each open frame as stopped, clears its pointers, gates the
+       reader clock, raises ``flushed`` and goes to ``WAIT_UP``.
+   * - ``WAIT_UP``
+     - core side, ``flushed`` = 1. Copies the event counts without counting.
+       Goes to ``RUN`` when ``port_up`` is seen high.
+   * - ``SETTLE``
+     - core side after ``core_rst_n``, ``flushed`` = 1 for 32 cycles, then
+       ``WAIT_UP`` or, if ``port_up`` is high, ``RUN``.
+
+The 32 cycles of ``SETTLE`` (256 ns) exceed what a running receive side needs to
+drop ``port_up`` after ``flushed`` rises (three receive cycles of synchronizer
+and one to act, 51.2 ns) plus the three core cycles of the ``port_up``
+synchronizer (24 ns), with more than twice that as margin. A high ``port_up``
+after ``SETTLE`` therefore comes from a receive side in ``UP_WAIT``, whose
+pointers are already clear.
+
+Memories
+--------
+
+Each of the eight SRAMs is ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x
+219.77 um, pins on the bottom edge in Metal2, supplies on Metal4). Port A writes
+on the port clock and port B reads on the reader clock. BIST inputs are tied off,
+``A_DLY`` and ``B_DLY`` are tied to 1 and the bit masks are all ones.
+
+Read data is valid 6.6 ns after ``B_CLK`` at the slow corner, 6.93 ns with the
+5% derate. Each ``B_DOUT`` bit therefore goes straight into a capture flop placed
+at its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - period
+     - 8.00
+   * - macro clock to read data, derated
+     - 6.93
+   * - setup uncertainty (3%)
+     - 0.24
+   * - scan flop setup
+     - 0.31
+   * - left for wire, slew and skew
+     - 0.52
+
+The macro clock pins must not arrive later than their capture flops, so the
+reader clock reaches both from one branch.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ns)
+     - Contents
+   * - ``rx_clk0`` to ``rx_clk3``
+     - ``rx_clk0`` to ``rx_clk3``
+     - 12.79872
+     - receive pipeline, SRAM port A, descriptor storage
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.0
+     - readers, SRAM port B and capture flops, arbiter, registers
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 16.0
+     - AXI4-Lite slave, rising edges aligned with ``core_clk``
+   * - ``scan_clk`` (shift)
+     - ``core_clk``
+     - 40.0
+     - every flop
+
+The receive period is 78.125 MHz plus 100 ppm. Mode ``func`` has
+``test_mode`` = 0 and ``scan_en`` = 0, mode ``shift`` has both at 1. Every
+receive domain and the AXI domain has a root ``clock_mux`` that selects
+``core_clk`` in test mode. Each reader's datapath runs on a ``clock_gate``
+output whose enable is forced by ``scan_en``. Insertion delay including the root
+mux is at most 2.7 ns and skew at most 0.6 ns in every domain.
+
+Paths between domains are timed only where the domains are synchronous
+(``core_clk`` and ``axi_clk``). Each asynchronous crossing is bounded by
+``set_max_delay -ignore_clock_latency`` to 8.0 ns, the shorter of its two
+periods, so a Gray count never has two steps in flight, and its hold check is
+removed.
+
+Every reset asserts asynchronously and is released by ``reset_sync`` in its own
+domain. ``test_mode`` holds every synchronized reset inactive.
+
+Floorplan
+---------
+
+The outline is derived from synthesis. With A the synthesized cell area
+including scan flops and M = 8 x 685.49 x 219.77 um2 = 1.205 mm2 of macros, the
+core area is (A + M) / 0.52 and the core is 1.6 times as wide as it is high.
+For A = 0.95 mm2 this gives 4.14 mm2, a core of about 2,575 x 1,610 um.
+
+All signal pins are on the north edge in the order port 0, port 1, port 2,
+port 3, then ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``, then ``out_*``, ``desc_*``, then ``axi_clk``,
+``axi_rst_n`` and ``s_axi_*``.
+
+The SRAMs form two columns of four rows in the west part of the core,
+unrotated and mirrored about the x axis (MX) so that their pins face north into
+a lane above each row. The express SRAM is the east one of each pair, nearer
+its reader. Port p's receive pipeline, its SRAM write registers and the capture
+flops of its two SRAMs sit in lane p, its descriptor FIFOs at the lane's east
+end. The core column lies east of the array under the output, descriptor and
+AXI pins, each reader at the east end of its lane. A channel of about 100 um
+between the SRAM columns and one of about 60 um east of the array carry the
+receive pins of ports 1 to 3 down to their lanes. The SRAMs block Metal1 to
+Metal4, so only Metal5 and TopMetal1 cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - um
+   * - SRAM row pitch (219.77 + lane of 150)
+     - 370
+   * - four rows
+     - 1,479
+   * - SRAM columns (2 x 685.49 + 100)
+     - 1,471
+   * - array with east channel
+     - 1,531
+
+Power grid
+----------
+
+Metal1 rails, Metal5 straps across the core and over the SRAMs, where they meet
+the SRAMs' Metal4 supply pins, and TopMetal1 straps north to south. The block's
+supply pins are the TopMetal1 straps. The chip grid is on TopMetal2 (VDD and VSS
+pairs every 100 um, east to west), and the IR analysis feeds the block only
+where those would cross the TopMetal1 straps. The static drop limit is 3% of the
+supply on each rail, all of it in this level (36 mV at 1.2 V).
+
+Test
+----
+
+Full scan in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, declared in the
+RTL and stitched by the flow after global placement. A chain stays in one clock
+domain or crosses a domain boundary through a lockup latch, no chain ends on a
+synchronizer's first stage, and chain lengths differ by at most 10%. The SRAMs
+are not scanned.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``rx_data*``, ``rx_ctrl*``
+     - valid 5.8 ns max and 0.8 ns min after ``rx_clk<p>`` at the pin
+   * - ``rx_verify*``, ``rx_respond*``
+     - 5.0 ns output delay on ``rx_clk<p>``
+   * - ``out_*``, ``desc_*``
+     - 4.0 ns output delay; ``out_ready``, ``desc_ready`` 4.0 ns input delay
+   * - ``s_axi_*``
+     - 8.8 ns in and out on ``axi_clk``
+   * - uncertainty
+     - setup 3% of the period, hold 50 ps; 5% derate on cells and nets
+
+With 1.2 to 2 ns of insertion delay at the input registers, the receive inputs
+need 0.4 to 1.2 ns of delay each for hold, because the 0.6 ns skew limit rules
+out an early branch.
+
+Sizing
+------
+
+``DESC_DEPTH`` sets the descriptor entries per port (2 to 8). Each entry adds
+about 155 flops per port. Its value is chosen at the first synthesis so that the
+logic cell count comes nearest the planned 32,000; runs/ records the counts at the
+depths tried.
