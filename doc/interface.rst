@@ -285,18 +285,20 @@ preemptable frame.
        ``rx_respond<p>`` once and is counted. Nothing is written.
    * - Erred SMD
      - Discarded and counted. An open preemptable frame stays open.
-   * - ``/E/`` or ``/S/`` inside an mPacket
+   * - ``/S/`` or any other control character but ``/T/`` inside an mPacket
      - The open frame of the mPacket's class closes as aborted. A ``/S/``
        starts a new mPacket.
 
 The four bytes of a CRC field that matched the CRC are kept with the frame. An
-mCRC field is never stored. A field that matched neither is kept, so a frame
-closed as CRC error holds every byte received.
+mCRC field is never stored, so an express frame that ends with an mCRC closes as
+CRC error without those four bytes. A field that matched neither is kept.
 
 A frame is at least 64 and at most 2,000 bytes, FCS included. A frame that
 closes with a matching CRC but fewer than 64 bytes closes as undersize. The
 2,001st byte of a frame closes it as oversize, holding its first 2,000 bytes, and
-the rest of its mPacket is discarded. A frame whose next word finds its SRAM full
+the rest of its mPacket is discarded. Bytes are counted as they arrive, so the
+count includes the CRC field of the current mPacket but not the mCRC fields of
+earlier fragments. A frame whose next word finds its SRAM full
 closes as overflow, holding the bytes of the words written before, and the rest
 of its mPacket is discarded. A frame closed as aborted holds every data byte
 received before the event that closed it. SMD-C mPackets that arrive after a
@@ -396,7 +398,9 @@ Descriptor bus
 --------------
 
 Every frame that starts is closed by exactly one descriptor, except a refused
-one. A descriptor transfers when ``desc_valid`` and ``desc_ready`` are both 1,
+one and a frame stopped before any of its words was published, which leave no
+trace. The descriptor of a stopped frame has ``desc_vector`` 0 and
+``desc_status`` 6. A descriptor transfers when ``desc_valid`` and ``desc_ready`` are both 1,
 and holds until it transfers. ``desc_length`` is the number of bytes that the
 frame placed on the beat bus. A frame's descriptor is presented only after its
 last beat has transferred. Descriptors of one port and class leave in the order

@@ -1,0 +1,390 @@
+Verification
+============
+
+``mmr_frontend`` is verified at its ports by one self-checking SystemVerilog
+testbench. Every run of the testbench reads its stimulus and its expected
+results from a folder under ``tests/cases/``. The expected results come from a
+reference model written in Python from the interface specification
+(``model/mmr_model.py``), and ``model/gen_cases.py`` builds the stimulus of every
+run, evaluates the model on it and writes the folders. The generator uses fixed
+seeds, so the folders are reproduced byte for byte by::
+
+    python3 model/gen_cases.py            # rewrites tests/cases/
+    python3 model/gen_cases.py --check    # compares a fresh copy with tests/cases/
+
+Both use the Python 3.11 standard library only and take about 4 s. The case
+files are never edited by hand, and each one starts with a comment line that
+says so.
+
+Reference model
+---------------
+
+The model reads exactly what the testbench drives: the receive words of every
+port with their reset and clock-stop flags, the per-cycle flags of the core
+side, and the AXI accesses. It produces the frames in close order per port and
+class (bytes, status, length, vector), the verify and respond pulse counts, the
+counter increments with their times, and the expected value of every register
+read.
+
+The receive side of each port is modelled byte by byte with the receive rules,
+statuses, lengths and vectors of the specification. CRC and mCRC are computed
+with ``zlib.crc32``: the FCS bytes are the CRC-32 of the data in little-endian
+order, and the mCRC is the same value with its upper 16 bits inverted. The core
+side is modelled at the rate of one word a core cycle per port with express
+words read first, which is enough to know when frames are delivered, when the
+receive side runs out of SRAM or descriptor entries, and when a flush ends.
+
+Where the specification fixes an outcome, the model is exact. Where an outcome
+depends on the phase between clocks or on the depth of an internal buffer, the
+model marks the frame optional or prefix as the case format allows, or masks
+the register read. The generator builds the runs so that such marks are rare,
+and prints their number for each run.
+
+Rules of the model
+------------------
+
+Line
+~~~~
+
+An ``/S/`` in any lane starts an mPacket. Bytes of 0x55 that follow are
+preamble, and the first other byte is the SMD. A value of 0x55 therefore never
+reaches the SMD position. The erred SMD of 0x55 in test 99.2.7 part C is sent
+as 0x55 followed by a frame whose first byte (0x01) is itself an erred SMD, so
+the mPacket is discarded and counted as an erred SMD. A control character other
+than ``/S/`` or ``/T/`` inside an mPacket acts as ``/E/``, and the rest of that
+mPacket up to its ``/T/`` is ignored. An mPacket that ends before its SMD
+changes nothing.
+
+Receive outcomes
+~~~~~~~~~~~~~~~~
+
+The statuses follow the receive processing table of the specification. The
+model takes these readings where the text allows more than one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome in the model
+   * - Express frame ending with an mCRC
+     - crc_error, and the mCRC field is not stored, so the frame holds its bytes
+       without the last four
+   * - Oversize
+     - the 2,001st byte counts every byte of the frame, including those of the
+       current mPacket that may turn out to be its mCRC
+   * - Overflow
+     - the frame holds the whole words written before the word that found the
+       SRAM full
+   * - Header vector
+     - parsed from the bytes that the frame holds (``desc_length`` bytes); a
+       field that those bytes do not reach reads 0
+
+Reset timing
+~~~~~~~~~~~~
+
+Slot k of ``rx<p>.txt`` is sampled by rising edge k of ``rx_clk<p>``. Its
+FLAGS bit 0 is the level of ``rx_rst_n<p>`` at that edge. The testbench
+changes the level at the falling edge before edge k, so a reset whose first low
+slot is k asserts between edges k-1 and k. A frame closed by the word of slot T
+has its descriptor written at edge T+4. It is delivered with its own status
+when the first low slot k is at least T+5, and it is closed as stopped when k
+is T+4 or less. Slots whose FLAGS bit 1 is set have no edge.
+
+Stopped frames
+~~~~~~~~~~~~~~
+
+A stopped frame holds the whole words that the receive side had published
+before the reset. The model counts the committed bytes of the frame at the
+reset: every byte that it held when its terminate had already been sampled,
+and otherwise its bytes before the last four of its current mPacket, or all of
+its bytes when it was between fragments. The upper bound U is that count
+rounded down to a multiple of 4. The lower bound L is the same count taken 10
+receive cycles before the reset, which covers the receive pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bounds
+     - Expected frame
+   * - L = U
+     - U bytes exactly (a frame between fragments that long before the reset)
+   * - 0 < L < U
+     - prefix of U bytes, status stopped
+   * - L = 0 < U
+     - optional prefix of U bytes
+   * - U = 0
+     - not listed, because no word of it reached the core side
+
+Restart window
+~~~~~~~~~~~~~~
+
+After ``rx_rst_n<p>`` is released at slot r, an SMD-E or SMD-S in a slot
+before r+4 is dropped and not counted. The model sets the end W of the window
+to 80 receive cycles after the later of the release and the model's flush end
+plus 32 core cycles, which is the specification's 64 cycles with a margin.
+Frames whose SMD lies between r+4 and W are optional. After a ``core_rst_n`` the
+same window starts at the release of the core reset. Verify and respond
+mPackets in a window are not allowed, because their pulse counts cannot be
+optional, and the model stops with an error when the generator places one
+there.
+
+Core reset
+~~~~~~~~~~
+
+Frames open in a receive side at a core reset are lost and not listed. Frames
+stored at the reset, or delivered within 64 core cycles before it, are
+optional, and so are frames that start before the window after it ends. Every
+counter reads 0 within 8 core cycles after the release. The testbench drops the
+beats of a frame that a core reset cuts before its descriptor. ``SCRATCH`` is
+not compared after a core reset until it is written with all four strobes.
+
+Backpressure bounds
+~~~~~~~~~~~~~~~~~~~
+
+When a run holds ``out_ready`` or ``desc_ready`` low, the model runs twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Descriptor entries per class
+     - Read-ahead per class
+     - SRAM words seen free
+   * - Lower
+     - 1, freed on the descriptor bus
+     - 4 words
+     - 512
+   * - Upper
+     - 8 (FIFO and reader)
+     - 16 words
+     - 528
+
+The lower variant stands for ``DESC_DEPTH`` 2 and the upper one for 8 with
+every descriptor that a reader may hold. A frame present in one variant only is
+optional. An overflowed frame is a prefix of the upper variant's bytes. A
+status that differs between the variants is an error of the generator, which
+must then change the run.
+
+Counters and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is counted when its descriptor transfers in the model, and a receive
+event 12 core cycles plus three receive cycles after its ``/T/``. A counter
+read is compared only when no increment of that counter lies within 150 core
+cycles of the read or of the ``CLEAR`` before it, no optional frame or
+uncertain event contributes to it, and both variants agree. Otherwise its mask
+is 0. ``STATUS`` is compared for the ports whose state is settled at the read:
+bit p is 1 and bit 4+p is 0 once the restart window has ended, and bit p is 0
+and bit 4+p is 1 while a port is held in reset after its flush. An access that
+follows another is taken to start 8 core cycles after it.
+
+Case format
+-----------
+
+A run is one folder ``tests/cases/<run>/``, chosen by ``+case=<run>``. Numbers
+are hexadecimal without a prefix unless stated, and lines starting with ``#``
+are comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Content
+   * - ``config.txt``
+     - one ``key value`` a line, decimal: ``rx_period_ps<p>``,
+       ``rx_phase_ps<p>``, ``core_period_ps``, ``max_core_cycles`` (watchdog),
+       ``drain_check`` and ``latency_check`` (0 or 1)
+   * - ``rx<p>.txt``
+     - one line per slot: ``CTRL DATA FLAGS`` with ``rx_ctrl<p>``,
+       ``rx_data<p>`` (lane 0 in bits 7:0) and FLAGS (bit 0 ``rx_rst_n<p>``,
+       bit 1 clock stopped); slot k starts at ``rx_phase_ps<p>`` plus k periods;
+       after the last line the port idles with reset high
+   * - ``core.txt``
+     - one line per core cycle: bit 0 ``out_ready``, bit 1 ``desc_ready``,
+       bit 2 ``core_rst_n``, bit 3 ``axi_rst_n``; all 1 after the last line
+   * - ``axi.txt``
+     - one access a line in issue order: ``CYCLE KIND ADDR DATA STRB MASK``
+       (see below)
+   * - ``frames.txt``
+     - expected frames in close order per port and class, each a header
+       ``F PORT CLASS STATUS LENGTH VECTOR FLAGS NBEATS`` and ``NBEATS`` lines
+       ``B DATA`` (byte 0 of the beat in the least significant byte); FLAGS
+       bit 0 optional, bit 1 prefix; a line ``M PORT CLASS INDEX`` marks the
+       drain frame
+   * - ``events.txt``
+     - ``PORT VERIFY RESPOND``, decimal pulse counts of the run
+   * - ``marks.txt``
+     - with ``latency_check``: ``PORT CLASS INDEX SLOT``, decimal; the frame's
+       ``/T/`` is in slot SLOT of ``rx<PORT>.txt``
+
+An access starts at the first ``axi_clk`` edge at or after core cycle CYCLE
+(decimal), once the previous access has completed. A CYCLE of -1 starts it
+after the traffic has drained and 2,000 further core cycles have passed idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - KIND
+     - Access
+   * - 0
+     - read of ADDR, passes when ``(rdata & MASK) == (DATA & MASK)``
+   * - 1
+     - write of DATA to ADDR with strobes STRB
+   * - 2
+     - write of DATA with STRB and a read of the same ADDR, both presented in
+       the same ``axi_clk`` cycle; a seventh field EXPECT holds the value that
+       the read returns (the value before the write), compared under MASK
+
+An optional frame may be absent, and when present it matches exactly and keeps
+its place. A prefix frame may end early: its bytes are a prefix of the
+expected ones, its status equals STATUS, and its vector is compared for the
+fields that its length reaches.
+
+Runs
+----
+
+The seven runs take about 139,000 core cycles of traffic together. The cycle
+counts below are the model's, up to the last descriptor; the final register
+reads add about 2,500 cycles to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 50 28
+
+   * - Run
+     - Core cycles
+     - Content
+     - Covers
+   * - ``workload``
+     - 28,900
+     - A 1,518-byte preemptable frame on port 0 is stored whole while
+       ``out_ready`` is low, and its drain is printed as
+       ``FIGURE drain_cycles``. Then all four ports run at full line rate for
+       17,000 receive cycles: express frames of every length from 64 to 127
+       and a stride through 128 to 1,518, preemptable frames of up to four
+       fragments with express frames between them, four of 2,000 bytes, SMD
+       in all lanes, preamble of 0 to 15 bytes, gaps of 9 to 20 bytes, and
+       VLAN tags on a fifth of the frames. Every counter is read at the end.
+     - Throughput and power activity, drain of 380 cycles, design review R2
+   * - ``latency``
+     - 10,100
+     - Express frames of 64 to 67 bytes with the SMD in lanes 0 to 3, from
+       ``/S/`` in lanes 0 and 2, on every port, one frame at a time.
+       ``marks.txt`` names each ``/T/`` slot, and the largest latency is
+       printed as ``FIGURE express_latency_ns``.
+     - Express latency of 115.2 ns, R3
+   * - ``stop``
+     - 38,100
+     - Each port is stopped 20 times while the other three run at full load:
+       ``rx_rst_n`` low, clock stopped for 8 to 40 cycles, restarted, reset
+       released 16 cycles later. Most stops cut a continuation in mid-mPacket,
+       and some cut an express frame while the preempted frame waits between
+       its fragments. Port 0's first nine
+       stops place the reset at every receive cycle from T to T+8 after an
+       express terminate, with a preempted frame open. One stop of port 2 has
+       ``out_ready`` low from before its queued frames until after the reset.
+     - Stop/restart target, R6, R1
+   * - ``resets``
+     - 16,800
+     - At full load on every port: ``core_rst_n`` for 10 cycles and later for
+       one cycle, each followed by counter reads in the first cycle after it;
+       ``axi_rst_n`` for 8 cycles with ``SCRATCH`` read in the first cycle
+       after it; ``rx_rst_n3`` for 20 cycles with the clock running and a new
+       ``/S/`` in the first slot after it, which is dropped; a stop of port 1
+       of 300 cycles with ``STATUS`` read while it is down. The ports then go
+       quiet, ``CLEAR`` is written, and traffic resumes, so that the final
+       counters are exact.
+     - Each reset alone, R7, the one-cycle core reset
+   * - ``conformance``
+     - 16,300
+     - The receive cases of the MAC Merge Frame Preemption Conformance Test
+       Plan, tests 99.1.1 to 99.1.13 and 99.2.1 to 99.2.7, one group of tests
+       per port. The long interval of 99.1.6 is 1,500 receive cycles, with
+       express and verify frames in part B. Verify and respond outcomes are
+       checked through ``events.txt`` and the counters.
+     - Receive processing, R1, R8
+   * - ``backpressure``
+     - 21,100
+     - ``out_ready`` low for 5 us from the middle of P1 (1,518 bytes) until
+       after P2, E1 and E2 (64 bytes) on port 0. Bursts of 200 minimum express
+       frames at 9- and then 12-byte gaps on all ports while a preempted frame
+       waits, with no overflow or refusal. ``desc_ready`` low for 500 cycles
+       with a few frames on every port. Then ``out_ready`` low for 1,211
+       cycles: port 1 overflows its express SRAM (1,518 then 1,000 bytes),
+       port 3 its preemptable SRAM, and port 2 refuses express frames after
+       14 minimum frames.
+     - R4, R5, R8 (overflow and refusal)
+   * - ``errors``
+     - 7,700
+     - Erred SMDs (0xAB, 0x9B, 0x00, 0xD4, 0x62 and the 0x55 case), one between
+       fragments, SMD-C without a frame, valid and invalid verify and respond,
+       and ``CLEAR`` of port 0 between them. Fragments ending in every lane
+       (99.1.7 parts A to C and others) and 99.1.5 part B, with express frames
+       between the fragments. Frames of 2,112, 2,000, 2,001, 63, 60, 64 and
+       1,518 bytes in both classes, and fragmented oversize and undersize
+       frames. ``/E/`` and ``/S/`` inside express and preemptable mPackets, an
+       express frame with an mCRC, a wrong frag_count byte, a new SMD-S with an
+       express frame between. Registers: ``ID``, ``SCRATCH`` with byte strobes,
+       address bits 1:0 ignored, a read and write of ``SCRATCH`` in one cycle,
+       reads and writes of unlisted and read-only addresses.
+     - R1, R8, size limits, register map
+
+Marks and unchecked reads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Run
+     - Optional
+     - Prefix
+     - Cause
+   * - ``stop``
+     - 0
+     - 76
+     - stopped frames cut in mid-mPacket
+   * - ``resets``
+     - 29
+     - 2
+     - frames around the two core resets at full load
+   * - ``backpressure``
+     - 7
+     - 2
+     - frames 3 to 9 of the refusal burst, and the two overflowed frames
+
+In ``backpressure`` the express good and refused counters of port 2 are not
+compared, because their values depend on ``DESC_DEPTH``. Every other register
+read of every run is compared.
+
+Self-checks
+-----------
+
+``python3 -m unittest model/test_model.py`` runs in about 8 s. It checks the
+CRC and mCRC against the specification's example, the header vector, and short
+stimuli for each group of receive rules: express statuses, fragments ending
+mid-word, sequence errors and events, the 0x55 preamble rule, size limits,
+aborts, the reset at T+4 against T+5, the restart window and overflow under
+backpressure. It then derives every run's frames again from the case files
+alone and compares them with ``frames.txt``, regenerates all runs into a
+scratch folder and compares them with ``tests/cases/``, and checks the header
+line of every case file.
+
+The suite holds its own bad input: a copy of the ``errors`` run with one data
+byte of ``rx2.txt`` changed must give frames that differ from its
+``frames.txt``. A byte changed by hand in ``tests/cases/conformance/frames.txt``
+was seen to fail two of the checks, and ``gen_cases.py --check`` reports such a
+file by name.
+
+Not covered
+-----------
+
+A counter increment that meets a read or a ``CLEAR`` of that counter in the
+same cycle cannot be placed from the case files, so those two rows of the
+specification are not targeted. The exact point of overflow and the number of
+refused frames depend on the reader's read-ahead and on ``DESC_DEPTH``, and are
+checked only within the bounds above.
