@@ -37,6 +37,4 @@ clean:
 
 # the committed cases equal what the generator writes
 cases-check:
-	rm -rf build/cases-check && mkdir -p build/cases-check
-	python3 model/gen_cases.py --out build/cases-check
-	diff -r tests/cases build/cases-check
+	python3 model/gen_cases.py --check

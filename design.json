@@ -23,35 +23,112 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "rx_clk0", "period_ns": 12.79872, "target_ns": 12.79872},
-    {"port": "rx_clk1", "period_ns": 12.79872, "target_ns": 12.79872},
-    {"port": "rx_clk2", "period_ns": 12.79872, "target_ns": 12.79872},
-    {"port": "rx_clk3", "period_ns": 12.79872, "target_ns": 12.79872},
-    {"port": "axi_clk", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 12.79872,
+      "target_ns": 12.79872
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 12.79872,
+      "target_ns": 12.79872
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 12.79872,
+      "target_ns": 12.79872
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 12.79872,
+      "target_ns": 12.79872
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false},
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mmr_frontend_tb",
-    "files": ["tb/mmr_frontend_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mmr_frontend_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=latency",
+      "+case=stop",
+      "+case=resets",
+      "+case=conformance",
+      "+case=backpressure",
+      "+case=errors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mmr_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mmr_frontend.func.sdc"]},
-  "goal": {"figure": "bench_drain_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["MAC Merge Frame Preemption Conformance Test Plan, groups 1 and 2"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mmr_frontend.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "MAC Merge Frame Preemption Conformance Test Plan, groups 1 and 2"
+    ]
+  }
 }

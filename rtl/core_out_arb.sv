@@ -1,0 +1,210 @@
+module core_out_arb (
+  input  logic              clock,
+  input  logic              reset_n,
+  input  logic [3:0]        beat_valid,
+  output logic [3:0]        beat_ready,
+  input  logic [3:0][127:0] beat_data,
+  input  logic [3:0]        beat_class,
+  input  logic [3:0]        beat_first,
+  input  logic [3:0]        beat_last,
+  input  logic [3:0][3:0]   beat_bytes,
+  input  logic [3:0]        beat_error,
+  input  logic [3:0]        reader_desc_valid,
+  output logic [3:0]        reader_desc_ready,
+  input  logic [3:0][127:0] reader_desc_vector,
+  input  logic [3:0]        reader_desc_class,
+  input  logic [3:0][10:0]  reader_desc_length,
+  input  logic [3:0][3:0]   reader_desc_status,
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [127:0]      out_data,
+  output logic [1:0]        out_port,
+  output logic              out_class,
+  output logic              out_first,
+  output logic              out_last,
+  output logic [3:0]        out_bytes,
+  output logic              out_error,
+  output logic              desc_valid,
+  input  logic              desc_ready,
+  output logic [127:0]      desc_vector,
+  output logic [1:0]        desc_port,
+  output logic              desc_class,
+  output logic [10:0]       desc_length,
+  output logic [3:0]        desc_status
+);
+
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] turn);
+    logic [3:0] grant;
+    logic [1:0] index;
+    grant = 4'd0;
+    for (int step = 3; step >= 0; step--) begin
+      index = turn + 2'(step);
+      if (request[index]) begin
+        grant = 4'd0;
+        grant[index] = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:0] grant);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int reader = 0; reader < 4; reader++) begin
+      if (grant[reader])
+        index = 2'(reader);
+    end
+    return index;
+  endfunction
+
+  // the beat bus ends in an output register and a skid register. the readers
+  // see only whether the skid register is empty, so out_ready, which arrives
+  // late in the cycle, loads those two registers and nothing else.
+
+  // beat arbitration
+  logic [1:0]   beat_turn;
+  logic [3:0]   beat_grant;
+  logic [1:0]   beat_index;
+  logic         beat_fire;
+  logic         beat_free;
+  logic         beat_skid_valid;
+  logic [127:0] beat_skid_data;
+  logic [1:0]   beat_skid_port;
+  logic         beat_skid_class;
+  logic         beat_skid_first;
+  logic         beat_skid_last;
+  logic [3:0]   beat_skid_bytes;
+  logic         beat_skid_error;
+
+  assign beat_grant = beat_skid_valid ? 4'd0 : round_robin(beat_valid, beat_turn);
+  assign beat_index = encode(beat_grant);
+  assign beat_fire = (beat_grant != 4'd0);
+  assign beat_ready = beat_grant;
+  assign beat_free = !out_valid || out_ready;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_turn <= 2'd0;
+      beat_skid_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      if (beat_fire)
+        beat_turn <= beat_index + 2'd1;
+      if (beat_free) begin
+        out_valid <= beat_skid_valid || beat_fire;
+        beat_skid_valid <= 1'b0;
+      end else if (beat_fire) begin
+        beat_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_port <= 2'd0;
+      out_class <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_bytes <= 4'd0;
+      out_error <= 1'b0;
+    end else if (beat_free && beat_skid_valid) begin
+      out_port <= beat_skid_port;
+      out_class <= beat_skid_class;
+      out_first <= beat_skid_first;
+      out_last <= beat_skid_last;
+      out_bytes <= beat_skid_bytes;
+      out_error <= beat_skid_error;
+    end else if (beat_free && beat_fire) begin
+      out_port <= beat_index;
+      out_class <= beat_class[beat_index];
+      out_first <= beat_first[beat_index];
+      out_last <= beat_last[beat_index];
+      out_bytes <= beat_bytes[beat_index];
+      out_error <= beat_error[beat_index];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (beat_free && beat_skid_valid)
+      out_data <= beat_skid_data;
+    else if (beat_free && beat_fire)
+      out_data <= beat_data[beat_index];
+    if (!beat_free && beat_fire) begin
+      beat_skid_data <= beat_data[beat_index];
+      beat_skid_port <= beat_index;
+      beat_skid_class <= beat_class[beat_index];
+      beat_skid_first <= beat_first[beat_index];
+      beat_skid_last <= beat_last[beat_index];
+      beat_skid_bytes <= beat_bytes[beat_index];
+      beat_skid_error <= beat_error[beat_index];
+    end
+  end
+
+  // descriptor arbitration. a reader keeps its descriptor until it has left on
+  // desc_*, so its count of untransferred descriptors is exact. desc_ready to
+  // the reader is returned one cycle after the transfer to keep the late
+  // desc_ready away from the reader queue.
+  logic [3:0] desc_blocked;
+  logic [3:0] desc_request;
+  logic [3:0] desc_inflight;
+  logic [3:0] desc_done;
+  logic [1:0] desc_turn;
+  logic [3:0] desc_choice;
+  logic [1:0] desc_index;
+  logic       desc_load;
+  logic       desc_free;
+
+  // a port's descriptor waits while its last beat is still held here, so it
+  // appears only after that beat has transferred
+  for (genvar reader = 0; reader < 4; reader++) begin : desc_hold
+    assign desc_blocked[reader] = (out_valid && out_last && (out_port == 2'(reader))) || (beat_skid_valid && beat_skid_last && (beat_skid_port == 2'(reader)));
+  end
+
+  assign desc_request = reader_desc_valid & ~desc_inflight & ~desc_blocked;
+  assign desc_choice = round_robin(desc_request, desc_turn);
+  assign desc_index = encode(desc_choice);
+  assign desc_free = !desc_valid || desc_ready;
+  assign desc_load = desc_free && (desc_choice != 4'd0);
+  assign reader_desc_ready = desc_done;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      desc_turn <= 2'd0;
+      desc_valid <= 1'b0;
+      desc_done <= 4'd0;
+      desc_inflight <= 4'd0;
+    end else begin
+      if (desc_load)
+        desc_turn <= desc_index + 2'd1;
+      if (desc_free)
+        desc_valid <= desc_load;
+      for (int reader = 0; reader < 4; reader++) begin
+        desc_done[reader] <= desc_valid && desc_ready && (desc_port == 2'(reader));
+        if (desc_load && (desc_index == 2'(reader)))
+          desc_inflight[reader] <= 1'b1;
+        else if (desc_done[reader])
+          desc_inflight[reader] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      desc_port <= 2'd0;
+      desc_class <= 1'b0;
+      desc_length <= 11'd0;
+      desc_status <= 4'd0;
+    end else if (desc_load) begin
+      desc_port <= desc_index;
+      desc_class <= reader_desc_class[desc_index];
+      desc_length <= reader_desc_length[desc_index];
+      desc_status <= reader_desc_status[desc_index];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (desc_load)
+      desc_vector <= reader_desc_vector[desc_index];
+  end
+
+endmodule

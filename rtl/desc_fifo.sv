@@ -1,0 +1,74 @@
+module desc_fifo #(
+  parameter int DEPTH = 2,
+  parameter int WIDTH = 155
+) (
+  input  logic             clock,
+  input  logic             clear,
+  input  logic             store,
+  input  logic [WIDTH-1:0] store_data,
+  input  logic             commit,
+  input  logic [3:0]       read_gray,
+  input  logic [2:0]       read_index,
+  output logic [WIDTH-1:0] read_data,
+  output logic [3:0]       write_gray,
+  output logic             store_space,
+  output logic             full
+);
+
+  localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0]      storage [0:DEPTH-1];
+  logic [2:0]            write_index;
+  logic [2:0]            next_index;
+  logic [INDEX_BITS-1:0] slot;
+  logic [3:0]            written;
+  logic [3:0]            read_count;
+  logic [3:0]            used;
+
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary[3] = gray[3];
+    for (int position = 2; position >= 0; position--) begin
+      binary[position] = binary[position + 1] ^ gray[position];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [3:0] gray_increment(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary = gray_to_binary(gray) + 4'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  assign next_index = (int'(write_index) == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
+  assign slot = commit ? INDEX_BITS'(next_index) : INDEX_BITS'(write_index);
+
+  // an entry is stored ahead of its pointer step, so it is complete when the core sees it
+  always_ff @(posedge clock) begin
+    if (store) begin
+      storage[slot] <= store_data;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (clear) begin
+      write_index <= 3'd0;
+      written <= 4'd0;
+      write_gray <= 4'd0;
+    end else if (commit) begin
+      write_index <= next_index;
+      written <= written + 4'd1;
+      write_gray <= gray_increment(write_gray);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    read_count <= gray_to_binary(read_gray);
+  end
+
+  assign used = written - read_count;
+  assign full = (int'(used) >= DEPTH);
+  assign store_space = commit ? (int'(used) + 1 < DEPTH) : (int'(used) < DEPTH);
+  assign read_data = (int'(read_index) < DEPTH) ? storage[INDEX_BITS'(read_index)] : storage[0];
+
+endmodule

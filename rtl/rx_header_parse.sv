@@ -1,0 +1,52 @@
+module rx_header_parse (
+  input  logic         clock,
+  input  logic         update_valid,
+  input  logic [2:0]   update_index,
+  input  logic [31:0]  update_data,
+  input  logic         update_shown,
+  input  logic [10:0]  length,
+  output logic [127:0] vector,
+  output logic         vlan_tagged
+);
+
+  // frame bytes 0 to 17 of the newest frame of the class
+  logic [7:0] context_byte [0:17];
+  logic [7:0] context_next [0:17];
+  logic [7:0] shown [0:17];
+
+  always_comb begin
+    for (int index = 0; index < 18; index++) begin
+      context_next[index] = context_byte[index];
+      if (update_valid && (index / 4 == int'(update_index))) begin
+        context_next[index] = update_data[8 * (index % 4) +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int index = 0; index < 18; index++) begin
+      context_byte[index] <= context_next[index];
+    end
+  end
+
+  // bytes the frame did not reach read 0; a word written in the closing cycle
+  // belongs to the closing frame only when it is that frame's last word
+  always_comb begin
+    for (int index = 0; index < 18; index++) begin
+      shown[index] = (length <= 11'(index)) ? 8'd0 : (update_shown ? context_next[index] : context_byte[index]);
+    end
+  end
+
+  assign vlan_tagged = (length > 11'd13) && (shown[12] == 8'h81) && (shown[13] == 8'h00);
+
+  always_comb begin
+    for (int index = 0; index < 12; index++) begin
+      vector[127 - 8 * index -: 8] = shown[index];
+    end
+    vector[31:24] = vlan_tagged ? shown[14] : 8'd0;
+    vector[23:16] = vlan_tagged ? shown[15] : 8'd0;
+    vector[15:8] = vlan_tagged ? shown[16] : shown[12];
+    vector[7:0] = vlan_tagged ? shown[17] : shown[13];
+  end
+
+endmodule

@@ -1,0 +1,616 @@
+module rx_write_ctrl #(
+  parameter int DEPTH = 2,
+  parameter bit PREEMPT = 1'b0
+) (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         enable,
+  input  logic         clear,
+  input  logic [31:0]  word,
+  input  logic         end_valid,
+  input  logic [1:0]   end_lane,
+  input  logic         end_terminate,
+  input  logic         continue_valid,
+  input  logic [2:0]   start_offset,
+  input  logic [1:0]   start_shift,
+  input  logic         start_frame,
+  input  logic         start_continue,
+  input  logic         abort_open,
+  input  logic         crc_match,
+  input  logic         mcrc_match,
+  input  logic [9:0]   read_gray,
+  input  logic [3:0]   desc_read_gray,
+  input  logic [2:0]   desc_index,
+  output logic         write_enable,
+  output logic [8:0]   write_address,
+  output logic [31:0]  write_data,
+  output logic [9:0]   write_gray,
+  output logic [154:0] desc_data,
+  output logic [3:0]   desc_write_gray,
+  output logic         frame_open,
+  output logic         refuse_start
+);
+
+  localparam logic [2:0] STATUS_GOOD = 3'd0;
+  localparam logic [2:0] STATUS_CRC_ERROR = 3'd1;
+  localparam logic [2:0] STATUS_ABORTED = 3'd2;
+  localparam logic [2:0] STATUS_UNDERSIZE = 3'd3;
+  localparam logic [2:0] STATUS_OVERSIZE = 3'd4;
+  localparam logic [2:0] STATUS_OVERFLOW = 3'd5;
+
+  localparam logic [10:0] MAXIMUM_LENGTH = 11'd2000;
+  localparam logic [8:0] MAXIMUM_WORDS = 9'd500;
+  localparam logic [10:0] MINIMUM_LENGTH = 11'd64;
+
+  function automatic logic [31:0] rotate(input logic [31:0] value, input logic [1:0] shift);
+    logic [63:0] doubled;
+    doubled = {value, value};
+    return doubled[32 - 8 * int'(shift) +: 32];
+  endfunction
+
+  function automatic logic [9:0] gray_to_binary(input logic [9:0] gray);
+    logic [9:0] binary;
+    binary[9] = gray[9];
+    for (int position = 8; position >= 0; position--) begin
+      binary[position] = binary[position + 1] ^ gray[position];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [9:0] gray_increment(input logic [9:0] gray);
+    logic [9:0] binary;
+    binary = gray_to_binary(gray) + 10'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [2:0] header_index(input logic [8:0] index);
+    return (index < 9'd5) ? 3'(index) : 3'd7;
+  endfunction
+
+  // control state, cleared by reset and outside the run state
+  logic        open;
+  logic        writing;
+  logic        snap_valid;
+  logic        snap_current;
+  logic        closing_valid;
+  logic        closing_due;
+  logic        closing_stored;
+  logic        waiting_valid;
+  logic        skid_valid;
+  logic        hold;
+
+  // open frame
+  logic [9:0]  start_pointer;
+  logic [9:0]  word_pointer;
+  logic [10:0] count;
+  logic [31:0] merge;
+  logic [31:0] last_word;
+  logic [1:0]  shift;
+  logic [9:0]  next_pointer;
+
+  // end of an mpacket, waiting for its crc result
+  logic        snap_terminate;
+  logic [10:0] snap_count;
+  logic [9:0]  snap_pointer;
+  logic [9:0]  snap_start;
+  logic [31:0] terminal;
+  logic        snap_fits;
+  logic        snap_partial;
+  logic [8:0]  snap_words;
+  logic        after_partial;
+
+  // closed frames
+  logic [9:0]  closing_end;
+  logic [9:0]  closing_last;
+  logic [10:0] closing_length;
+  logic [2:0]  closing_status;
+  logic [9:0]  waiting_end;
+  logic [10:0] waiting_length;
+  logic [2:0]  waiting_status;
+
+  // publishing
+  logic [9:0]  publish_pointer;
+  logic [9:0]  publish_gray;
+  logic [9:0]  floor_pointer;
+  logic [9:0]  hold_pointer;
+  logic [9:0]  read_pointer;
+  logic [9:0]  skid_address;
+  logic [31:0] skid_data;
+  logic [2:0]  skid_index;
+
+  // merge of the current mpacket or of a continuation
+  logic        current_active;
+  logic [2:0]  current_bytes;
+  logic [2:0]  continue_bytes;
+  logic        merge_active;
+  logic [2:0]  merge_bytes;
+  logic [31:0] rotated;
+  logic [31:0] combined;
+  logic [31:0] merge_after;
+  logic [1:0]  fill;
+  logic        completed;
+  logic [10:0] count_after;
+  logic [8:0]  word_index;
+  logic [9:0]  pointer_after;
+  logic        complete_needed;
+  logic        complete_free;
+  logic        overflow_now;
+  logic        oversize_now;
+  logic        early_close;
+  logic [9:0]  early_end;
+  logic [10:0] early_length;
+  logic [2:0]  early_status;
+  logic        packet_ends;
+  logic        terminal_free;
+  logic [9:0]  abort_end_now;
+
+  // abort of an idle open frame
+  logic        open_free;
+  logic        abort_write;
+  logic [9:0]  abort_end;
+  logic [10:0] abort_length;
+  logic [2:0]  abort_status;
+
+  // crc outcome of the last end
+  logic        outcome_keep;
+  logic        outcome_drop;
+  logic        outcome_close;
+  logic [2:0]  outcome_base;
+  logic        outcome_write;
+  logic [9:0]  outcome_end;
+  logic [10:0] outcome_length;
+  logic [2:0]  outcome_status;
+
+  // close of this cycle
+  logic        close_now;
+  logic [9:0]  close_end;
+  logic [10:0] close_length;
+  logic [2:0]  close_status;
+  logic [9:0]  frame_start;
+
+  // write port
+  logic        terminal_request;
+  logic [9:0]  terminal_address;
+  logic [31:0] terminal_data;
+  logic [2:0]  terminal_index;
+  logic        complete_request;
+  logic        write_load;
+  logic [9:0]  load_address;
+  logic [31:0] load_data;
+  logic [2:0]  load_index;
+  logic        skid_load;
+  logic        skid_keep;
+
+  // publish and descriptor
+  logic [9:0]  floor_next;
+  logic        blocked;
+  logic        publish;
+  logic        commit;
+  logic        closing_load;
+  logic        store;
+  logic        store_space;
+  logic        fifo_full;
+  logic [9:0]  entry_end;
+  logic [10:0] entry_length;
+  logic [2:0]  entry_status;
+  logic [127:0] vector;
+  logic        vlan_tagged;
+  logic [154:0] entry;
+  logic [9:0]  read_binary;
+
+  assign fill = count[1:0];
+  assign word_index = count[10:2];
+
+  // free word check against the synchronized read pointer
+  function automatic logic word_free(input logic [9:0] address, input logic [9:0] reader);
+    logic [9:0] distance;
+    distance = address - reader;
+    return (distance < 10'd512);
+  endfunction
+
+  // bytes of this word for this class
+  assign current_active = writing && (continue_valid || end_valid);
+  assign current_bytes = continue_valid ? 3'd4 : {1'b0, end_lane};
+  assign continue_bytes = 3'd4 - start_offset;
+  assign merge_active = current_active || start_continue;
+  assign merge_bytes = current_active ? current_bytes : continue_bytes;
+  assign rotated = rotate(word, current_active ? shift : start_shift);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      combined[8 * lane +: 8] = (lane >= int'(fill)) ? rotated[8 * lane +: 8] : merge[8 * lane +: 8];
+    end
+  end
+
+  assign completed = merge_active && ({1'b0, fill} + merge_bytes >= 3'd4);
+  assign count_after = count + {8'd0, merge_bytes};
+  assign pointer_after = word_pointer + {9'd0, completed};
+  assign merge_after = completed ? rotated : combined;
+
+  // limits met inside the mpacket
+  assign complete_needed = completed && (word_index < MAXIMUM_WORDS);
+  assign complete_free = word_free(word_pointer, read_pointer);
+  assign overflow_now = complete_needed && !complete_free;
+  assign oversize_now = merge_active && (count_after > MAXIMUM_LENGTH + 11'd4) && !overflow_now;
+  assign early_close = overflow_now || oversize_now;
+  assign early_end = overflow_now ? word_pointer : start_pointer + {1'b0, MAXIMUM_WORDS};
+  assign early_length = overflow_now ? {word_index, 2'b00} : MAXIMUM_LENGTH;
+  assign early_status = overflow_now ? STATUS_OVERFLOW : STATUS_OVERSIZE;
+  assign packet_ends = current_active && end_valid && !early_close;
+
+  // end of a frame aborted in this word, for a frame that starts in the same word
+  assign terminal_free = word_free(pointer_after, read_pointer);
+  assign after_partial = (count_after[1:0] != 2'd0);
+  always_comb begin
+    if (count_after > MAXIMUM_LENGTH) begin
+      abort_end_now = start_pointer + {1'b0, MAXIMUM_WORDS};
+    end else if (after_partial && terminal_free) begin
+      abort_end_now = pointer_after + 10'd1;
+    end else begin
+      abort_end_now = pointer_after;
+    end
+  end
+
+  // abort of an open frame between fragments
+  assign open_free = word_free(word_pointer, read_pointer);
+  assign abort_write = abort_open && (fill != 2'd0) && open_free;
+  assign abort_end = abort_write ? word_pointer + 10'd1 : word_pointer;
+  assign abort_length = (fill == 2'd0 || open_free) ? count : {word_index, 2'b00};
+  assign abort_status = (fill == 2'd0 || open_free) ? STATUS_ABORTED : STATUS_OVERFLOW;
+
+  // outcome of an mpacket end one cycle later, with its crc compare
+  assign snap_partial = (snap_count[1:0] != 2'd0);
+  assign snap_words = snap_count[10:2];
+
+  always_comb begin
+    outcome_base = crc_match ? STATUS_GOOD : STATUS_CRC_ERROR;
+    if (!snap_terminate) begin
+      outcome_keep = 1'b1;
+      outcome_drop = 1'b0;
+      outcome_base = STATUS_ABORTED;
+    end else if (PREEMPT) begin
+      outcome_keep = !mcrc_match;
+      outcome_drop = 1'b0;
+    end else begin
+      outcome_keep = !mcrc_match;
+      outcome_drop = mcrc_match;
+    end
+    outcome_close = snap_valid && (outcome_keep || outcome_drop);
+    outcome_write = 1'b0;
+    if (outcome_drop) begin
+      outcome_length = snap_count - 11'd4;
+      outcome_end = snap_partial ? snap_pointer : snap_pointer - 10'd1;
+      outcome_status = STATUS_CRC_ERROR;
+    end else if (snap_count > MAXIMUM_LENGTH) begin
+      outcome_length = MAXIMUM_LENGTH;
+      outcome_end = snap_start + {1'b0, MAXIMUM_WORDS};
+      outcome_status = STATUS_OVERSIZE;
+    end else if (snap_partial && !snap_fits) begin
+      outcome_length = {snap_words, 2'b00};
+      outcome_end = snap_pointer;
+      outcome_status = STATUS_OVERFLOW;
+    end else begin
+      outcome_length = snap_count;
+      outcome_end = snap_partial ? snap_pointer + 10'd1 : snap_pointer;
+      outcome_status = (outcome_base == STATUS_GOOD && snap_count < MINIMUM_LENGTH) ? STATUS_UNDERSIZE : outcome_base;
+      outcome_write = outcome_close && snap_partial;
+    end
+  end
+
+  // at most one frame of the class closes in a cycle
+  always_comb begin
+    close_now = 1'b1;
+    close_end = outcome_end;
+    close_length = outcome_length;
+    close_status = outcome_status;
+    if (outcome_close) begin
+      close_end = outcome_end;
+    end else if (early_close) begin
+      close_end = early_end;
+      close_length = early_length;
+      close_status = early_status;
+    end else if (abort_open) begin
+      close_end = abort_end;
+      close_length = abort_length;
+      close_status = abort_status;
+    end else begin
+      close_now = 1'b0;
+    end
+  end
+
+  // a new frame starts where the last one ended
+  always_comb begin
+    if (packet_ends) begin
+      frame_start = abort_end_now;
+    end else if (close_now) begin
+      frame_start = close_end;
+    end else begin
+      frame_start = next_pointer;
+    end
+  end
+
+  // write port, terminal words first
+  always_comb begin
+    terminal_request = outcome_write || abort_write;
+    terminal_address = outcome_write ? snap_pointer : word_pointer;
+    terminal_data = outcome_write ? terminal : merge;
+    terminal_index = outcome_write ? header_index(snap_words) : header_index(word_index);
+    complete_request = complete_needed && complete_free;
+    write_load = terminal_request || skid_valid || complete_request;
+    skid_load = 1'b0;
+    skid_keep = 1'b0;
+    if (terminal_request) begin
+      load_address = terminal_address;
+      load_data = terminal_data;
+      load_index = terminal_index;
+      skid_keep = skid_valid;
+      skid_load = complete_request;
+    end else if (skid_valid) begin
+      load_address = skid_address;
+      load_data = skid_data;
+      load_index = skid_index;
+      skid_load = complete_request;
+    end else begin
+      load_address = word_pointer;
+      load_data = combined;
+      load_index = header_index(word_index);
+    end
+  end
+
+  // confirmed words: a word is known to be data once the next word completes
+  always_comb begin
+    if (outcome_close) begin
+      floor_next = outcome_end;
+    end else if (early_close) begin
+      floor_next = early_end;
+    end else if (abort_open) begin
+      floor_next = abort_end;
+    end else if (completed) begin
+      floor_next = word_pointer;
+    end else begin
+      floor_next = floor_pointer;
+    end
+  end
+
+  assign blocked = (skid_valid && publish_pointer == skid_address)
+                || (write_load && publish_pointer == load_address)
+                || (closing_valid && publish_pointer == closing_end)
+                || (hold && publish_pointer == hold_pointer);
+  assign publish = enable && (floor_next != publish_pointer) && !blocked;
+
+  assign commit = enable && closing_valid && closing_stored && closing_due
+               && ((publish_pointer == closing_end) || (publish && publish_pointer == closing_last));
+
+  // the entry is stored when the frame closes, or once an entry frees; its pointer steps later
+  assign closing_load = close_now && (!closing_valid || commit) && !(commit && waiting_valid);
+  assign store = enable && store_space && (closing_load || (closing_valid && !closing_stored && !commit));
+  assign entry_end = closing_load ? close_end : closing_end;
+  assign entry_length = closing_load ? close_length : closing_length;
+  assign entry_status = closing_load ? close_status : closing_status;
+
+  // frame state for the sequencer
+  assign frame_open = open && !writing && !(outcome_close && snap_current);
+  assign refuse_start = waiting_valid || (closing_valid && !closing_stored) || ((fifo_full || closing_valid) && (outcome_close || writing || open));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      open <= 1'b0;
+      writing <= 1'b0;
+      snap_valid <= 1'b0;
+      snap_current <= 1'b0;
+      closing_valid <= 1'b0;
+      closing_due <= 1'b0;
+      closing_stored <= 1'b0;
+      waiting_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      hold <= 1'b0;
+    end else if (!enable) begin
+      open <= 1'b0;
+      writing <= 1'b0;
+      snap_valid <= 1'b0;
+      snap_current <= 1'b0;
+      closing_valid <= 1'b0;
+      closing_due <= 1'b0;
+      closing_stored <= 1'b0;
+      waiting_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      hold <= 1'b0;
+    end else begin
+      snap_valid <= packet_ends;
+      snap_current <= packet_ends && !start_frame;
+
+      // open frame
+      if (start_frame) begin
+        open <= 1'b1;
+        writing <= 1'b1;
+      end else begin
+        if (start_continue) begin
+          writing <= 1'b1;
+        end else if (early_close || packet_ends) begin
+          writing <= 1'b0;
+        end
+        if (early_close || abort_open || (outcome_close && snap_current)) begin
+          open <= 1'b0;
+        end
+      end
+
+      // closing and waiting descriptors
+      hold <= commit;
+      if (store) begin
+        closing_stored <= 1'b1;
+      end else if (commit || closing_load) begin
+        closing_stored <= 1'b0;
+      end
+      if (commit) begin
+        closing_valid <= waiting_valid || close_now;
+        closing_due <= waiting_valid || outcome_close;
+        waiting_valid <= waiting_valid && close_now;
+      end else if (close_now) begin
+        if (closing_valid) begin
+          waiting_valid <= 1'b1;
+          closing_due <= 1'b1;
+        end else begin
+          closing_valid <= 1'b1;
+          closing_due <= outcome_close;
+        end
+      end else if (closing_valid) begin
+        closing_due <= 1'b1;
+      end
+
+      // skid for a word that lost the write port
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (!skid_keep) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  // datapath of the open frame
+  always_ff @(posedge clock) begin
+    if (clear) begin
+      start_pointer <= 10'd0;
+      word_pointer <= 10'd0;
+      next_pointer <= 10'd0;
+      count <= 11'd0;
+    end else if (start_frame) begin
+      start_pointer <= frame_start;
+      word_pointer <= frame_start;
+      count <= {8'd0, continue_bytes};
+      merge <= rotate(word, start_shift);
+      shift <= start_shift;
+    end else if (packet_ends) begin
+      count <= count_after - 11'd4;
+      word_pointer <= pointer_after - 10'd1;
+      merge <= completed ? combined : last_word;
+    end else if (merge_active && !early_close) begin
+      count <= count_after;
+      word_pointer <= pointer_after;
+      merge <= merge_after;
+      if (start_continue) begin
+        shift <= start_shift;
+      end
+    end
+    if (completed) begin
+      last_word <= combined;
+    end
+    if (!clear && close_now) begin
+      next_pointer <= close_end;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (packet_ends) begin
+      snap_terminate <= end_terminate;
+      snap_count <= count_after;
+      snap_pointer <= pointer_after;
+      snap_start <= start_pointer;
+      terminal <= merge_after;
+      snap_fits <= terminal_free;
+    end
+  end
+
+  // closed frame records
+  always_ff @(posedge clock) begin
+    if (commit && waiting_valid) begin
+      closing_end <= waiting_end;
+      closing_last <= waiting_end - 10'd1;
+      closing_length <= waiting_length;
+      closing_status <= waiting_status;
+    end else if (closing_load) begin
+      closing_end <= close_end;
+      closing_last <= close_end - 10'd1;
+      closing_length <= close_length;
+      closing_status <= close_status;
+    end
+    if (close_now) begin
+      waiting_end <= close_end;
+      waiting_length <= close_length;
+      waiting_status <= close_status;
+    end
+  end
+
+  // skid register
+  always_ff @(posedge clock) begin
+    if (skid_load) begin
+      skid_address <= word_pointer;
+      skid_data <= combined;
+      skid_index <= header_index(word_index);
+    end
+  end
+
+  // sram write registers, never reset
+  always_ff @(posedge clock) begin
+    write_enable <= enable && write_load;
+    write_address <= load_address[8:0];
+    write_data <= load_data;
+  end
+
+  // published pointer, stepped from its own gray register
+  always_ff @(posedge clock) begin
+    if (clear) begin
+      publish_pointer <= 10'd0;
+      publish_gray <= 10'd0;
+      floor_pointer <= 10'd0;
+    end else begin
+      floor_pointer <= floor_next;
+      if (publish) begin
+        publish_pointer <= publish_pointer + 10'd1;
+        publish_gray <= gray_increment(publish_gray);
+      end
+    end
+    if (commit) begin
+      hold_pointer <= closing_end;
+    end
+  end
+
+  assign write_gray = publish_gray;
+
+  // a published word is never written again, and the skid never holds two words
+  always @(posedge clock) begin
+    if (enable && write_load) begin
+      assert ((load_address - publish_pointer) < 10'd512);
+    end
+    if (enable) begin
+      assert (!(terminal_request && skid_valid && complete_request));
+    end
+  end
+
+  // read pointer from the core, already synchronized
+  assign read_binary = gray_to_binary(read_gray);
+
+  always_ff @(posedge clock) begin
+    read_pointer <= read_binary;
+  end
+
+  rx_header_parse u_header (
+    .clock        (clock),
+    .update_valid (enable && write_load),
+    .update_index (load_index),
+    .update_data  (load_data),
+    .update_shown (terminal_request),
+    .length       (entry_length),
+    .vector       (vector),
+    .vlan_tagged  (vlan_tagged)
+  );
+
+  assign entry = {entry_end, entry_length[1:0] - 2'd1, entry_length, vlan_tagged, entry_status, vector};
+
+  desc_fifo #(
+    .DEPTH (DEPTH),
+    .WIDTH (155)
+  ) u_fifo (
+    .clock       (clock),
+    .clear       (clear),
+    .store       (store),
+    .store_data  (entry),
+    .commit      (commit),
+    .read_gray   (desc_read_gray),
+    .read_index  (desc_index),
+    .read_data   (desc_data),
+    .write_gray  (desc_write_gray),
+    .store_space (store_space),
+    .full        (fifo_full)
+  );
+
+endmodule
