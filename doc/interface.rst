@@ -239,7 +239,11 @@ byte 0 of the mPacket.
    * - 0xE6, 0x4C, 0x7F, 0xB3
      - frag_count 0, 1, 2, 3 (the byte after an SMD-C)
 
-Any other value in the SMD position is an erred SMD.
+Any other value in the SMD position is an erred SMD. A frag_count byte that is
+none of the four codes counts as a wrong frag_count. An mPacket that ends in the
+word that holds its SMD (or its frag_count), or before its SMD, is ignored and
+not counted. An mPacket with fewer than four data bytes matches neither CRC nor
+mCRC.
 
 The CRC is the Ethernet FCS: the CRC-32 of the bytes, complemented and sent
 least significant byte first (for the bytes 0x31 to 0x39 of "123456789" the
@@ -296,9 +300,10 @@ CRC error without those four bytes. A field that matched neither is kept.
 A frame is at least 64 and at most 2,000 bytes, FCS included. A frame that
 closes with a matching CRC but fewer than 64 bytes closes as undersize. The
 2,001st byte of a frame closes it as oversize, holding its first 2,000 bytes, and
-the rest of its mPacket is discarded. Bytes are counted as they arrive, so the
-count includes the CRC field of the current mPacket but not the mCRC fields of
-earlier fragments. A frame whose next word finds its SRAM full
+the rest of its mPacket is discarded. A byte counts as a frame byte once four
+more bytes of its mPacket have arrived, or at a ``/T/`` whose CRC field is kept,
+so an mCRC field never counts. A frame that closes with more than 2,000 bytes
+for any other reason also closes as oversize. A frame whose next word finds its SRAM full
 closes as overflow, holding the bytes of the words written before, and the rest
 of its mPacket is discarded. A frame closed as aborted holds every data byte
 received before the event that closed it. SMD-C mPackets that arrive after a
@@ -362,7 +367,8 @@ Header vector
    * - 15:0
      - EtherType, bytes 12 and 13, or 16 and 17 when tagged
 
-A field whose bytes the frame did not reach reads 0.
+A field whose bytes the frame did not reach reads 0, and the VLAN tag is
+recognised only in a frame that holds at least 14 bytes.
 
 Beat bus
 --------
@@ -415,8 +421,10 @@ Receive events
 --------------
 
 ``rx_verify<p>`` and ``rx_respond<p>`` are 1 for exactly one ``rx_clk<p>``
-cycle for each valid verify or respond mPacket, within four cycles after the
-cycle in which its ``/T/`` is sampled. They are 0 while ``rx_rst_n<p>`` is low.
+cycle for each valid verify or respond mPacket, starting at the third rising edge
+after the one that samples its ``/T/``. They pulse whenever the port is out of
+reset, but the events are counted only while the receive side is running. They
+are 0 while ``rx_rst_n<p>`` is low.
 
 Registers
 ---------
@@ -443,11 +451,12 @@ return 0 and writes to it are ignored. Every access returns OKAY.
    * - 0x008
      - ``CLEAR``
      - WO
-     - writing 1 to bit p clears the counters of port p; reads 0
+     - writing 1 to bit p clears the counters of port p (byte strobe 0 must be
+       set); reads 0
    * - 0x00C
      - ``SCRATCH``
      - RW
-     - 32 bits, reset 0, byte strobes honoured
+     - 32 bits, cleared by ``core_rst_n``, byte strobes honoured
    * - 0x100 + 0x40 p + 4 i
      - ``COUNT[p][i]``
      - RO
@@ -475,8 +484,8 @@ return 0 and writes to it are ignored. Every access returns OKAY.
    * - 13
      - refused frames
 
-Counters are 32 bits and wrap. A frame is counted when its descriptor transfers
-on the descriptor bus. Receive events are counted within 12 core cycles after
+Counters are 32 bits and wrap. A frame is counted in the core cycle after its
+descriptor transfers on the descriptor bus. Receive events are counted within 12 core cycles after
 their ``/T/`` is sampled plus three receive cycles.
 
 Where requests meet
@@ -498,9 +507,10 @@ Where requests meet
    * - AXI read and write of one register accepted in the same cycle
      - The read returns the value before the write.
    * - AXI write address and write data
-     - Both are taken in the same cycle; ``s_axi_awready`` and
-       ``s_axi_wready`` rise together once both valids are 1 and no write
-       response is pending.
+     - Both are taken in the same cycle. ``s_axi_awready`` and
+       ``s_axi_wready`` rise together in the cycle after both valids are seen
+       with no write response pending, so writes are at least three cycles
+       apart. Read data follows two cycles after the read is accepted.
    * - A counter increment and a read of that counter in one cycle
      - The read returns the value before the increment; the increment is
        kept.
@@ -548,6 +558,15 @@ before the assertion. Formally, if edge T samples the word with ``/T/``, the
 descriptor is written at edge T+4, and a reset that asserts after edge T+4 keeps
 the frame. The same holds for a frame closed early, counting from the sampled
 word that closed it.
+
+The write side publishes at most one word a cycle per class, and the first word
+of a frame at least two cycles after the class's previous descriptor. Where a
+frame starts less than about nine byte times after the previous frame of its
+class closed (a new SMD-S that aborts the open frame, a ``/S/`` inside an
+mPacket, a short preamble after a close), its words and its descriptor can
+follow one or two cycles later than above, until a gap lets the write side catch
+up. The core side still sees each frame's descriptor no later than the first
+word of the next frame of that class.
 
 Port stop and restart
 ---------------------
