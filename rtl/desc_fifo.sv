@@ -20,7 +20,6 @@ module desc_fifo #(
   logic [WIDTH-1:0]      storage [0:DEPTH-1];
   logic [2:0]            write_index;
   logic [2:0]            next_index;
-  logic [INDEX_BITS-1:0] slot;
   logic [3:0]            written;
   logic [3:0]            read_count;
   logic [3:0]            used;
@@ -41,12 +40,12 @@ module desc_fifo #(
   endfunction
 
   assign next_index = (int'(write_index) == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
-  assign slot = commit ? INDEX_BITS'(next_index) : INDEX_BITS'(write_index);
 
-  // an entry is stored ahead of its pointer step, so it is complete when the core sees it
+  // an entry is stored no later than its pointer step, and the core reads it two
+  // synchronizer stages after the step
   always_ff @(posedge clock) begin
     if (store) begin
-      storage[slot] <= store_data;
+      storage[INDEX_BITS'(write_index)] <= store_data;
     end
   end
 

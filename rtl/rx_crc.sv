@@ -3,12 +3,16 @@ module rx_crc (
   input  logic [31:0] data,
   input  logic [3:0]  ctrl,
   input  logic [31:0] word,
-  input  logic        tail_valid,
   input  logic [2:0]  tail_offset,
   input  logic        tail_init,
-  input  logic [3:0]  tail_express,
-  output logic        crc_match,
-  output logic        mcrc_match
+  input  logic        tail_update_express,
+  input  logic        tail_update_preempt,
+  input  logic        tail_select_express,
+  input  logic        tail_select_preempt,
+  output logic        express_crc_match,
+  output logic        express_mcrc_match,
+  output logic        preempt_crc_match,
+  output logic        preempt_mcrc_match
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
@@ -64,8 +68,8 @@ module rx_crc (
   // bytes of the previous word that now lie before the last four
   assign fold_bytes = (first_control > tail_offset) ? (first_control - tail_offset) : 3'd0;
   assign fold_data = word >> (8 * tail_offset);
-  assign fold_state[15:0] = tail_init ? 16'hFFFF : (tail_express[0] ? state_express[15:0] : state_preempt[15:0]);
-  assign fold_state[31:16] = tail_init ? 16'hFFFF : (tail_express[1] ? state_express[31:16] : state_preempt[31:16]);
+  assign fold_state[15:0] = tail_init ? 16'hFFFF : (tail_select_express ? state_express[15:0] : state_preempt[15:0]);
+  assign fold_state[31:16] = tail_init ? 16'hFFFF : (tail_select_preempt ? state_preempt[31:16] : state_express[31:16]);
 
   for (genvar bytes = 1; bytes <= 4; bytes++) begin : g_fold
     for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_bit
@@ -85,10 +89,10 @@ module rx_crc (
   end
 
   always_ff @(posedge clock) begin
-    if (tail_valid && tail_express[2]) begin
+    if (tail_update_express) begin
       state_express <= fold_result;
     end
-    if (tail_valid && !tail_express[2]) begin
+    if (tail_update_preempt) begin
       state_preempt <= fold_result;
     end
   end
@@ -100,15 +104,18 @@ module rx_crc (
   always_ff @(posedge clock) begin
     field <= field_next;
     field_short <= (first_control < tail_offset);
-    field_express <= tail_express[3];
+    field_express <= tail_select_express;
   end
 
   // compare against the fcs and the mcrc pattern
   assign difference = field ^ ~(field_express ? state_express : state_preempt);
 
+  // one result per class, so that each write control has its own start point
   always_ff @(posedge clock) begin
-    crc_match <= !field_short && (difference == 32'h00000000);
-    mcrc_match <= !field_short && (difference == 32'hFFFF0000);
+    express_crc_match <= field_express && !field_short && (difference == 32'h00000000);
+    express_mcrc_match <= field_express && !field_short && (difference == 32'hFFFF0000);
+    preempt_crc_match <= !field_express && !field_short && (difference == 32'h00000000);
+    preempt_mcrc_match <= !field_express && !field_short && (difference == 32'hFFFF0000);
   end
 
 endmodule

@@ -29,8 +29,8 @@ module rx_header_parse (
     end
   end
 
-  // bytes the frame did not reach read 0; a word written in the closing cycle
-  // belongs to the closing frame only when it is that frame's last word
+  // bytes the frame did not reach read 0; the word in the write register at the
+  // store belongs to the closing frame only when it is that frame's last word
   always_comb begin
     for (int index = 0; index < 18; index++) begin
       shown[index] = (length <= 11'(index)) ? 8'd0 : (update_shown ? context_next[index] : context_byte[index]);

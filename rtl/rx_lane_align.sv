@@ -16,10 +16,12 @@ module rx_lane_align (
   output logic        start_fragment_valid,
   output logic [2:0]  start_offset,
   output logic [1:0]  start_shift,
-  output logic        tail_valid,
   output logic [2:0]  tail_offset,
   output logic        tail_init,
-  output logic [3:0]  tail_express
+  output logic        tail_update_express,
+  output logic        tail_update_preempt,
+  output logic        tail_select_express,
+  output logic        tail_select_preempt
 );
 
   localparam logic [7:0] CHAR_START = 8'hFB;
@@ -60,6 +62,7 @@ module rx_lane_align (
   logic [1:0] found_base;
   logic [1:0] found_shift;
   logic       packet_preempt;
+  logic       next_express;
 
   // lane scan in time order
   always_comb begin
@@ -155,6 +158,7 @@ module rx_lane_align (
   assign found_base = (found_kind == KIND_CONTINUE) ? preempt_lane : 2'd0;
   assign found_shift = found_base - found_offset[1:0];
   assign packet_preempt = (packet_kind == KIND_START) || (packet_kind == KIND_CONTINUE);
+  assign next_express = found_start ? found_express : !packet_preempt;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -162,13 +166,15 @@ module rx_lane_align (
       end_valid <= 1'b0;
       continue_valid <= 1'b0;
       start_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      tail_update_express <= 1'b0;
+      tail_update_preempt <= 1'b0;
     end else begin
       line_state <= scan_state;
       end_valid <= found_end;
       continue_valid <= (line_state == LINE_DATA) && !found_end;
       start_valid <= found_start;
-      tail_valid <= (scan_state == LINE_DATA);
+      tail_update_express <= (scan_state == LINE_DATA) && next_express;
+      tail_update_preempt <= (scan_state == LINE_DATA) && !next_express;
     end
   end
 
@@ -199,15 +205,12 @@ module rx_lane_align (
     tail_init <= found_start && (found_kind != KIND_CONTINUE);
   end
 
-  // the class select drives the crc state and compare, so it is kept in four copies
-  (* keep *) logic [3:0] tail_express_copy;
-
+  // the class select is registered in four forms (two update enables above and two fold
+  // selects of opposite sense), so that no net drives the whole crc state and no two of
+  // the flops are equal for synthesis to merge
   always_ff @(posedge clock) begin
-    for (int copy = 0; copy < 4; copy++) begin
-      tail_express_copy[copy] <= found_start ? found_express : !packet_preempt;
-    end
+    tail_select_express <= next_express;
+    tail_select_preempt <= !next_express;
   end
-
-  assign tail_express = tail_express_copy;
 
 endmodule

@@ -53,13 +53,17 @@ module rx_port #(
   logic        start_fragment_valid;
   logic [2:0]  start_offset;
   logic [1:0]  start_shift;
-  logic        tail_valid;
   logic [2:0]  tail_offset;
   logic        tail_init;
-  logic [3:0]  tail_express;
+  logic        tail_update_express;
+  logic        tail_update_preempt;
+  logic        tail_select_express;
+  logic        tail_select_preempt;
 
-  logic        crc_match;
-  logic        mcrc_match;
+  logic        express_crc_match;
+  logic        express_mcrc_match;
+  logic        preempt_crc_match;
+  logic        preempt_mcrc_match;
 
   logic        express_start;
   logic        preempt_start;
@@ -171,23 +175,29 @@ module rx_port #(
     .start_fragment_valid (start_fragment_valid),
     .start_offset         (start_offset),
     .start_shift          (start_shift),
-    .tail_valid           (tail_valid),
     .tail_offset          (tail_offset),
     .tail_init            (tail_init),
-    .tail_express         (tail_express)
+    .tail_update_express  (tail_update_express),
+    .tail_update_preempt  (tail_update_preempt),
+    .tail_select_express  (tail_select_express),
+    .tail_select_preempt  (tail_select_preempt)
   );
 
   rx_crc u_crc (
-    .clock        (clock),
-    .data         (input_data),
-    .ctrl         (input_ctrl),
-    .word         (word),
-    .tail_valid   (tail_valid),
-    .tail_offset  (tail_offset),
-    .tail_init    (tail_init),
-    .tail_express (tail_express),
-    .crc_match    (crc_match),
-    .mcrc_match   (mcrc_match)
+    .clock               (clock),
+    .data                (input_data),
+    .ctrl                (input_ctrl),
+    .word                (word),
+    .tail_offset         (tail_offset),
+    .tail_init           (tail_init),
+    .tail_update_express (tail_update_express),
+    .tail_update_preempt (tail_update_preempt),
+    .tail_select_express (tail_select_express),
+    .tail_select_preempt (tail_select_preempt),
+    .express_crc_match   (express_crc_match),
+    .express_mcrc_match  (express_mcrc_match),
+    .preempt_crc_match   (preempt_crc_match),
+    .preempt_mcrc_match  (preempt_mcrc_match)
   );
 
   rx_frag_seq u_sequence (
@@ -202,7 +212,7 @@ module rx_port #(
     .end_valid            (end_valid),
     .end_terminate        (end_terminate),
     .end_kind             (end_kind),
-    .mcrc_match           (mcrc_match),
+    .mcrc_match           (express_mcrc_match),
     .express_refuse       (express_refuse),
     .preempt_open         (preempt_open),
     .preempt_refuse       (preempt_refuse),
@@ -233,8 +243,8 @@ module rx_port #(
     .start_frame     (express_start),
     .start_continue  (1'b0),
     .abort_open      (1'b0),
-    .crc_match       (crc_match),
-    .mcrc_match      (mcrc_match),
+    .crc_match       (express_crc_match),
+    .mcrc_match      (express_mcrc_match),
     .read_gray       (express_read_sync),
     .desc_read_gray  (express_desc_read_sync),
     .desc_index      (express_desc_index),
@@ -266,8 +276,8 @@ module rx_port #(
     .start_frame     (preempt_start),
     .start_continue  (preempt_continue),
     .abort_open      (preempt_abort),
-    .crc_match       (crc_match),
-    .mcrc_match      (mcrc_match),
+    .crc_match       (preempt_crc_match),
+    .mcrc_match      (preempt_mcrc_match),
     .read_gray       (preempt_read_sync),
     .desc_read_gray  (preempt_desc_read_sync),
     .desc_index      (preempt_desc_index),

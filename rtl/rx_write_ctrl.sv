@@ -78,6 +78,7 @@ module rx_write_ctrl #(
   logic        waiting_valid;
   logic        skid_valid;
   logic        hold;
+  logic        store_pending;
 
   // open frame
   logic [9:0]  start_pointer;
@@ -101,7 +102,6 @@ module rx_write_ctrl #(
 
   // closed frames
   logic [9:0]  closing_end;
-  logic [9:0]  closing_last;
   logic [10:0] closing_length;
   logic [2:0]  closing_status;
   logic [9:0]  waiting_end;
@@ -112,7 +112,6 @@ module rx_write_ctrl #(
   logic [9:0]  publish_pointer;
   logic [9:0]  publish_gray;
   logic [9:0]  floor_pointer;
-  logic [9:0]  hold_pointer;
   logic [9:0]  read_pointer;
   logic [9:0]  skid_address;
   logic [31:0] skid_data;
@@ -180,6 +179,8 @@ module rx_write_ctrl #(
   logic [2:0]  load_index;
   logic        skid_load;
   logic        skid_keep;
+  logic [2:0]  header_slot;
+  logic        header_shown;
 
   // publish and descriptor
   logic [9:0]  floor_next;
@@ -190,9 +191,6 @@ module rx_write_ctrl #(
   logic        store;
   logic        store_space;
   logic        fifo_full;
-  logic [9:0]  entry_end;
-  logic [10:0] entry_length;
-  logic [2:0]  entry_status;
   logic [127:0] vector;
   logic        vlan_tagged;
   logic [154:0] entry;
@@ -375,18 +373,16 @@ module rx_write_ctrl #(
   assign blocked = (skid_valid && publish_pointer == skid_address)
                 || (write_load && publish_pointer == load_address)
                 || (closing_valid && publish_pointer == closing_end)
-                || (hold && publish_pointer == hold_pointer);
+                || hold;
   assign publish = enable && (floor_next != publish_pointer) && !blocked;
 
   assign commit = enable && closing_valid && closing_stored && closing_due
-               && ((publish_pointer == closing_end) || (publish && publish_pointer == closing_last));
+               && ((publish_pointer == closing_end) || (publish && publish_pointer + 10'd1 == closing_end));
 
-  // the entry is stored when the frame closes, or once an entry frees; its pointer steps later
+  // the entry is taken when the frame closes, or once an entry frees, and written from the
+  // closing record one cycle later, at the latest together with its pointer step
   assign closing_load = close_now && (!closing_valid || commit) && !(commit && waiting_valid);
   assign store = enable && store_space && (closing_load || (closing_valid && !closing_stored && !commit));
-  assign entry_end = closing_load ? close_end : closing_end;
-  assign entry_length = closing_load ? close_length : closing_length;
-  assign entry_status = closing_load ? close_status : closing_status;
 
   // frame state for the sequencer
   assign frame_open = open && !writing && !(outcome_close && snap_current);
@@ -404,6 +400,7 @@ module rx_write_ctrl #(
       waiting_valid <= 1'b0;
       skid_valid <= 1'b0;
       hold <= 1'b0;
+      store_pending <= 1'b0;
     end else if (!enable) begin
       open <= 1'b0;
       writing <= 1'b0;
@@ -415,6 +412,7 @@ module rx_write_ctrl #(
       waiting_valid <= 1'b0;
       skid_valid <= 1'b0;
       hold <= 1'b0;
+      store_pending <= 1'b0;
     end else begin
       snap_valid <= packet_ends;
       snap_current <= packet_ends && !start_frame;
@@ -436,6 +434,7 @@ module rx_write_ctrl #(
 
       // closing and waiting descriptors
       hold <= commit;
+      store_pending <= store;
       if (store) begin
         closing_stored <= 1'b1;
       end else if (commit || closing_load) begin
@@ -482,7 +481,9 @@ module rx_write_ctrl #(
     end else if (packet_ends) begin
       count <= count_after - 11'd4;
       word_pointer <= pointer_after - 10'd1;
-      merge <= completed ? combined : last_word;
+      if (PREEMPT) begin
+        merge <= completed ? combined : last_word;
+      end
     end else if (merge_active && !early_close) begin
       count <= count_after;
       word_pointer <= pointer_after;
@@ -514,12 +515,10 @@ module rx_write_ctrl #(
   always_ff @(posedge clock) begin
     if (commit && waiting_valid) begin
       closing_end <= waiting_end;
-      closing_last <= waiting_end - 10'd1;
       closing_length <= waiting_length;
       closing_status <= waiting_status;
     end else if (closing_load) begin
       closing_end <= close_end;
-      closing_last <= close_end - 10'd1;
       closing_length <= close_length;
       closing_status <= close_status;
     end
@@ -544,6 +543,8 @@ module rx_write_ctrl #(
     write_enable <= enable && write_load;
     write_address <= load_address[8:0];
     write_data <= load_data;
+    header_slot <= load_index;
+    header_shown <= terminal_request;
   end
 
   // published pointer, stepped from its own gray register
@@ -558,9 +559,6 @@ module rx_write_ctrl #(
         publish_pointer <= publish_pointer + 10'd1;
         publish_gray <= gray_increment(publish_gray);
       end
-    end
-    if (commit) begin
-      hold_pointer <= closing_end;
     end
   end
 
@@ -585,16 +583,16 @@ module rx_write_ctrl #(
 
   rx_header_parse u_header (
     .clock        (clock),
-    .update_valid (enable && write_load),
-    .update_index (load_index),
-    .update_data  (load_data),
-    .update_shown (terminal_request),
-    .length       (entry_length),
+    .update_valid (write_enable),
+    .update_index (header_slot),
+    .update_data  (write_data),
+    .update_shown (header_shown),
+    .length       (closing_length),
     .vector       (vector),
     .vlan_tagged  (vlan_tagged)
   );
 
-  assign entry = {entry_end, entry_length[1:0] - 2'd1, entry_length, vlan_tagged, entry_status, vector};
+  assign entry = {closing_end, closing_length[1:0] - 2'd1, closing_length, vlan_tagged, closing_status, vector};
 
   desc_fifo #(
     .DEPTH (DEPTH),
@@ -602,7 +600,7 @@ module rx_write_ctrl #(
   ) u_fifo (
     .clock       (clock),
     .clear       (clear),
-    .store       (store),
+    .store       (store_pending),
     .store_data  (entry),
     .commit      (commit),
     .read_gray   (desc_read_gray),
