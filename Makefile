@@ -9,6 +9,8 @@ export TMPDIR := /tmp
 all: place
 
 include $(wildcard flow/flow.mk)
+include $(wildcard flow/backend.mk)
+include $(wildcard scripts/checks.mk)
 include $(wildcard tb/bench.mk)
 include $(wildcard murphi/model.mk)
 

@@ -2,6 +2,7 @@
   "top": "mmr_frontend",
   "files": [
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_clear.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",

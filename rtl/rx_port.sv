@@ -111,8 +111,11 @@ module rx_port #(
     .data_out (preempt_desc_read_sync)
   );
 
-  sync_2ff #(.WIDTH (1)) u_sync_flushed (
+  // cleared by the port reset, so a flushed level left from before the reset
+  // cannot bring the port up ahead of the core side's new flush
+  sync_2ff_clear #(.WIDTH (1)) u_sync_flushed (
     .clock    (clock),
+    .reset_n  (reset_n),
     .data_in  (flushed),
     .data_out (flushed_sync)
   );
