@@ -572,7 +572,8 @@ Port stop and restart
 ---------------------
 
 A PCS asserts ``rx_rst_n<p>`` before it stops ``rx_clk<p>``, and releases it
-16 cycles after the clock restarts.
+16 cycles after the clock restarts. The handshake relies on the reset lasting
+until the core side has seen ``port_up`` fall, which those 16 cycles give.
 
 The core side sees the port go down, delivers every frame whose descriptor was
 written before the reset, ends each class's open frame with an error on its last

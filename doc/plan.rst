@@ -170,6 +170,13 @@ synchronizer (24 ns), with more than twice that as margin. A high ``port_up``
 after ``SETTLE`` therefore comes from a receive side in ``UP_WAIT``, whose
 pointers are already clear.
 
+The receive side clears its event counts in the cycle in which it raises
+``port_up``, and the core side takes ``port_up`` through one more flop than the
+counts, so its copies already hold the cleared counts when it sees the port up.
+The receive side's ``flushed`` synchronizer is cleared by ``rx_rst_n<p>``, so a
+level left from before a reset cannot bring the port up ahead of the core
+side's flush. doc/models.rst gives the model runs that found both rules.
+
 Memories
 --------
 

@@ -12,7 +12,7 @@ seeds, so the folders are reproduced byte for byte by::
     python3 model/gen_cases.py            # rewrites tests/cases/
     python3 model/gen_cases.py --check    # compares a fresh copy with tests/cases/
 
-Both use the Python 3.11 standard library only and take about 4 s. The case
+Both use the Python 3.11 standard library only and take about 8 s. The case
 files are never edited by hand, and each one starts with a comment line that
 says so.
 
@@ -70,15 +70,19 @@ model takes these readings where the text allows more than one:
    * - Express frame ending with an mCRC
      - crc_error, and the mCRC field is not stored, so the frame holds its bytes
        without the last four
-   * - Oversize
-     - the 2,001st byte counts every byte of the frame, including those of the
-       current mPacket that may turn out to be its mCRC
+   * - Oversize at a close
+     - a frame that closes above 2,000 bytes for another reason (a kept CRC
+       field, ``/E/``, ``/S/``) holds its first 2,000 bytes, as an early
+       oversize does
    * - Overflow
      - the frame holds the whole words written before the word that found the
        SRAM full
    * - Header vector
      - parsed from the bytes that the frame holds (``desc_length`` bytes); a
-       field that those bytes do not reach reads 0
+       field that those bytes do not reach reads 0, and so does a field that
+       they reach only in part, which the testbench therefore does not compare
+   * - Verify or respond while the receive side is not running
+     - the pulse is expected, and a read of its counter is not compared
 
 Reset timing
 ~~~~~~~~~~~~
@@ -125,8 +129,8 @@ before r+4 is dropped and not counted. The model sets the end W of the window
 to 80 receive cycles after the later of the release and the model's flush end
 plus 32 core cycles, which is the specification's 64 cycles with a margin.
 Frames whose SMD lies between r+4 and W are optional. After a ``core_rst_n`` the
-same window starts at the release of the core reset. Verify and respond
-mPackets in a window are not allowed, because their pulse counts cannot be
+same window starts at the release of the core reset. A verify or respond
+mPacket before slot r+4 is not allowed, because its pulse count cannot be
 optional, and the model stops with an error when the generator places one
 there.
 
@@ -247,7 +251,7 @@ fields that its length reaches.
 Runs
 ----
 
-The seven runs take about 139,000 core cycles of traffic together. The cycle
+The seven runs take about 188,000 core cycles of traffic together. The cycle
 counts below are the model's, up to the last descriptor; the final register
 reads add about 2,500 cycles to each.
 
@@ -278,7 +282,7 @@ reads add about 2,500 cycles to each.
        printed as ``FIGURE express_latency_ns``.
      - Express latency of 115.2 ns, R3
    * - ``stop``
-     - 38,100
+     - 42,200
      - Each port is stopped 20 times while the other three run at full load:
        ``rx_rst_n`` low, clock stopped for 8 to 40 cycles, restarted, reset
        released 16 cycles later. Most stops cut a continuation in mid-mPacket,
@@ -287,6 +291,9 @@ reads add about 2,500 cycles to each.
        stops place the reset at every receive cycle from T to T+8 after an
        express terminate, with a preempted frame open. One stop of port 2 has
        ``out_ready`` low from before its queued frames until after the reset.
+       Then every port is reset at T+4 and at T+5 after a preemptable
+       terminate in each lane, and all four ports are held down together for
+       400 cycles while ``STATUS`` is read.
      - Stop/restart target, R6, R1
    * - ``resets``
      - 16,800
@@ -308,18 +315,22 @@ reads add about 2,500 cycles to each.
        checked through ``events.txt`` and the counters.
      - Receive processing, R1, R8
    * - ``backpressure``
-     - 21,100
+     - 25,700
      - ``out_ready`` low for 5 us from the middle of P1 (1,518 bytes) until
        after P2, E1 and E2 (64 bytes) on port 0. Bursts of 200 minimum express
        frames at 9- and then 12-byte gaps on all ports while a preempted frame
        waits, with no overflow or refusal. ``desc_ready`` low for 500 cycles
        with a few frames on every port. Then ``out_ready`` low for 1,211
        cycles: port 1 overflows its express SRAM (1,518 then 1,000 bytes),
-       port 3 its preemptable SRAM, and port 2 refuses express frames after
-       14 minimum frames.
-     - R4, R5, R8 (overflow and refusal)
+       port 3 its preemptable SRAM, ports 0 and 2 refuse express frames in
+       bursts of 12 and 14 minimum frames, and ports 0 and 1 refuse
+       preemptable frames in bursts of 10. Last, ``out_ready`` is low in 45%
+       of the cycles at random, in runs of one or more cycles, for 2,600
+       receive cycles at half load on every port.
+     - R4, R5, R8 (overflow and refusal), beats held over stalls of every
+       length
    * - ``errors``
-     - 7,700
+     - 48,400
      - Erred SMDs (0xAB, 0x9B, 0x00, 0xD4, 0x62 and the 0x55 case), one between
        fragments, SMD-C without a frame, valid and invalid verify and respond,
        and ``CLEAR`` of port 0 between them. Fragments ending in every lane
@@ -330,8 +341,16 @@ reads add about 2,500 cycles to each.
        express frame with an mCRC, a wrong frag_count byte, a new SMD-S with an
        express frame between. Registers: ``ID``, ``SCRATCH`` with byte strobes,
        address bits 1:0 ignored, a read and write of ``SCRATCH`` in one cycle,
-       reads and writes of unlisted and read-only addresses.
-     - R1, R8, size limits, register map
+       reads and writes of unlisted and read-only addresses. Then on every
+       port: mPackets of 0 to 7 bytes of every kind with the SMD in every lane
+       and ``/T/`` or ``/E/`` after them, mPackets that end in the word of
+       their SMD or frag_count between two fragments of an open frame, frames
+       cut by ``/S/`` with an SMD of the same class later in that word and
+       followed by a frame or by a few bytes, frames of 2,001 to 2,112 bytes
+       in both classes, mCRC fields that end at 2,001 to 2,004 bytes, and
+       aborts beyond 2,000 bytes.
+     - R1, R8, size limits, short mPackets, closes in quick succession,
+       register map
 
 Marks and unchecked reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,25 +365,27 @@ Marks and unchecked reads
      - Cause
    * - ``stop``
      - 0
-     - 76
-     - stopped frames cut in mid-mPacket
+     - 92
+     - stopped frames cut in mid-mPacket or closed at T+4 or earlier
    * - ``resets``
      - 29
      - 2
      - frames around the two core resets at full load
    * - ``backpressure``
-     - 7
+     - 28
      - 2
-     - frames 3 to 9 of the refusal burst, and the two overflowed frames
+     - the last seven frames of each of the four refusal bursts, and the two
+       overflowed frames
 
-In ``backpressure`` the express good and refused counters of port 2 are not
+In ``backpressure`` the good and refused counters of the classes that refuse
+frames (port 0 both classes, port 1 preemptable, port 2 express) are not
 compared, because their values depend on ``DESC_DEPTH``. Every other register
 read of every run is compared.
 
 Self-checks
 -----------
 
-``python3 -m unittest model/test_model.py`` runs in about 8 s. It checks the
+``python3 -m unittest model/test_model.py`` runs in about 13 s. It checks the
 CRC and mCRC against the specification's example, the header vector, and short
 stimuli for each group of receive rules: express statuses, fragments ending
 mid-word, sequence errors and events, the 0x55 preamble rule, size limits,
