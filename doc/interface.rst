@@ -367,8 +367,8 @@ Header vector
    * - 15:0
      - EtherType, bytes 12 and 13, or 16 and 17 when tagged
 
-A field whose bytes the frame did not reach reads 0, and the VLAN tag is
-recognised only in a frame that holds at least 14 bytes.
+Each byte of a field that lies beyond the frame's last stored byte reads 0,
+and the VLAN tag is recognised only in a frame that holds at least 14 bytes.
 
 Beat bus
 --------

@@ -251,7 +251,7 @@ fields that its length reaches.
 Runs
 ----
 
-The seven runs take about 188,000 core cycles of traffic together. The cycle
+The seven runs take about 190,000 core cycles of traffic together. The cycle
 counts below are the model's, up to the last descriptor; the final register
 reads add about 2,500 cycles to each.
 
@@ -315,14 +315,15 @@ reads add about 2,500 cycles to each.
        checked through ``events.txt`` and the counters.
      - Receive processing, R1, R8
    * - ``backpressure``
-     - 25,700
+     - 26,300
      - ``out_ready`` low for 5 us from the middle of P1 (1,518 bytes) until
        after P2, E1 and E2 (64 bytes) on port 0. Bursts of 200 minimum express
        frames at 9- and then 12-byte gaps on all ports while a preempted frame
        waits, with no overflow or refusal. ``desc_ready`` low for 500 cycles
        with a few frames on every port. Then ``out_ready`` low for 1,211
        cycles: port 1 overflows its express SRAM (1,518 then 1,000 bytes),
-       port 3 its preemptable SRAM, ports 0 and 2 refuse express frames in
+       port 3 its preemptable and then its express SRAM, ports 0 and 2 refuse
+       express frames in
        bursts of 12 and 14 minimum frames, and ports 0 and 1 refuse
        preemptable frames in bursts of 10. Last, ``out_ready`` is low in 45%
        of the cycles at random, in runs of one or more cycles, for 2,600
@@ -330,7 +331,7 @@ reads add about 2,500 cycles to each.
      - R4, R5, R8 (overflow and refusal), beats held over stalls of every
        length
    * - ``errors``
-     - 48,400
+     - 49,100
      - Erred SMDs (0xAB, 0x9B, 0x00, 0xD4, 0x62 and the 0x55 case), one between
        fragments, SMD-C without a frame, valid and invalid verify and respond,
        and ``CLEAR`` of port 0 between them. Fragments ending in every lane
@@ -348,7 +349,8 @@ reads add about 2,500 cycles to each.
        cut by ``/S/`` with an SMD of the same class later in that word and
        followed by a frame or by a few bytes, frames of 2,001 to 2,112 bytes
        in both classes, mCRC fields that end at 2,001 to 2,004 bytes, and
-       aborts beyond 2,000 bytes.
+       aborts beyond 2,000 bytes. Port p then sends p+1 good, crc_error and
+       aborted frames of each class, so that no two ports count alike.
      - R1, R8, size limits, short mPackets, closes in quick succession,
        register map
 
@@ -372,14 +374,15 @@ Marks and unchecked reads
      - 2
      - frames around the two core resets at full load
    * - ``backpressure``
-     - 28
-     - 2
-     - the last seven frames of each of the four refusal bursts, and the two
-       overflowed frames
+     - 29
+     - 3
+     - the last seven frames of each of the four refusal bursts, one
+       preemptable frame of port 3, and the three overflowed frames
 
 In ``backpressure`` the good and refused counters of the classes that refuse
 frames (port 0 both classes, port 1 preemptable, port 2 express) are not
-compared, because their values depend on ``DESC_DEPTH``. Every other register
+compared, nor are the preemptable good, SMD-C without a frame and refused
+counters of port 3, because their values depend on ``DESC_DEPTH``. Every other register
 read of every run is compared.
 
 Self-checks
@@ -389,8 +392,9 @@ Self-checks
 CRC and mCRC against the specification's example, the header vector, and short
 stimuli for each group of receive rules: express statuses, fragments ending
 mid-word, sequence errors and events, the 0x55 preamble rule, size limits,
-aborts, the reset at T+4 against T+5, the restart window and overflow under
-backpressure. It then derives every run's frames again from the case files
+mCRC fields near 2,000 bytes, mPackets that end in the word of their SMD, an
+empty frame, aborts, the reset at T+4 against T+5, the restart window and
+overflow under backpressure. It then derives every run's frames again from the case files
 alone and compares them with ``frames.txt``, regenerates all runs into a
 scratch folder and compares them with ``tests/cases/``, and checks the header
 line of every case file.
@@ -409,3 +413,41 @@ same cycle cannot be placed from the case files, so those two rows of the
 specification are not targeted. The exact point of overflow and the number of
 refused frames depend on the reader's read-ahead and on ``DESC_DEPTH``, and are
 checked only within the bounds above.
+
+Mutants not caught
+~~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off catches 28 of the 30 mutants drawn over all
+modules and 17 of the 20 drawn in control logic. The five that survive cannot
+change a port in functional mode, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Place
+     - Change
+     - Reason
+   * - ``clock_mux``, the ``core_clk`` input of a receive clock mux
+     - stuck at 1
+     - the input is selected only with ``test_mode`` at 1, which every run
+       holds at 0 as functional mode requires
+   * - ``core_regs``, carry into bits 24 and up of a counter
+     - stuck at 0
+     - the counter must first reach 2^24 increments, far beyond any run
+   * - ``rx_write_ctrl`` (express), ``waiting_valid`` at a commit
+     - ``close_now`` stuck at 0
+     - an express frame can close while a descriptor waits only if it started
+       while the previous one was still closing, which ``refuse_start``
+       prevents, so the term is always 0 when the commit comes
+   * - ``core_reader``, ``class_idle``
+     - ``capture_valid`` stuck at 0
+     - a word can be in capture with the class otherwise idle only in the two
+       cycles after the retire of the previous frame, while that frame's
+       descriptor still holds ``desc_valid``, so the flush cannot complete
+       early
+   * - ``rx_write_ctrl`` (express), ``outcome_write`` for an mCRC end
+     - set to 1
+     - the extra write lands on the word after the frame's end, which the
+       next frame of the class writes before it publishes it, and on header
+       bytes beyond ``desc_length``, which read 0
