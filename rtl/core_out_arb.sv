@@ -59,37 +59,75 @@ module core_out_arb (
 
   // the beat bus ends in an output register and a skid register. the readers
   // see only whether the skid register is empty, so out_ready, which arrives
-  // late in the cycle, loads those two registers and nothing else.
+  // late in the cycle, loads those two registers and nothing else. the skid
+  // register is written on every grant, which is safe because a grant needs
+  // it empty, so out_ready reaches only its valid flag and out_*.
 
-  // beat arbitration
-  logic [1:0]   beat_turn;
-  logic [3:0]   beat_grant;
-  logic [1:0]   beat_index;
-  logic         beat_fire;
-  logic         beat_free;
-  logic         beat_skid_valid;
-  logic [127:0] beat_skid_data;
-  logic [1:0]   beat_skid_port;
-  logic         beat_skid_class;
-  logic         beat_skid_first;
-  logic         beat_skid_last;
-  logic [3:0]   beat_skid_bytes;
-  logic         beat_skid_error;
+  // beat arbitration. ahead of each cycle the turn is decoded into the set of
+  // readers that rank above each reader, so the grant is two gates from the
+  // reader flops.
+  logic [3:0]      beat_above [4];
+  logic [3:0]      beat_winner;
+  logic [3:0]      beat_grant;
+  logic [1:0]      beat_index;
+  logic            beat_fire;
+  logic            beat_free;
+  logic            beat_skid_valid;
+  logic [127:0]    beat_selected;
+  logic [127:0]    beat_skid_data;
+  logic [1:0]      beat_skid_port;
+  logic            beat_skid_class;
+  logic            beat_skid_first;
+  logic            beat_skid_last;
+  logic [3:0]      beat_skid_bytes;
+  logic            beat_skid_error;
 
-  assign beat_grant = beat_skid_valid ? 4'd0 : round_robin(beat_valid, beat_turn);
+  // the data select leaves out the skid flag, since the selected beat is
+  // taken only on a grant
+  for (genvar reader = 0; reader < 4; reader++) begin : beat_rank
+    assign beat_winner[reader] = beat_valid[reader] && ((beat_valid & beat_above[reader]) == 4'd0);
+  end
+
+  assign beat_grant = beat_skid_valid ? 4'd0 : beat_winner;
+
   assign beat_index = encode(beat_grant);
   assign beat_fire = (beat_grant != 4'd0);
   assign beat_ready = beat_grant;
   assign beat_free = !out_valid || out_ready;
 
+  always_comb begin
+    beat_selected = 128'd0;
+    for (int reader = 0; reader < 4; reader++) begin
+      if (beat_winner[reader])
+        beat_selected = beat_selected | beat_data[reader];
+    end
+  end
+
+  // reader r ranks above reader q when it comes earlier from the turn on
+  function automatic logic [3:0] ranked_above(input logic [1:0] turn, input logic [1:0] reader);
+    logic [3:0] above;
+    logic [1:0] index;
+    above = 4'd0;
+    for (int step = 0; step < 4; step++) begin
+      index = turn + 2'(step);
+      if (index == reader)
+        break;
+      above[index] = 1'b1;
+    end
+    return above;
+  endfunction
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      beat_turn <= 2'd0;
+      for (int reader = 0; reader < 4; reader++)
+        beat_above[reader] <= ranked_above(2'd0, 2'(reader));
       beat_skid_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      if (beat_fire)
-        beat_turn <= beat_index + 2'd1;
+      if (beat_fire) begin
+        for (int reader = 0; reader < 4; reader++)
+          beat_above[reader] <= ranked_above(beat_index + 2'd1, 2'(reader));
+      end
       if (beat_free) begin
         out_valid <= beat_skid_valid || beat_fire;
         beat_skid_valid <= 1'b0;
@@ -128,9 +166,9 @@ module core_out_arb (
     if (beat_free && beat_skid_valid)
       out_data <= beat_skid_data;
     else if (beat_free && beat_fire)
-      out_data <= beat_data[beat_index];
-    if (!beat_free && beat_fire) begin
-      beat_skid_data <= beat_data[beat_index];
+      out_data <= beat_selected;
+    if (beat_fire) begin
+      beat_skid_data <= beat_selected;
       beat_skid_port <= beat_index;
       beat_skid_class <= beat_class[beat_index];
       beat_skid_first <= beat_first[beat_index];

@@ -79,9 +79,8 @@ module core_reader #(
       port_up_seen <= port_up_sync;
   end
 
-  assign reading = (state == RUN) || (state == DRAIN);
-  assign running = (state == RUN);
-  assign drain_armed = (state == DRAIN) && (drain_count == 3'd0);
+  // reading, running and drain_armed are state decodes kept in their own
+  // flops, because reading starts the read decision of both classes
   assign clear_pointers = drain_armed && drain_done;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -91,6 +90,9 @@ module core_reader #(
       drain_count <= 3'd0;
       flushed <= 1'b1;
       datapath_enable <= 1'b0;
+      reading <= 1'b0;
+      running <= 1'b0;
+      drain_armed <= 1'b0;
     end else begin
       case (state)
         SETTLE: begin
@@ -100,6 +102,8 @@ module core_reader #(
               state <= RUN;
               flushed <= 1'b0;
               datapath_enable <= 1'b1;
+              reading <= 1'b1;
+              running <= 1'b1;
             end else begin
               state <= WAIT_UP;
             end
@@ -109,15 +113,18 @@ module core_reader #(
           if (!port_up_seen) begin
             state <= DRAIN;
             drain_count <= 3'd4;
+            running <= 1'b0;
           end
         end
         DRAIN: begin
           if (drain_count != 3'd0)
             drain_count <= drain_count - 3'd1;
+          drain_armed <= (drain_count <= 3'd1) && !clear_pointers;
           if (clear_pointers) begin
             state <= WAIT_UP;
             flushed <= 1'b1;
             datapath_enable <= 1'b0;
+            reading <= 1'b0;
           end
         end
         default: begin
@@ -125,6 +132,8 @@ module core_reader #(
             state <= RUN;
             flushed <= 1'b0;
             datapath_enable <= 1'b1;
+            reading <= 1'b1;
+            running <= 1'b1;
           end
         end
       endcase
@@ -151,6 +160,8 @@ module core_reader #(
   wire [1:0][2:0]   class_desc_index;
   wire [1:0][3:0]   class_desc_read_gray;
   wire [1:0]        class_release;
+  wire [1:0]        class_ready_next;
+  wire [1:0]        class_release_hold;
   wire [1:0]        class_last;
   wire [1:0]        class_first;
   wire [1:0][127:0] class_beat_data;
@@ -228,8 +239,15 @@ module core_reader #(
     logic [1:0]   pack_count_next;
     logic         ready_full_next;
     logic         at_end_next;
-    logic         last_next;
-    logic         more_next;
+    logic         at_end_read;
+    logic         end_hold_desc;
+    logic         end_hold_current;
+    logic         end_read_desc;
+    logic         end_read_current;
+    logic         at_end_hold;
+    logic         last_hold;
+    logic         more_hold;
+    logic         release_next;
     logic         release_beat;
     logic         last_beat;
 
@@ -293,7 +311,14 @@ module core_reader #(
     assign current_end_next = capture_desc ? class_desc_data[c][154:145] : (stop_frame ? read_pointer : current_end);
 
     // the end compare is registered to keep it out of the beat release path
-    assign at_end_next = current_valid_next && (class_read[c] ? (read_next == current_end_next) : (read_pointer == current_end_next));
+    // both candidate end pointers are compared ahead of the capture decision
+    assign end_hold_desc = (read_pointer == class_desc_data[c][154:145]);
+    assign end_hold_current = (read_pointer == current_end);
+    assign end_read_desc = (read_next == class_desc_data[c][154:145]);
+    assign end_read_current = (read_next == current_end);
+    assign at_end_hold = current_valid_next && (capture_desc ? end_hold_desc : (stop_frame || end_hold_current));
+    assign at_end_read = current_valid_next && (capture_desc ? end_read_desc : (!stop_frame && end_read_current));
+    assign at_end_next = class_read[c] ? at_end_read : at_end_hold;
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
@@ -415,17 +440,21 @@ module core_reader #(
     // a full beat waits until a later word or the frame end is known. the
     // decision is taken from next-state values and registered so that the
     // arbiter sees flops. a later word visible now is still visible next cycle,
-    // so the registered claim stays true.
-    assign last_next = ready_full_next && at_end_next && (pack_count_next == 2'd0) && !class_read[c] && !read_pending;
-    assign more_next = (pack_count_next != 2'd0) || class_read[c] || read_pending || (current_valid_next ? !at_end_next : (nonempty && (!desc_pending || desc_fresh)));
+    // so the registered claim stays true. a word read now is such a later
+    // word, so the read decision enters only at the last gate.
+    assign last_hold = ready_full_next && at_end_hold && (pack_count_next == 2'd0) && !read_pending;
+    assign more_hold = (pack_count_next != 2'd0) || read_pending || (current_valid_next ? !at_end_hold : (nonempty && (!desc_pending || desc_fresh)));
+    assign release_next = ready_full_next && (class_read[c] || (last_hold ? queue_space_next : more_hold));
+    assign class_ready_next[c] = ready_full_next;
+    assign class_release_hold[c] = last_hold ? queue_space_next : more_hold;
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         release_beat <= 1'b0;
         last_beat <= 1'b0;
       end else begin
-        release_beat <= ready_full_next && (last_next ? queue_space_next : more_next);
-        last_beat <= last_next;
+        release_beat <= release_next;
+        last_beat <= last_hold && !class_read[c];
       end
     end
 
@@ -461,28 +490,48 @@ module core_reader #(
 
   // beat output, express first
   assign beat_class = class_release[1];
-  assign beat_valid = class_release[1] || class_release[0];
+
+  // beat_valid has its own flop, used only by the arbiter, to drive the long
+  // path there. it is the or of both release decisions, split on the express
+  // read so that the read decision enters late.
+  logic beat_offered;
+  logic valid_express_read;
+  logic valid_otherwise;
+
+  assign valid_express_read = class_ready_next[1] || (class_ready_next[0] && class_release_hold[0]);
+  assign valid_otherwise = (class_ready_next[1] && class_release_hold[1]) || (class_ready_next[0] && (class_can_read[0] || class_release_hold[0]));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= class_can_read[1] ? valid_express_read : valid_otherwise;
+  end
+
   assign beat_data = class_beat_data[beat_class];
   assign beat_first = class_first[beat_class];
   assign beat_last = class_last[beat_class];
   assign beat_bytes = beat_last ? class_last_bytes[beat_class] : 4'd15;
   assign beat_error = beat_last && class_error[beat_class];
 
-  assign class_pop[1] = beat_valid && beat_ready && beat_class;
-  assign class_pop[0] = beat_valid && beat_ready && !beat_class;
+  assign beat_offered = class_release[1] || class_release[0];
+  assign class_pop[1] = beat_offered && beat_ready && beat_class;
+  assign class_pop[0] = beat_offered && beat_ready && !beat_class;
 
   // frames leave the reader with their last beat, or alone when empty
-  assign last_pop = beat_valid && beat_ready && beat_last;
-  assign retire_empty[1] = class_empty_frame[1] && queue_space && !(beat_valid && beat_last);
-  assign retire_empty[0] = class_empty_frame[0] && queue_space && !(beat_valid && beat_last) && !class_empty_frame[1];
+  assign last_pop = beat_offered && beat_ready && beat_last;
+  assign retire_empty[1] = class_empty_frame[1] && queue_space && !(beat_offered && beat_last);
+  assign retire_empty[0] = class_empty_frame[0] && queue_space && !(beat_offered && beat_last) && !class_empty_frame[1];
   assign class_retire[1] = (last_pop && beat_class) || retire_empty[1];
   assign class_retire[0] = (last_pop && !beat_class) || retire_empty[0];
 
   assign drain_done = class_idle[1] && class_idle[0] && !desc_valid;
 
-  // descriptor queue of two
+  // descriptor queue of two. its registers are written whenever an entry is
+  // offered into a free place, so that beat_ready reaches only the count
   logic [1:0]   queue_count;
   logic         queue_push;
+  logic         queue_offer;
   logic         queue_pop;
   logic         push_class;
   logic [143:0] push_entry;
@@ -494,7 +543,8 @@ module core_reader #(
   assign queue_count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
   assign queue_space_next = (queue_count_next != 2'd2);
   assign queue_push = last_pop || retire_empty[1] || retire_empty[0];
-  assign push_class = last_pop ? beat_class : retire_empty[1];
+  assign queue_offer = (beat_offered && beat_last) || retire_empty[1] || retire_empty[0];
+  assign push_class = (beat_offered && beat_last) ? beat_class : class_empty_frame[1];
   assign push_entry = {class_vector[push_class], push_class, class_length[push_class], class_status[push_class]};
   assign queue_pop = desc_valid && desc_ready;
 
@@ -509,11 +559,11 @@ module core_reader #(
   end
 
   always_ff @(posedge clock) begin
-    if ((queue_push && (queue_count == 2'd0)) || (queue_push && queue_pop && (queue_count == 2'd1)))
+    if (queue_offer && (queue_count == 2'd0))
       queue_head <= push_entry;
     else if (queue_pop)
-      queue_head <= queue_next;
-    if (queue_push)
+      queue_head <= (queue_count == 2'd1) ? push_entry : queue_next;
+    if (queue_offer && queue_space)
       queue_next <= push_entry;
   end
 

@@ -63,23 +63,15 @@ module core_regs (
     endcase
   end
 
-  logic [19:0]           event_flat;
-  logic [5:0]            frame_counter;
-  logic [4*COUNTERS-1:0] increment;
-
-  assign frame_counter = 6'(COUNTERS * frame_port) + {2'd0, frame_index};
-
-  assign event_flat = event_pulse;
+  logic [3:0][COUNTERS-1:0] increment;
 
   always_comb begin
-    increment = '0;
     for (int port = 0; port < 4; port++) begin
-      for (int event_type = 0; event_type < 5; event_type++) begin
-        increment[COUNTERS * port + 9 + event_type] = event_flat[5 * port + event_type];
-      end
+      for (int index = 0; index < 9; index++)
+        increment[port][index] = frame_fire && frame_counted && (frame_port == 2'(port)) && (frame_index == 4'(index));
+      for (int event_type = 0; event_type < 5; event_type++)
+        increment[port][9 + event_type] = event_pulse[port][event_type];
     end
-    if (frame_fire && frame_counted)
-      increment[frame_counter] = 1'b1;
   end
 
   // register writes, taken on the first core cycle of the pulse
@@ -121,38 +113,65 @@ module core_regs (
     end
   end
 
-  // counters, a clear wins over an increment in the same cycle
-  logic [31:0] count_value [0:4*COUNTERS-1];
+  // counters, a clear wins over an increment in the same cycle. a bit toggles
+  // when the bits below it are all ones, found in groups of four from the
+  // count alone, so the increment enters only at the last gate
+  logic [31:0] count_value [0:3][0:COUNTERS-1];
 
   for (genvar port = 0; port < 4; port++) begin : port_counters
     for (genvar index = 0; index < COUNTERS; index++) begin : counter
       logic [31:0] count;
+      logic [31:0] ones_below;
+      logic [8:0]  groups_below;
+
+      assign groups_below[0] = 1'b1;
+      for (genvar group = 0; group < 8; group++) begin : ones
+        assign groups_below[group + 1] = groups_below[group] && (&count[4 * group +: 4]);
+        assign ones_below[4 * group] = groups_below[group];
+        assign ones_below[4 * group + 1] = groups_below[group] && count[4 * group];
+        assign ones_below[4 * group + 2] = groups_below[group] && (&count[4 * group +: 2]);
+        assign ones_below[4 * group + 3] = groups_below[group] && (&count[4 * group +: 3]);
+      end
 
       always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n)
           count <= 32'd0;
         else if (clear_port[port])
           count <= 32'd0;
-        else if (increment[COUNTERS * port + index])
-          count <= count + 32'd1;
+        else
+          count <= count ^ (ones_below & {32{increment[port][index]}});
       end
 
-      assign count_value[COUNTERS * port + index] = count;
+      assign count_value[port][index] = count;
     end
   end
 
-  // read
-  logic [9:0] read_word;
-  logic [1:0] read_port;
-  logic [3:0] read_index;
-  logic [5:0] read_counter;
-  logic       read_counters;
+  // read. the counter of the addressed index is taken for every port into
+  // registers on core_clk, and the port and the other words are selected
+  // after them. the address is loaded at the axi accept edge and s_axi_rdata
+  // one axi cycle later, so each half of the mux gets one core cycle. the
+  // value read is the one just after the accept edge.
+  logic [9:0]       read_word;
+  logic [1:0]       read_port;
+  logic [3:0]       read_index;
+  logic             read_counters;
+  logic [3:0][31:0] port_value;
 
   assign read_word = reg_read_address[11:2];
   assign read_port = reg_read_address[7:6];
   assign read_index = reg_read_address[5:2];
   assign read_counters = (reg_read_address[11:8] == 4'h1);
-  assign read_counter = 6'(COUNTERS * read_port) + {2'd0, read_index};
+
+  for (genvar port = 0; port < 4; port++) begin : port_read
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n)
+        port_value[port] <= 32'd0;
+      else if (read_index < 4'(COUNTERS))
+        port_value[port] <= count_value[port][read_index];
+      else
+        port_value[port] <= 32'd0;
+    end
+  end
 
   always_comb begin
     reg_read_data = 32'd0;
@@ -161,8 +180,8 @@ module core_regs (
       WORD_STATUS: reg_read_data = {24'd0, flushed, running};
       WORD_SCRATCH: reg_read_data = scratch;
       default: begin
-        if (read_counters && (read_index < 4'(COUNTERS)))
-          reg_read_data = count_value[read_counter];
+        if (read_counters)
+          reg_read_data = port_value[read_port];
       end
     endcase
   end
