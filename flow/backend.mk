@@ -1,0 +1,70 @@
+BUILD ?= build/mmr_frontend
+THREADS ?= 6
+RUN ?= dev
+
+BACKEND_COMMON = flow/backend_common.tcl flow/common.tcl flow/settings.tcl
+BACKEND_SDC = constraints/mmr_frontend.func.sdc constraints/mmr_frontend.shift.sdc
+BACKEND_ENV = BUILD=$(BUILD) THREADS=$(THREADS) RUN=$(RUN)
+BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# a stage reruns only when the content of its inputs changes
+define backend_stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+define backend_tool
+	@echo "$(1): $(2)"
+	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: cts clock-report route gds route-picture backend signoff-full FORCE
+FORCE:
+
+# clock trees, timing repair at both corners
+$(BUILD)/cts.sha: $(BUILD)/4_place.odb flow/cts.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.sha
+	$(call backend_tool,cts,openroad,timeout 7200 $(BACKEND_OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/reports/timing_cts.txt
+
+cts: $(BUILD)/5_cts.odb
+
+# insertion delay and skew per domain at both corners; DB, LATENCY_LIMIT and SKEW_LIMIT may be given
+clock-report: DB ?= $(BUILD)/5_cts.odb
+clock-report: $(BUILD)/5_cts.odb
+	@status=0; for corner in slow fast; do \
+	  $(BACKEND_ENV) DB=$(DB) CORNER=$$corner $(if $(LATENCY_LIMIT),LATENCY_LIMIT=$(LATENCY_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
+	    timeout 1800 $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.$$corner.log 2>&1 || status=1; \
+	  grep -A8 '^clock ' $(BUILD)/logs/clock_report.$$corner.log || { tail -20 $(BUILD)/logs/clock_report.$$corner.log; status=1; }; \
+	done; exit $$status
+
+# global and detailed routing, antennas and fill
+$(BUILD)/route.sha: $(BUILD)/5_cts.odb flow/route.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(BUILD)/final.odb: $(BUILD)/route.sha
+	$(call backend_tool,route,openroad,timeout 14400 $(BACKEND_OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/reports/route.txt
+
+route: $(BUILD)/final.odb
+
+# gds through klayout, with the kit's cell and sram layouts
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	$(call backend_tool,gds,klayout,timeout 3600 $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@)
+
+gds: $(BUILD)/final.gds
+
+# layout picture of the routed design
+runs/route_$(RUN).png: $(BUILD)/final.odb flow/route_picture.py
+	$(call backend_tool,route_picture,klayout,$(PYTHON_EXE) flow/route_picture.py $(BUILD)/final.def $@)
+
+route-picture: runs/route_$(RUN).png
+
+backend: $(BUILD)/final.gds runs/route_$(RUN).png
+
+# every check, on the final database and gds
+signoff-full: $(BUILD)/final.gds
+	signoff run signoff/mmr_frontend.toml -j $(THREADS) --out build/signoff-full

@@ -1,0 +1,56 @@
+source flow/common.tcl
+
+# both corners in one session, so that repair sees setup at slow and hold at fast together
+proc load_corners {odb} {
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef] { read_lef $lef }
+  define_corners slow fast
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+  read_db $odb
+}
+
+# worst and total slack per capture clock and corner
+proc report_stage_timing {stage} {
+  set report [open $::build/reports/timing_$stage.txt w]
+  puts $report [format "%-10s %-5s %9s %9s %9s %9s" clock corner setup_ns tns_ns hold_ns hold_tns]
+  foreach corner {slow fast} {
+    set setup {}
+    set tns {}
+    set hold {}
+    set hold_tns {}
+    foreach {delay worst total} {max setup tns min hold hold_tns} {
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 -slack_max 0.5] {
+        set clock [get_property $path endpoint_clock]
+        set name [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        set slack [get_property $path slack]
+        if {![dict exists [set $worst] $name] || $slack < [dict get [set $worst] $name]} { dict set $worst $name $slack }
+        if {$slack < 0} { dict set $total $name [expr {[expr {[dict exists [set $total] $name] ? [dict get [set $total] $name] : 0.0}] + $slack}] }
+      }
+    }
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set row [list $name $corner]
+      foreach table {setup tns hold hold_tns} {
+        lappend row [expr {[dict exists [set $table] $name] ? [format %.3f [dict get [set $table] $name]] : [expr {[string match *tns $table] ? "0.000" : ">0.5"}]}]
+      }
+      puts $report [format "%-10s %-5s %9s %9s %9s %9s" {*}$row]
+    }
+  }
+  close $report
+  puts [exec cat $::build/reports/timing_$stage.txt]
+}
+
+# latest and earliest clock arrival at the registers of each clock, worst corner
+proc report_clock_arrivals {} {
+  set arrivals {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */u_macro/*_CLK]] {
+    if {[string match *BIST_CLK [get_full_name $pin]]} continue
+    foreach clock [get_property $pin clocks] {
+      dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
+    }
+  }
+  dict for {clock values} $arrivals {
+    puts [format "clock %-9s sinks %5d latest %6.3f earliest %6.3f" $clock [llength $values] \
+      [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+  }
+}

@@ -1,0 +1,88 @@
+source flow/backend_common.tcl
+load_corners $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/mmr_frontend.func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+set summary [open $build/reports/route.txt w]
+
+# Metal2 holds the pin escapes of every row and the srams' pins, so the router gets most of it; wide
+# Metal5 and TopMetal1 straps already take their share of the upper layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# global route; with overflow the run stops here with the congestion report and its database
+set congestion $build/reports/congestion.rpt
+file delete -force $congestion
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+  puts $summary "global route: $message"
+  write_db $build/6_1_global_route.odb
+  close $summary
+  error "global route did not converge, see $congestion"
+}
+puts $summary "overflow 0"
+write_db $build/6_1_global_route.odb
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# repair at global route parasitics, routing only the nets that moved
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 5
+  unset_dont_use {sg13g2_dlygate*}
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -allow_setup_violations
+  detailed_placement
+  connect_supplies
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing global_route_repair
+}
+
+# antenna diodes, rerouting what they touch
+repair_antennas sg13g2_antennanp -iterations 3
+check_placement -verbose
+
+# fill before the detailed route, without decap cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement -verbose
+
+detailed_route \
+  -output_drc $build/reports/route_drc.rpt \
+  -bottom_routing_layer Metal2 \
+  -top_routing_layer TopMetal1 \
+  -droute_end_iter 64 \
+  -verbose 1
+connect_supplies
+
+write_db $build/6_route.odb
+write_db $build/final.odb
+write_def $build/final.def
+
+# drc markers, antennas and timing on extracted parasitics
+set markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set handle [open $build/reports/route_drc.rpt]
+  foreach line [split [read $handle] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
+  close $handle
+}
+puts $summary "drc_markers $markers"
+set antenna_nets [check_antennas -report_file $build/reports/antennas.txt]
+puts $summary "antenna_nets $antenna_nets"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing route
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+close $summary
