@@ -76,11 +76,12 @@ model takes these readings where the text allows more than one:
        oversize does
    * - Overflow
      - the frame holds the whole words written before the word that found the
-       SRAM full
+       SRAM full, also when that word is the last one, written at the CRC
+       outcome
    * - Header vector
-     - parsed from the bytes that the frame holds (``desc_length`` bytes); a
-       field that those bytes do not reach reads 0, and so does a field that
-       they reach only in part, which the testbench therefore does not compare
+     - parsed from the bytes that the frame holds (``desc_length`` bytes), with
+       every byte beyond them read as 0, so a field that a short frame reaches
+       in part holds its reached bytes
    * - Verify or respond while the receive side is not running
      - the pulse is expected, and a read of its counter is not compared
 
@@ -242,16 +243,23 @@ after the traffic has drained and 2,000 further core cycles have passed idle.
      - write of DATA with STRB and a read of the same ADDR, both presented in
        the same ``axi_clk`` cycle; a seventh field EXPECT holds the value that
        the read returns (the value before the write), compared under MASK
+   * - 3
+     - read as kind 0, with ``s_axi_rready`` held at 0 for the first three
+       cycles of ``s_axi_rvalid``
+   * - 4
+     - write as kind 1, with ``s_axi_bready`` held at 0 for the first three
+       cycles of ``s_axi_bvalid``
 
 An optional frame may be absent, and when present it matches exactly and keeps
 its place. A prefix frame may end early: its bytes are a prefix of the
-expected ones, its status equals STATUS, and its vector is compared for the
-fields that its length reaches.
+expected ones, its status equals STATUS, and each byte of its vector equals the
+expected one where its length reaches that frame byte and is 0 beyond. Every
+other frame's vector is compared whole.
 
 Runs
 ----
 
-The seven runs take about 190,000 core cycles of traffic together. The cycle
+The seven runs take about 215,000 core cycles of traffic together. The cycle
 counts below are the model's, up to the last descriptor; the final register
 reads add about 2,500 cycles to each.
 
@@ -282,7 +290,7 @@ reads add about 2,500 cycles to each.
        printed as ``FIGURE express_latency_ns``.
      - Express latency of 115.2 ns, R3
    * - ``stop``
-     - 42,200
+     - 65,800
      - Each port is stopped 20 times while the other three run at full load:
        ``rx_rst_n`` low, clock stopped for 8 to 40 cycles, restarted, reset
        released 16 cycles later. Most stops cut a continuation in mid-mPacket,
@@ -293,19 +301,31 @@ reads add about 2,500 cycles to each.
        ``out_ready`` low from before its queued frames until after the reset.
        Then every port is reset at T+4 and at T+5 after a preemptable
        terminate in each lane, and all four ports are held down together for
-       400 cycles while ``STATUS`` is read.
-     - Stop/restart target, R6, R1
+       400 cycles while ``STATUS`` is read. Last, one case of the protocol
+       models on each port. Port 0 counts an SMD-C without a frame across a
+       restart (``COUNT[0][10]`` reads 1, then 2), and is then reset one to
+       four cycles after an SMD-S in every lane. Port 1 is restarted 68 times,
+       each time reset again for 16 cycles with its clock running, 0 to 67
+       cycles after the release, and then sends one express frame. Port 2
+       sends 63 bytes and an mCRC, then a continuation of 62 bytes and the
+       FCS, and port 3 a 65-byte express frame, each reset at T+4 and at T+5
+       with ``/T/`` in every lane.
+     - Stop/restart target, R6, R1, model counterexamples 1, 3, 4, 6 and 7
    * - ``resets``
-     - 16,800
+     - 17,300
      - At full load on every port: ``core_rst_n`` for 10 cycles and later for
        one cycle, each followed by counter reads in the first cycle after it;
        ``axi_rst_n`` for 8 cycles with ``SCRATCH`` read in the first cycle
        after it; ``rx_rst_n3`` for 20 cycles with the clock running and a new
        ``/S/`` in the first slot after it, which is dropped; a stop of port 1
-       of 300 cycles with ``STATUS`` read while it is down. The ports then go
-       quiet, ``CLEAR`` is written, and traffic resumes, so that the final
-       counters are exact.
-     - Each reset alone, R7, the one-cycle core reset
+       of 300 cycles with ``STATUS`` read while it is down. Then port 0 sends
+       express frames and an SMD-C without a frame, ``core_rst_n`` is low for
+       10 cycles while port 2 is stopped, and ``COUNT[0][10]`` reads 0 after
+       the restart and 1 after one more SMD-C. The ports then go quiet,
+       ``CLEAR`` is written, and traffic resumes, so that the final counters
+       are exact.
+     - Each reset alone, R7, the one-cycle core reset, a core reset during a
+       port stop, model counterexample 2
    * - ``conformance``
      - 16,300
      - The receive cases of the MAC Merge Frame Preemption Conformance Test
@@ -315,14 +335,15 @@ reads add about 2,500 cycles to each.
        checked through ``events.txt`` and the counters.
      - Receive processing, R1, R8
    * - ``backpressure``
-     - 26,300
+     - 26,400
      - ``out_ready`` low for 5 us from the middle of P1 (1,518 bytes) until
        after P2, E1 and E2 (64 bytes) on port 0. Bursts of 200 minimum express
        frames at 9- and then 12-byte gaps on all ports while a preempted frame
        waits, with no overflow or refusal. ``desc_ready`` low for 500 cycles
        with a few frames on every port. Then ``out_ready`` low for 1,211
        cycles: port 1 overflows its express SRAM (1,518 then 1,000 bytes),
-       port 3 its preemptable and then its express SRAM, ports 0 and 2 refuse
+       port 3 its preemptable and then its express SRAM, after which a
+       3-byte express mPacket finds no word free, ports 0 and 2 refuse
        express frames in
        bursts of 12 and 14 minimum frames, and ports 0 and 1 refuse
        preemptable frames in bursts of 10. Last, ``out_ready`` is low in 45%
@@ -331,7 +352,7 @@ reads add about 2,500 cycles to each.
      - R4, R5, R8 (overflow and refusal), beats held over stalls of every
        length
    * - ``errors``
-     - 49,100
+     - 50,300
      - Erred SMDs (0xAB, 0x9B, 0x00, 0xD4, 0x62 and the 0x55 case), one between
        fragments, SMD-C without a frame, valid and invalid verify and respond,
        and ``CLEAR`` of port 0 between them. Fragments ending in every lane
@@ -342,17 +363,20 @@ reads add about 2,500 cycles to each.
        express frame with an mCRC, a wrong frag_count byte, a new SMD-S with an
        express frame between. Registers: ``ID``, ``SCRATCH`` with byte strobes,
        address bits 1:0 ignored, a read and write of ``SCRATCH`` in one cycle,
-       reads and writes of unlisted and read-only addresses. Then on every
+       reads and writes of unlisted and read-only addresses, and accesses whose
+       response is held for three cycles. Then on every
        port: mPackets of 0 to 7 bytes of every kind with the SMD in every lane
        and ``/T/`` or ``/E/`` after them, mPackets that end in the word of
        their SMD or frag_count between two fragments of an open frame, frames
        cut by ``/S/`` with an SMD of the same class later in that word and
-       followed by a frame or by a few bytes, frames of 2,001 to 2,112 bytes
+       followed by a frame or by a few bytes, 65-byte preemptable mPackets cut
+       by ``/S/`` in every lane that starts a good 64-byte frame after 0 to 6
+       preamble bytes, frames of 2,001 to 2,112 bytes
        in both classes, mCRC fields that end at 2,001 to 2,004 bytes, and
        aborts beyond 2,000 bytes. Port p then sends p+1 good, crc_error and
        aborted frames of each class, so that no two ports count alike.
      - R1, R8, size limits, short mPackets, closes in quick succession,
-       register map
+       register map, model counterexample 5
 
 Marks and unchecked reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,35 +390,42 @@ Marks and unchecked reads
      - Prefix
      - Cause
    * - ``stop``
-     - 0
-     - 92
-     - stopped frames cut in mid-mPacket or closed at T+4 or earlier
+     - 8
+     - 108
+     - stopped frames cut in mid-mPacket or closed at T+4 or earlier, and
+       frames reset three or four cycles after their SMD-S, which may have
+       published a word or not
    * - ``resets``
-     - 29
+     - 36
      - 2
-     - frames around the two core resets at full load
+     - frames around the three core resets
    * - ``backpressure``
-     - 29
+     - 30
      - 3
      - the last seven frames of each of the four refusal bursts, one
-       preemptable frame of port 3, and the three overflowed frames
+       preemptable frame and the 3-byte express mPacket of port 3, and the
+       three overflowed frames
 
 In ``backpressure`` the good and refused counters of the classes that refuse
 frames (port 0 both classes, port 1 preemptable, port 2 express) are not
 compared, nor are the preemptable good, SMD-C without a frame and refused
-counters of port 3, because their values depend on ``DESC_DEPTH``. Every other register
-read of every run is compared.
+counters and the express overflow counter of port 3, because their values
+depend on ``DESC_DEPTH``. In ``stop`` the stopped counter of port 0 is not
+compared, because of its optional frames. Every other register read of every
+run is compared.
 
 Self-checks
 -----------
 
-``python3 -m unittest model/test_model.py`` runs in about 13 s. It checks the
-CRC and mCRC against the specification's example, the header vector, and short
+``python3 -m unittest model/test_model.py`` runs in about 14 s. It checks the
+CRC and mCRC against the specification's example, the header vector with
+fields reached in part, and short
 stimuli for each group of receive rules: express statuses, fragments ending
 mid-word, sequence errors and events, the 0x55 preamble rule, size limits,
 mCRC fields near 2,000 bytes, mPackets that end in the word of their SMD, an
-empty frame, aborts, the reset at T+4 against T+5, the restart window and
-overflow under backpressure. It then derives every run's frames again from the case files
+empty frame, aborts, the reset at T+4 against T+5, a reset before a frame's
+first word, the restart window, and overflow under backpressure, also by a
+frame's last word. It then derives every run's frames again from the case files
 alone and compares them with ``frames.txt``, regenerates all runs into a
 scratch folder and compares them with ``tests/cases/``, and checks the header
 line of every case file.
@@ -413,6 +444,30 @@ same cycle cannot be placed from the case files, so those two rows of the
 specification are not targeted. The exact point of overflow and the number of
 refused frames depend on the reader's read-ahead and on ``DESC_DEPTH``, and are
 checked only within the bounds above.
+
+Code coverage
+~~~~~~~~~~~~~
+
+The sign-off's coverage check counts the lines and branches that all runs
+reach together. These points are not reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Place
+     - Reason
+   * - ``core_regs``, ``default`` of the status decode
+     - descriptors carry status codes 0 to 6 only, so code 7 never arrives
+   * - ``rx_lane_align``, the arm after ``found_end`` for a second control
+       character in the data state
+     - every return to the data state within a word sets ``found_start``, so
+       a later control character in that word takes the ``found_start`` arm
+   * - ``rx_write_ctrl``, a close while the previous close record waits for
+       its commit (``waiting_valid`` set and used), and a terminal write while
+       the skid register holds a word and no new word completes
+     - both need two closes of one class within the two or three cycles
+       before the first one commits, which no run produces yet
 
 Mutants not caught
 ~~~~~~~~~~~~~~~~~~
