@@ -1,5 +1,5 @@
 module mmr_frontend #(
-  parameter int DESC_DEPTH = 4
+  parameter int DESC_DEPTH = 2
 ) (
   input  logic         rx_clk0,
   input  logic         rx_rst_n0,

@@ -4,6 +4,9 @@ module rx_header_parse (
   input  logic [2:0]   update_index,
   input  logic [31:0]  update_data,
   input  logic         update_shown,
+  input  logic         skid_valid,
+  input  logic [2:0]   skid_index,
+  input  logic [31:0]  skid_data,
   input  logic [10:0]  length,
   output logic [127:0] vector,
   output logic         vlan_tagged
@@ -11,14 +14,22 @@ module rx_header_parse (
 
   // frame bytes 0 to 17 of the newest frame of the class
   logic [7:0] context_byte [0:17];
+  logic [7:0] written [0:17];
   logic [7:0] context_next [0:17];
   logic [7:0] shown [0:17];
 
+  // a word that lost the write port is taken from the skid one cycle after it
+  // completed, as from the write register, so the closing frame's descriptor
+  // sees it in time. It is the newer word when both update one slot.
   always_comb begin
     for (int index = 0; index < 18; index++) begin
-      context_next[index] = context_byte[index];
+      written[index] = context_byte[index];
       if (update_valid && (index / 4 == int'(update_index))) begin
-        context_next[index] = update_data[8 * (index % 4) +: 8];
+        written[index] = update_data[8 * (index % 4) +: 8];
+      end
+      context_next[index] = written[index];
+      if (skid_valid && (index / 4 == int'(skid_index))) begin
+        context_next[index] = skid_data[8 * (index % 4) +: 8];
       end
     end
   end
@@ -33,7 +44,7 @@ module rx_header_parse (
   // store belongs to the closing frame only when it is that frame's last word
   always_comb begin
     for (int index = 0; index < 18; index++) begin
-      shown[index] = (length <= 11'(index)) ? 8'd0 : (update_shown ? context_next[index] : context_byte[index]);
+      shown[index] = (length <= 11'(index)) ? 8'd0 : (update_shown ? written[index] : context_byte[index]);
     end
   end
 

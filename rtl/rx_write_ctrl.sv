@@ -77,6 +77,7 @@ module rx_write_ctrl #(
   logic        closing_stored;
   logic        waiting_valid;
   logic        skid_valid;
+  logic        skid_fresh;
   logic        hold;
   logic        store_pending;
 
@@ -181,6 +182,7 @@ module rx_write_ctrl #(
   logic        skid_keep;
   logic [2:0]  header_slot;
   logic        header_shown;
+  logic        header_update;
 
   // publish and descriptor
   logic [9:0]  floor_next;
@@ -399,6 +401,7 @@ module rx_write_ctrl #(
       closing_stored <= 1'b0;
       waiting_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_fresh <= 1'b0;
       hold <= 1'b0;
       store_pending <= 1'b0;
     end else if (!enable) begin
@@ -411,6 +414,7 @@ module rx_write_ctrl #(
       closing_stored <= 1'b0;
       waiting_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_fresh <= 1'b0;
       hold <= 1'b0;
       store_pending <= 1'b0;
     end else begin
@@ -457,6 +461,7 @@ module rx_write_ctrl #(
       end
 
       // skid for a word that lost the write port
+      skid_fresh <= skid_load;
       if (skid_load) begin
         skid_valid <= 1'b1;
       end else if (!skid_keep) begin
@@ -545,6 +550,9 @@ module rx_write_ctrl #(
     write_data <= load_data;
     header_slot <= load_index;
     header_shown <= terminal_request;
+    // a word from the skid already reached the header context when it entered the skid,
+    // so it is not written there again, where it could cover a newer frame's bytes
+    header_update <= enable && write_load && (terminal_request || !skid_valid);
   end
 
   // published pointer, stepped from its own gray register
@@ -583,10 +591,13 @@ module rx_write_ctrl #(
 
   rx_header_parse u_header (
     .clock        (clock),
-    .update_valid (write_enable),
+    .update_valid (header_update),
     .update_index (header_slot),
     .update_data  (write_data),
     .update_shown (header_shown),
+    .skid_valid   (skid_fresh),
+    .skid_index   (skid_index),
+    .skid_data    (skid_data),
     .length       (closing_length),
     .vector       (vector),
     .vlan_tagged  (vlan_tagged)
