@@ -23,7 +23,7 @@ model-check:
 
 # the test command named in the README
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-early: place
 	signoff run $(CONFIG) --early $(BUILD)/place.odb
