@@ -65,12 +65,12 @@ module core_regs (
 
   logic [3:0][COUNTERS-1:0] increment;
 
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      for (int index = 0; index < 9; index++)
-        increment[port][index] = frame_fire && frame_counted && (frame_port == 2'(port)) && (frame_index == 4'(index));
-      for (int event_type = 0; event_type < 5; event_type++)
-        increment[port][9 + event_type] = event_pulse[port][event_type];
+  for (genvar port = 0; port < 4; port++) begin : g_increment
+    for (genvar index = 0; index < 9; index++) begin : g_frame
+      assign increment[port][index] = frame_fire && frame_counted && (frame_port == 2'(port)) && (frame_index == 4'(index));
+    end
+    for (genvar event_type = 0; event_type < 5; event_type++) begin : g_event
+      assign increment[port][9 + event_type] = event_pulse[port][event_type];
     end
   end
 

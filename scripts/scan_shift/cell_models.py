@@ -1,56 +1,11 @@
 #!/usr/bin/env python3
-"""Behavioural Verilog models of Liberty cells, for zero-delay gate-level simulation."""
-
 import argparse
 import re
 import sys
 
 
-# Outputs of flops and latches change after a delay, so that a flop behind a longer
-# zero-delay clock path still samples the value from before the edge.
-PRIMITIVES = """primitive model_ff (q, clock, data, clear, preset);
-  output q;
-  reg q;
-  input clock, data, clear, preset;
-  table
-    ?    ?  1    ?    : ? : 0;
-    ?    ?  0    1    : ? : 1;
-    ?    ?  x    0    : 0 : 0;
-    ?    ?  0    x    : 1 : 1;
-    (01) 0  0    0    : ? : 0;
-    (01) 1  0    0    : ? : 1;
-    (0x) 0  0    0    : 0 : 0;
-    (0x) 1  0    0    : 1 : 1;
-    (x1) 0  0    0    : 0 : 0;
-    (x1) 1  0    0    : 1 : 1;
-    (?0) ?  0    0    : ? : -;
-    (1x) ?  0    0    : ? : -;
-    ?    *  0    0    : ? : -;
-    ?    ?  (?0) 0    : ? : -;
-    ?    ?  0    (?0) : ? : -;
-  endtable
-endprimitive
-primitive model_latch (q, enable, data, clear, preset);
-  output q;
-  reg q;
-  input enable, data, clear, preset;
-  table
-    ? ? 1 ? : ? : 0;
-    ? ? 0 1 : ? : 1;
-    ? ? x 0 : 0 : 0;
-    ? ? 0 x : 1 : 1;
-    1 0 0 0 : ? : 0;
-    1 1 0 0 : ? : 1;
-    0 ? 0 0 : ? : -;
-    x 0 0 0 : 0 : 0;
-    x 1 0 0 : 1 : 1;
-  endtable
-endprimitive
-"""
-
-
+# liberty groups as (kind, name, attributes, children)
 def parse_groups(text):
-    """Liberty as nested (kind, name, attributes, children) tuples."""
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     text = text.replace("\\\n", " ")
     tokens = re.finditer(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', text)
@@ -90,8 +45,6 @@ def children(group, kind):
 
 
 class Expression:
-    """Liberty boolean function to a Verilog expression."""
-
     def __init__(self, text):
         self.tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'()*&+|^]", text)
         self.position = 0
@@ -162,66 +115,126 @@ class Expression:
 
 
 def verilog(text):
-    return Expression(text).parse()
+    result = Expression(text).parse()
+    # a two-input mux runs faster in the simulator as a conditional
+    mux = re.fullmatch(r"\(\(\((\w+) & (\w+)\)\) \| \(\(~\1 & (\w+)\)\)\)", result)
+    if mux:
+        return "%s ? %s : %s" % mux.groups()
+    mux = re.fullmatch(r"\(\(\(~(\w+) & (\w+)\)\) \| \(\(\1 & (\w+)\)\)\)", result)
+    if mux:
+        return "%s ? %s : %s" % (mux.group(1), mux.group(3), mux.group(2))
+    return result
+
+
+# event and condition of an active-high level, on the pin itself where the level is its inversion
+def edge(level):
+    inverted = re.fullmatch(r"~(\w+)", level)
+    if inverted:
+        return "negedge %s" % inverted.group(1), "!%s" % inverted.group(1)
+    return "posedge (%s)" % level, level
+
+
+# Every prime implicant is kept, so that an unknown input that cannot change the result gives no X
+# (a clock gate's enable while its test enable is 1).
+def prime_cubes(minterms, width):
+    cubes = {format(term, "0%db" % width) for term in minterms}
+    primes = set()
+    while cubes:
+        merged = set()
+        used = set()
+        for first in cubes:
+            for second in cubes:
+                differ = [i for i in range(width) if first[i] != second[i]]
+                if len(differ) == 1 and "-" not in (first[differ[0]], second[differ[0]]):
+                    merged.add(first[:differ[0]] + "-" + first[differ[0] + 1:])
+                    used.update((first, second))
+        primes |= cubes - used
+        cubes = merged
+    return sorted(primes)
+
+
+def cover(inputs, cubes):
+    if not cubes:
+        return "1'b0"
+    terms = []
+    for cube in cubes:
+        factors = [name if level == "1" else "~" + name for name, level in zip(inputs, cube) if level != "-"]
+        terms.append("(" + " & ".join(factors) + ")" if factors else "1'b1")
+    return " | ".join(terms)
 
 
 def statetable_model(cell, table, outputs):
     inputs = table[1].split(",")[0].strip().strip('"').split()
     state = table[1].split(",")[1].strip().strip('"')
-    lines = ["  reg %s;" % state, "  always @* begin"]
     rows = [row.strip() for row in table[2]["table"].split(",") if row.strip()]
-    first = True
+    parsed = []
     for row in rows:
-        levels, _, result = [part.strip() for part in row.split(":")]
-        terms = []
-        for name, level in zip(inputs, levels.split()):
-            if level == "L":
-                terms.append("%s == 1'b0" % name)
-            elif level == "H":
-                terms.append("%s == 1'b1" % name)
-            elif level != "-":
-                raise ValueError("%s: statetable level %s" % (cell, level))
-        if result == "N":
-            continue
-        value = {"L": "1'b0", "H": "1'b1"}.get(result)
-        if value is None:
-            raise ValueError("%s: statetable result %s" % (cell, result))
-        keyword = "if" if first else "else if"
-        lines.append("    %s (%s) %s = %s;" % (keyword, " && ".join(terms) or "1'b1", state, value))
-        first = False
-    lines.append("  end")
+        levels, current, result = [part.strip() for part in row.split(":")]
+        if current != "-" or result not in ("L", "H", "N"):
+            raise ValueError("%s: statetable row %s" % (cell, row))
+        parsed.append((levels.split(), result))
+
+    # the first row that matches decides each input combination
+    width = len(inputs)
+    outcome = {"L": [], "H": []}
+    for term in range(2 ** width):
+        values = format(term, "0%db" % width)
+        for levels, result in parsed:
+            if all(level == "-" or {"L": "0", "H": "1"}[level] == value for level, value in zip(levels, values)):
+                if result in outcome:
+                    outcome[result].append(term)
+                break
+
+    lines = ["  reg %s;" % state]
+    lines.append("  wire %s_set = %s;" % (state, cover(inputs, prime_cubes(outcome["H"], width))))
+    lines.append("  wire %s_reset = %s;" % (state, cover(inputs, prime_cubes(outcome["L"], width))))
+    lines.append("  always @*")
+    lines.append("    if (%s_set) %s = 1'b1;" % (state, state))
+    lines.append("    else if (%s_reset) %s = 1'b0;" % (state, state))
     for pin in outputs:
         lines.append("  assign %s = %s;" % (pin[1], verilog(pin[2]["state_function"])))
     return lines
 
 
-def cell_model(cell, q_delay):
+def cell_model(cell):
     name = cell[1]
     pins = children(cell, "pin")
     inputs = [pin[1] for pin in pins if pin[2].get("direction") == "input"]
     outputs = [pin for pin in pins if pin[2].get("direction") == "output"]
+    inouts = [pin[1] for pin in pins if pin[2].get("direction") == "inout"]
     body = []
 
+    # Flops and latches update with non-blocking assignments, so that a flop behind a longer
+    # zero-delay clock path still samples the value from before the edge.
     for kind in ("ff", "latch"):
         for group in children(cell, kind):
             state, inverted = [part.strip() for part in group[1].split(",")]
             attributes = group[2]
+            clear = verilog(attributes["clear"]) if "clear" in attributes else None
+            preset = verilog(attributes["preset"]) if "preset" in attributes else None
+            body.append("  reg %s;" % state)
+            if any(inverted in pin[2].get("function", "") for pin in outputs):
+                body.append("  wire %s = ~%s;" % (inverted, state))
             if kind == "ff":
-                control = verilog(attributes["clocked_on"])
-                data = verilog(attributes["next_state"])
+                clock = verilog(attributes["clocked_on"])
+                events = ["posedge %s" % clock if re.fullmatch(r"\w+", clock) else "posedge (%s)" % clock]
+                events += [edge(level)[0] for level in (clear, preset) if level]
+                body.append("  always @(%s)" % " or ".join(events))
             else:
-                control = verilog(attributes["enable"])
-                data = verilog(attributes["data_in"])
-            clear = verilog(attributes["clear"]) if "clear" in attributes else "1'b0"
-            preset = verilog(attributes["preset"]) if "preset" in attributes else "1'b0"
-            body.append("  wire %s, %s_control, %s_data, %s_clear, %s_preset;" % ((state,) * 5))
-            body.append("  wire %s = ~%s;" % (inverted, state))
-            body.append("  assign %s_control = %s;" % (state, control))
-            body.append("  assign %s_data = %s;" % (state, data))
-            body.append("  assign %s_clear = %s;" % (state, clear))
-            body.append("  assign %s_preset = %s;" % (state, preset))
-            body.append("  model_%s #(%s) %s_storage (%s, %s_control, %s_data, %s_clear, %s_preset);"
-                        % ((kind, q_delay, state) + (state,) * 5))
+                body.append("  always @*")
+            branch = "if"
+            if clear:
+                body.append("    %s (%s) %s <= 1'b0;" % (branch, edge(clear)[1], state))
+                branch = "else if"
+            if preset:
+                body.append("    %s (%s) %s <= 1'b1;" % (branch, edge(preset)[1], state))
+                branch = "else if"
+            if kind == "ff":
+                body.append("    %s%s <= %s;" % ("else " if branch != "if" else "", state,
+                                                   verilog(attributes["next_state"])))
+            else:
+                body.append("    %s (%s) %s <= %s;" % (branch, verilog(attributes["enable"]), state,
+                                                     verilog(attributes["data_in"])))
 
     tables = children(cell, "statetable")
     if tables:
@@ -230,12 +243,16 @@ def cell_model(cell, q_delay):
         for pin in outputs:
             if "function" not in pin[2]:
                 raise ValueError("%s: output %s has no function" % (name, pin[1]))
-            body.append("  assign %s = %s;" % (pin[1], verilog(pin[2]["function"])))
+            function = verilog(pin[2]["function"])
+            if "three_state" in pin[2]:
+                function = "(%s) ? 1'bz : %s" % (verilog(pin[2]["three_state"]), function)
+            body.append("  assign %s = %s;" % (pin[1], function))
 
-    ports = [pin[1] for pin in outputs] + inputs
+    ports = [pin[1] for pin in outputs] + inputs + inouts
     lines = ["module %s (%s);" % (name, ", ".join(ports))]
     lines += ["  output %s;" % pin[1] for pin in outputs]
     lines += ["  input %s;" % pin for pin in inputs]
+    lines += ["  inout %s;" % pin for pin in inouts]
     lines += body
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -246,7 +263,6 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--netlist", required=True, help="netlist whose cells need a model")
     parser.add_argument("--skip", action="append", default=[], help="cell modelled elsewhere")
-    parser.add_argument("--q-delay", default="0.1", help="ns from clock or enable to output")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -262,14 +278,12 @@ def main():
     if missing:
         sys.exit("cell_models: no Liberty cell for %s" % " ".join(missing))
 
+    modelled = [name for name in used if name not in arguments.skip]
     with open(arguments.output, "w") as output:
         output.write("`timescale 1ns/1ps\n")
-        output.write(PRIMITIVES)
-        for name in used:
-            if name in arguments.skip:
-                continue
-            output.write(cell_model(cells[name], arguments.q_delay))
-    print("cell_models: %d cells from %s" % (len(used) - len(arguments.skip), arguments.liberty))
+        for name in modelled:
+            output.write(cell_model(cells[name]))
+    print("cell_models: %d cells from %s" % (len(modelled), arguments.liberty))
 
 
 if __name__ == "__main__":

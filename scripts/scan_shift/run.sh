@@ -9,7 +9,13 @@ BREAK_CHAIN=""
 if [ "${1:-}" = "--break" ]; then
   BREAK_CHAIN=${2:?--break needs a chain number}
   WORK=$WORK/break$BREAK_CHAIN
+elif [ $# -gt 0 ]; then
+  echo "usage: $0 [--break CHAIN]"
+  exit 2
 fi
+
+# three simulations in parallel, each on the flops of its own chains
+GROUPS_OF_CHAINS=("0 1 2" "3 4 5" "6 7")
 
 fail() {
   echo "scan-sim: FAIL $*"
@@ -44,30 +50,61 @@ for chain in 0 1 2 3 4 5 6 7; do
   plusargs+=("+length$chain=${length[$chain]}")
 done
 [ ${#length[@]} -eq 8 ] || fail "${#length[@]} chains in $CHAINS_REPORT, expected 8"
-
-mkdir -p "$WORK"
 echo "scan-sim: $DB, chain lengths ${plusargs[*]//+length?=/}"
-
-# netlist, cell models from the slow Liberty, kit SRAM model
-DB=$DB NETLIST=$WORK/netlist.v BREAK_CHAIN=$BREAK_CHAIN \
-  timeout 300 openroad -no_init -no_splash -exit -threads 1 scripts/scan_shift/write_netlist.tcl \
-  > "$WORK/write_netlist.log" 2>&1 || { tail -20 "$WORK/write_netlist.log"; fail "write_verilog"; }
-grep '^write_netlist:' "$WORK/write_netlist.log" || true
 
 LIBERTY=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_VERILOG=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-python3 scripts/scan_shift/cell_models.py --liberty "$LIBERTY" --netlist "$WORK/netlist.v" \
-  --skip RM_IHPSG13_2P_512x32_c2_bm_bist --output "$WORK/cells.v" || fail "cell models"
 
-timeout 300 iverilog -g2012 -DFUNCTIONAL -o "$WORK/scan_shift.vvp" -s scan_shift_tb \
-  scripts/scan_shift/scan_shift_tb.sv "$WORK/cells.v" "$WORK/netlist.v" \
-  "$SRAM_VERILOG/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  "$SRAM_VERILOG/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$WORK/iverilog.log" 2>&1 || { tail -20 "$WORK/iverilog.log"; fail "iverilog"; }
+# netlist, cell models from the slow Liberty, kit SRAM model; the verdict is the last line of result
+simulate() {
+  local chains=$1 work=$2 mask=0
+  for chain in $chains; do mask=$((mask | 1 << chain)); done
+  mkdir -p "$work"
+  echo "FAIL" > "$work/result"
 
-status=0
-timeout 600 vvp -n "$WORK/scan_shift.vvp" "${plusargs[@]}" > "$WORK/sim.log" 2>&1 || status=$?
-grep -E '^(chain|ERROR)' "$WORK/sim.log" || true
-[ $status -eq 0 ] || fail "simulation exit $status"
-[ "$(grep -v "\$finish called" "$WORK/sim.log" | tail -1)" = "SCAN PASS" ] || fail "$(grep -c '^ERROR' "$WORK/sim.log") errors, see $WORK/sim.log"
+  DB=$DB NETLIST=$work/netlist.v CHAINS=$chains BREAK_CHAIN=$BREAK_CHAIN \
+    timeout 300 openroad -no_init -no_splash -exit -threads 1 scripts/scan_shift/write_netlist.tcl \
+    > "$work/write_netlist.log" 2>&1 || { echo "write_verilog failed, see $work/write_netlist.log" >> "$work/result"; return; }
+  python3 scripts/scan_shift/cell_models.py --liberty "$LIBERTY" --netlist "$work/netlist.v" \
+    --skip RM_IHPSG13_2P_512x32_c2_bm_bist --output "$work/cells.v" > "$work/cell_models.log" 2>&1 \
+    || { echo "cell models failed, see $work/cell_models.log" >> "$work/result"; return; }
+  timeout 300 iverilog -g2012 -DFUNCTIONAL -o "$work/scan_shift.vvp" -s scan_shift_tb \
+    scripts/scan_shift/scan_shift_tb.sv "$work/cells.v" "$work/netlist.v" \
+    "$SRAM_VERILOG/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+    "$SRAM_VERILOG/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    > "$work/iverilog.log" 2>&1 || { echo "iverilog failed, see $work/iverilog.log" >> "$work/result"; return; }
+  local status=0
+  timeout 600 vvp -n "$work/scan_shift.vvp" "${plusargs[@]}" "+chains=$(printf %x $mask)" \
+    > "$work/sim.log" 2>&1 || status=$?
+  if [ $status -ne 0 ]; then
+    echo "simulation exit $status, see $work/sim.log" >> "$work/result"
+  elif [ "$(grep -v '\$finish called' "$work/sim.log" | tail -1)" = "SCAN PASS" ]; then
+    echo "PASS" >> "$work/result"
+  else
+    echo "errors in $work/sim.log" >> "$work/result"
+  fi
+}
+
+for group in "${!GROUPS_OF_CHAINS[@]}"; do
+  simulate "${GROUPS_OF_CHAINS[$group]}" "$WORK/group$group" &
+done
+wait
+
+# every chain reported intact by exactly its own group
+verdict=PASS
+for group in "${!GROUPS_OF_CHAINS[@]}"; do
+  work=$WORK/group$group
+  grep -h '^write_netlist:' "$work/write_netlist.log" || true
+  grep -hE '^(chain|ERROR)' "$work/sim.log" 2>/dev/null || true
+  result=$(tail -1 "$work/result")
+  if [ "$result" != "PASS" ]; then
+    echo "scan-sim: chains ${GROUPS_OF_CHAINS[$group]}: $result"
+    verdict=FAIL
+  fi
+done
+for chain in 0 1 2 3 4 5 6 7; do
+  grep -qh "^chain $chain: [0-9]* bits arrived intact after ${length[$chain]} cycles" "$WORK"/group*/sim.log 2>/dev/null \
+    || verdict=FAIL
+done
+[ $verdict = PASS ] || fail "see $WORK"
 echo "scan-sim: PASS"

@@ -13,6 +13,7 @@ module scan_shift_tb;
   wire  [7:0] scan_out;
 
   int lengths [CHAINS];
+  logic [CHAINS-1:0] selected;
   int longest;
   int pattern_bits;
   int cycles;
@@ -74,8 +75,19 @@ module scan_shift_tb;
     logic [31:0] state;
     int length;
 
+    // chains simulated elsewhere are absent from this netlist
+    if (!$value$plusargs("chains=%h", selected))
+      selected = '1;
+    if (selected == 0) begin
+      $display("ERROR no chain selected");
+      $display("SCAN FAIL");
+      $finish;
+    end
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      lengths[chain] = 0;
+      if (!selected[chain])
+        continue;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length)) begin
         $display("ERROR no +length%0d", chain);
         $display("SCAN FAIL");
@@ -132,6 +144,8 @@ module scan_shift_tb;
     int first_bad;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!selected[chain])
+        continue;
       if (arrives_after(chain, lengths[chain])) begin
         $display("chain %0d: %0d bits arrived intact after %0d cycles", chain, pattern_bits,
                  lengths[chain]);

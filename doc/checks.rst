@@ -1,0 +1,196 @@
+Project checks
+==============
+
+``mmr_frontend`` has eight scan chains, six clock and reset domains and a
+placed outline that the sign-off command does not judge in full. Three short
+scripts cover the rest: a scan shift simulation of the stitched netlist, a
+four-state simulation of the RTL, and the targets of the specification that no
+sign-off check measures. Each writes its scratch files under
+``build/checks/`` and runs in under a minute on three threads.
+
+A check that cannot run fails. A missing tool, file, database or report line,
+a line that does not parse, a simulator error, a crash or a time-out ends the
+check with ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Target
+     - Script
+     - Reads
+   * - ``make scan-sim``
+     - ``scripts/scan_shift/run.sh``
+     - newest stitched database and ``reports/scan_chains.txt``
+   * - ``make xcheck``
+     - ``scripts/xcheck/run.sh``
+     - the RTL files of ``design.json``
+   * - ``make targets-check``
+     - ``scripts/targets.py``
+     - ``reports/floorplan.txt``, ``4_place.odb``, the stop run
+   * - ``make checks``
+     - all three
+     -
+
+Each target has a twin with the suffix ``-bad`` that runs its check on a bad
+input and passes only when the check fails there. ``BUILD`` selects the flow
+directory (``build/mmr_frontend`` by default).
+
+Scan shift simulation
+---------------------
+
+The script takes the newest database from global placement on
+(``4_1_global_place.odb``, ``4_place.odb`` or a later stage) and the chain
+lengths from the stitching report, which must not be newer than that database.
+OpenROAD writes the netlist, and ``cell_models.py`` writes a behavioural model
+of every cell in it from the slow Liberty file of the kit. Icarus simulates
+the netlist in shift mode:
+
+* ``test_mode`` and ``scan_en`` at 1 and a 40 ns scan clock on ``core_clk``;
+* every reset pin inactive, so that the synchronized resets are held off by
+  ``test_mode`` alone;
+* ``rx_clk0`` to ``rx_clk3`` and ``axi_clk`` toggling at their own rates, so
+  that a flop that the root muxes do not move to ``core_clk`` spoils its chain.
+
+A pseudo-random pattern, 64 bits longer than the longest chain and different
+for each chain, is shifted into every ``scan_in`` bit. A chain passes when the
+whole pattern leaves its ``scan_out`` bit after exactly the number of cycles
+that the report gives as its length. On a mismatch the script prints the first
+wrong bit and the delay at which the pattern does arrive intact, if any.
+
+Flop and latch models update with non-blocking assignments. A zero-delay clock
+tree then delays no capture past the launch of the flop before it, which the
+kit's UDP models do not guarantee. The clock gate model keeps every prime
+implicant of its Liberty state table, so an unknown functional enable does not
+hide the scan clock while ``scan_en`` is 1.
+
+Three simulations run in parallel on chains 0 to 2, 3 to 5, and 6 and 7. Each
+netlist keeps the flops and lockup latches of its own chains, the clock gates,
+and the combinational fan-in of their clock, reset, scan enable and scan data
+pins. Everything else is removed, about 90% of the cells. The data input of a
+flop then has no driver and reads as unknown, so a flop that does not select
+its scan input fills its chain with X. Flops of the other chains that feed a
+clock gate enable or a reset synchronizer are kept as sources whose content is
+unknown. Stitching names some nets like the cells that drive them (lockup
+latches, scan port buffers), which Verilog does not accept, so the script
+renames those nets in its copy.
+
+The bad input (``make scan-sim-bad``, or ``run.sh --break 3``) moves the scan
+input of the second flop of chain 3 to the net that feeds the first one, in the
+simulated copy only.
+
+Four-state simulation
+---------------------
+
+Icarus simulates the RTL files of ``design.json`` with the kit's models of
+``sg13g2_mux2_2`` and ``sg13g2_slgcp_1`` and the kit's SRAM model with its
+behavioural core (``FUNCTIONAL`` defined). The testbench asserts every reset
+from time zero, releases each one away from any clock edge, and then drives
+idle lines on all four ports (``/I/`` in every lane), holds ``out_ready`` and
+``desc_ready`` at 1 and leaves the AXI master idle with ``s_axi_bready`` and
+``s_axi_rready`` at 0. The run lasts 600 core cycles.
+
+From the twentieth rising edge of its domain's clock after its reset pin is
+released, each control output is sampled at every falling edge and must be 0 or
+1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Outputs
+   * - ``core_clk``
+     - ``out_valid``, ``desc_valid``, ``scan_out``
+   * - ``axi_clk``
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+   * - ``rx_clk<p>``
+     - ``rx_verify<p>``, ``rx_respond<p>``
+
+A domain that was never sampled fails the run.
+
+Icarus 13 does not elaborate a procedural write to a packed two-dimensional
+array with two variable indices (``increment[port][index]`` in an
+``always_comb`` loop of ``core_regs``). The check fails on such RTL until the
+loop is written with generate loops or a flat index.
+
+The bad input (``make xcheck-bad``, or ``run.sh --missing-reset``) is a copy of
+``axi_slave.sv`` under ``build/checks/xcheck/missing_reset/`` without the reset
+of ``s_axi_rvalid``. With ``s_axi_rready`` at 0 nothing else sets that flop.
+``DESIGN_JSON`` points the script at another file list.
+
+Target checks
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Target
+     - Source
+     - Passes when
+   * - Outline 1.6:1, long side north
+     - ``die_um`` and ``core_um`` of ``reports/floorplan.txt``
+     - width above height and width / height within 1% of 1.6, for die and
+       core
+   * - Starting utilization 52%
+     - ``utilization_pct`` of the same report
+     - within 0.5 point of 52
+   * - Pin side and order
+     - ``scripts/check_floorplan.tcl`` on ``4_place.odb``
+     - the script passes, and its core size equals the report's within 0.01 um
+   * - Stop and restart
+     - ``tests/cases/stop`` and the stop run's bench log
+     - at least 20 clock stops of every port, a watchdog and a run of at most
+       50,000 core cycles, ``BENCH PASS``
+
+The core is sized from the synthesized area at 52% and 1.6:1, and its height is
+then rounded to whole rows of 3.78 um and its width to sites of 0.48 um. One
+row moves the ratio of a 1,880 um high core by 0.2% and its utilization by 0.1
+point. The die adds a margin of 10 um on each side, which lowers its ratio by
+about 0.6% (1.590 for a core of 1.598). Tolerances of 1% and 0.5 point cover
+both effects, while an outline of 1.55:1 or a utilization of 51% still fails.
+
+``check_floorplan.tcl`` belongs to the flow. Besides the pins it judges the
+SRAM placement, keep-outs, chains and routing layers, and any of its failures
+fails this target too.
+
+The stop run's log is the newest ``run.case=stop.log`` of a sign-off run under
+``build/`` that is younger than every RTL, testbench and stop case file.
+Without one, the script builds the testbench with Verilator as
+``tb/bench.mk`` does and runs ``+case=stop`` itself. The cycle count is the
+testbench's own line ``frames received ... in N core cycles``.
+
+The bad inputs (``make targets-check-bad``, or ``targets.py --bad``) are
+written to ``build/checks/targets/bad/``: the floorplan report with width and
+height exchanged, the placed database with ``rx_clk0`` and ``rx_rst_n0``
+exchanged, and the stop log with a count of 50,001 cycles.
+
+Bad-input results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scan-sim``
+     - chain 3 skips its first flop
+     - chain 3 fails, its pattern arrives intact after 1,828 cycles instead of
+       1,829; the other seven chains pass
+   * - ``xcheck``
+     - ``s_axi_rvalid`` without reset
+     - ``s_axi_arready`` and ``s_axi_rvalid`` are X from the twentieth
+       ``axi_clk`` cycle on; 548 unknown samples (run with the ``core_regs``
+       loop in generate form)
+   * - ``targets-check``
+     - exchanged width and height
+     - die 0.629:1 and core 0.626:1, long side east
+   * - ``targets-check``
+     - two pins exchanged
+     - ``check_floorplan: FAIL pin order: rx_rst_n0 where rx_clk0 belongs``
+   * - ``targets-check``
+     - stop run of 50,001 cycles
+     - stop and restart run fails
