@@ -104,6 +104,7 @@
       "+case=workload",
       "+case=latency",
       "+case=stop",
+      "+case=stop_cases",
       "+case=resets",
       "+case=conformance",
       "+case=backpressure",

@@ -259,7 +259,7 @@ other frame's vector is compared whole.
 Runs
 ----
 
-The seven runs take about 215,000 core cycles of traffic together. The cycle
+The eight runs take about 214,000 core cycles of traffic together. The cycle
 counts below are the model's, up to the last descriptor; the final register
 reads add about 2,500 cycles to each.
 
@@ -290,14 +290,24 @@ reads add about 2,500 cycles to each.
        printed as ``FIGURE express_latency_ns``.
      - Express latency of 115.2 ns, R3
    * - ``stop``
-     - 65,800
-     - Each port is stopped 20 times while the other three run at full load:
-       ``rx_rst_n`` low, clock stopped for 8 to 40 cycles, restarted, reset
-       released 16 cycles later. Most stops cut a continuation in mid-mPacket,
-       and some cut an express frame while the preempted frame waits between
-       its fragments. Port 0's first nine
-       stops place the reset at every receive cycle from T to T+8 after an
-       express terminate, with a preempted frame open. One stop of port 2 has
+     - 24,500
+     - Each port is stopped 20 times in turn, one stop every 180 receive
+       cycles, while the other three run at full line rate. At each stop the
+       continuation of a preemptable frame of 640 to 1,518 bytes is on the
+       line, after its first fragment and up to two express frames.
+       ``rx_rst_n`` goes low, the clock is stopped for 8 to 40 cycles and
+       restarted, and the reset is released 16 cycles later. The port is idle
+       for 110 cycles after the release and then resumes full load. The
+       generator checks that no stop meets another port's stop or idle
+       period.
+     - Stop/restart target within 50,000 cycles, including the final reads
+   * - ``stop_cases``
+     - 40,000
+     - Stops of special kinds, one every 290 receive cycles, with the other
+       ports at full load. Port 0 is reset at every receive cycle from T to
+       T+8 after an express terminate, with a preempted frame open. Ports 0
+       to 3 are stopped 14 times while an express frame is cut and the
+       preempted frame waits between its fragments. One stop of port 2 has
        ``out_ready`` low from before its queued frames until after the reset.
        Then every port is reset at T+4 and at T+5 after a preemptable
        terminate in each lane, and all four ports are held down together for
@@ -310,7 +320,7 @@ reads add about 2,500 cycles to each.
        sends 63 bytes and an mCRC, then a continuation of 62 bytes and the
        FCS, and port 3 a 65-byte express frame, each reset at T+4 and at T+5
        with ``/T/`` in every lane.
-     - Stop/restart target, R6, R1, model counterexamples 1, 3, 4, 6 and 7
+     - R6, R1, model counterexamples 1, 3, 4, 6 and 7
    * - ``resets``
      - 17,300
      - At full load on every port: ``core_rst_n`` for 10 cycles and later for
@@ -390,8 +400,12 @@ Marks and unchecked reads
      - Prefix
      - Cause
    * - ``stop``
+     - 0
+     - 80
+     - the frames cut by the 80 stops
+   * - ``stop_cases``
      - 8
-     - 108
+     - 52
      - stopped frames cut in mid-mPacket or closed at T+4 or earlier, and
        frames reset three or four cycles after their SMD-S, which may have
        published a word or not
@@ -410,8 +424,8 @@ In ``backpressure`` the good and refused counters of the classes that refuse
 frames (port 0 both classes, port 1 preemptable, port 2 express) are not
 compared, nor are the preemptable good, SMD-C without a frame and refused
 counters and the express overflow counter of port 3, because their values
-depend on ``DESC_DEPTH``. In ``stop`` the stopped counter of port 0 is not
-compared, because of its optional frames. Every other register read of every
+depend on ``DESC_DEPTH``. In ``stop_cases`` the stopped counter of port 0 is
+not compared, because of its optional frames. Every other register read of every
 run is compared.
 
 Self-checks
