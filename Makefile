@@ -26,7 +26,7 @@ test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-early: place
-	signoff run $(CONFIG) --early $(BUILD)/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/4_place.odb --out build/signoff-early
 
 signoff:
 	signoff run $(CONFIG)

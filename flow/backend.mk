@@ -38,7 +38,7 @@ clock-report: $(BUILD)/5_cts.odb
 	@status=0; for corner in slow fast; do \
 	  $(BACKEND_ENV) DB=$(DB) CORNER=$$corner $(if $(LATENCY_LIMIT),LATENCY_LIMIT=$(LATENCY_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
 	    timeout 1800 $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.$$corner.log 2>&1 || status=1; \
-	  grep -A8 '^clock ' $(BUILD)/logs/clock_report.$$corner.log || { tail -20 $(BUILD)/logs/clock_report.$$corner.log; status=1; }; \
+	  grep -A20 '^clock ' $(BUILD)/logs/clock_report.$$corner.log || { tail -20 $(BUILD)/logs/clock_report.$$corner.log; status=1; }; \
 	done; exit $$status
 
 # global and detailed routing, antennas and fill

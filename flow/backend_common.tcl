@@ -43,8 +43,7 @@ proc report_stage_timing {stage} {
 # latest and earliest clock arrival at the registers of each clock, worst corner
 proc report_clock_arrivals {} {
   set arrivals {}
-  foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */u_macro/*_CLK]] {
-    if {[string match *BIST_CLK [get_full_name $pin]]} continue
+  foreach pin [all_registers -clock_pins] {
     foreach clock [get_property $pin clocks] {
       dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
     }

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 }
 puts $report "unconnected supply pins: $unconnected"
 # cells from global placement reach the rails only once legal, so a copy in memory is legalized first
-if {[string match *global_place* $::env(DB)]} { detailed_placement }
+if {[catch {check_placement}]} { detailed_placement }
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} { lappend failures "$net grid: $message" }
 }

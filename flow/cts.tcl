@@ -10,9 +10,23 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_dont_use {sg13g2_dlygate*}
 
-# the root muxes and reader gates are dont_touch from synthesis, and the tree builder must move their clock inputs
+# the root muxes and reader gates are dont_touch from synthesis, and the tree and repairs must reach their pins
 set clock_cells [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_clock_mux.u_mux] [get_cells g_port*.u_reader.u_clock_gate.u_gate]]
 unset_dont_touch $clock_cells
+
+# scan_en reaches every scan flop, 14,600 loads. Case analysis holds it constant in both modes, so
+# repair_design leaves it alone unless the case is lifted while it buffers.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set loads [llength [$net getITerms]]
+  if {$loads > 9} { puts "net [$net getName] has $loads pins" }
+}
 
 # Clusters of at most 8 sinks keep every leaf within the kit's fanout limit. Long segments between
 # buffers keep the trunks from the north-edge pins to the far lanes short in levels.
@@ -31,15 +45,54 @@ clock_tree_synthesis \
 # core_clk port. The mux2_2 reaches its tree's root buffers over up to a millimetre, 0.75 ns at the slow
 # corner, so a buf_16 beside each mux takes that wire. It goes in after the tree, because the tree
 # builder stops at a buffer.
-foreach mux [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_clock_mux.u_mux]] {
-  set net [get_nets -of_objects [get_pins [get_full_name $mux]/X]]
-  set location [[sta::sta_to_db_inst $mux] getLocation]
-  set name [string map {. _ [ "" ] ""} [get_full_name $mux]]_root
-  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -buffer_name $name \
-    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0 - 4.0}]]
-  puts "domain root [get_full_name $mux] drives [get_full_name $net] through $name"
+proc buffer_after {driver cell name offset} {
+  set db_pin [sta::sta_to_db_pin $driver]
+  lassign [[$db_pin getInst] getLocation] x y
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $driver] -buffer_name $name \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - $offset}]]
+  foreach iterm [[$db_pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} { return [get_pins [[$iterm getInst] getName]/X] }
+  }
+  error "no buffer after [get_full_name $driver]"
 }
-set_dont_touch $clock_cells
+foreach mux [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_clock_mux.u_mux]] {
+  set name [string map {. _ [ "" ] ""} [get_full_name $mux]]_root
+  set root [buffer_after [get_pins -of_objects $mux -filter "direction == output"] sg13g2_buf_16 $name 4.0]
+  puts "domain root [get_full_name $mux] through [get_full_name $root]"
+}
+
+# In shift mode core_clk reaches every receive and AXI tree through the muxes' A1 legs. Taken from the
+# core tree's far end they make those domains a tree later than the core flops, so a buf_16 beside the
+# core_clk pin drives the five legs straight from the port.
+set port_net [[$block findBTerm core_clk] getNet]
+set test_net [odb::dbNet_create $block core_clk_test]
+$test_net setSigType CLOCK
+set test_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] core_clk_test_root]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+$test_root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 12000}]
+$test_root setPlacementStatus PLACED
+[$test_root findITerm A] connect $port_net
+[$test_root findITerm X] connect $test_net
+foreach mux [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_clock_mux.u_mux]] {
+  set leg [[sta::sta_to_db_inst $mux] findITerm A1]
+  $leg disconnect
+  $leg connect $test_net
+}
+
+# tree buffers that drove only the legs
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
 
 # the port budgets follow the tree, so the constraints are read again with propagated clocks
 set ::clock_tree_built 1
@@ -56,16 +109,12 @@ proc mean_arrival {clock} {
 }
 set target [expr {[mean_arrival core_clk] - 0.1}]
 set before [mean_arrival axi_clk]
-set location [[$block findInst u_axi_clock_mux_u_mux_root] getLocation]
-set location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0 - 8.0}]]
-set net [get_nets -of_objects [get_pins u_axi_clock_mux_u_mux_root/X]]
-insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name axi_clock_delay_1 -location $location
+set chain [buffer_after $root sg13g2_buf_4 axi_clock_delay 8.0]
 estimate_parasitics -placement
 set step [expr {[mean_arrival axi_clk] - $before}]
-set stages [expr {1 + max(0, int(ceil(($target - $before) / $step)) - 1)}]
+set stages [expr {max(1, int(ceil(($target - $before) / $step)))}]
 for {set stage 2} {$stage <= $stages} {incr stage} {
-  set net [get_nets -of_objects [get_pins axi_clock_delay_[expr {$stage - 1}]/X]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name axi_clock_delay_$stage -location $location
+  set chain [buffer_after $chain sg13g2_buf_4 axi_clock_delay 8.0]
 }
 estimate_parasitics -placement
 puts [format "axi_clk mean arrival %.3f ns with %d stages of %.3f ns, core_clk %.3f ns" \
@@ -86,6 +135,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 connect_supplies
+set_dont_touch $clock_cells
 
 estimate_parasitics -placement
 report_stage_timing cts

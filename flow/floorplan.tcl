@@ -94,8 +94,13 @@ foreach port {0 1 2 3} {
 }
 foreach inst [sram_instances] { $inst setPlacementStatus FIRM }
 
-# no rows under the srams and their halo
+# no rows under the srams and their halo, and a hard blockage that global placement honours too
 cut_rows -halo_width_x $sram_halo_um -halo_width_y $sram_halo_um
+set halo [expr {round($sram_halo_um * 1000)}]
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
 
 # channels beside the srams take few cells, so that the wires down to the lanes get through
 set array_east [expr {$east_x + $sram_width}]

@@ -42,6 +42,19 @@ proc new_net {name} {
   return [odb::dbNet_create $::block $name]
 }
 
+# a buffer beside the port's pin, driven from the given net; returns the buffer's output net
+proc port_buffer {net name bterm} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer_cell] $name]
+  [$buffer findITerm A] connect $net
+  set output [new_net $name]
+  [$buffer findITerm X] connect $output
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$::block getCoreArea]
+  $buffer setLocation [$box xMin] [expr {[$core yMax] - 3780}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # scan flops and their clock domains
 set flops {}
 set domain_of {}
@@ -152,11 +165,12 @@ set report [open $build/reports/scan_chains.txt w]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$input getNet]
-  if {$previous eq "NULL"} {
-    set previous [new_net "scan_in\[$chain\]"]
-    $input connect $previous
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [new_net "scan_in\[$chain\]"]
+    $input connect $port_net
   }
+  set previous [port_buffer $port_net "scan_in_buffer_$chain" $input]
   set previous_domain core_clk
   set previous_clock NULL
   set length 0
@@ -217,7 +231,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbNet_destroy $constant
     }
   }
-  $output connect $previous
+  $output connect [port_buffer $previous "scan_out_buffer_$chain" $output]
   lappend lengths $length
   puts $report "chain $chain length $length lockups $latches [join $path { }]"
 }

@@ -36,6 +36,7 @@ set sram_halo_um 4.0
 set scan_chains 8
 set lockup_latch sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
+set port_buffer_cell sg13g2_buf_4
 
 # power grid
 set row_height 3.78

@@ -4,3 +4,7 @@ place_2,4_place,98272,-0.930,-278.42,-0.653,,,,lockup latch at the launching flo
 place_3,4_place,98308,-0.123,-0.14,-0.621,,,,setup repair at placement; sram read path with two wire buffers
 place_4,4_place,92942,-0.233,-2.67,-0.440,0.0993,,3010279,capture flops at the B_DOUT pins; u_regs counter carry chain
 place_5,4_place,93850,0.062,0.00,-0.364,0.0994,,3018414,all clocks met at placement; flow unchanged from place_4
+place_6,4_place,94352,0.452,0.00,-0.398,0.0993,,3023076,RTL update; cells of global placement found in sram halos by check_floorplan
+place_7,4_place,94352,0.008,0.00,-0.398,0.0993,,3023246,scan port buffers; check_floorplan judges global placement after legalization in memory
+ci_1,4_1_global_place,87938,,,,,,,make flow-ci: ci checks and check_floorplan pass; signoff --early fails sdc without the scan port entries
+place_8,4_place,88078,0.432,0.00,-0.378,0.0999,,2901366,RTL at DESC_DEPTH 2; all clocks met at placement; check_floorplan passes

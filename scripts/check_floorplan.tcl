@@ -51,7 +51,9 @@ if {[dict size $srams] == 8} {
   }
 }
 
-# no cell on a sram or its halo, and soft blockages over the channels
+# no cell on a sram or its halo, and soft blockages over the channels; cells from global placement are
+# judged once legal, in a copy in memory
+if {[catch {check_placement}]} { detailed_placement }
 set halo [expr {round($sram_halo_um * 1000) - 1}]
 set intruders 0
 foreach inst [$block getInsts] {

@@ -22,24 +22,36 @@ if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set parasitics extracted
 } else {
+  # clock wires run on Metal3 to Metal5, as the tree was built
+  set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
   set parasitics placement
 }
 
-# clock pins of every flop, latch and sram port, each under the clock that reaches it
-set arrivals {}
-foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins] \
-               [get_pins -hierarchical */u_macro/*_CLK]] {
-  if {[string match *BIST_CLK [get_full_name $pin]]} continue
+# clock pins of every flop and latch, each under the clock that reaches it; the srams' apart
+proc clock_of {pin} {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} { error "[get_full_name $pin]: reached by [llength $clocks] clocks" }
-  dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+  return [get_name [lindex $clocks 0]]
+}
+set arrivals {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
+  dict lappend arrivals [clock_of $pin] [get_property $pin arrival_max_rise]
+}
+set macro_arrivals {}
+foreach sram [get_cells -filter "ref_name == $sram_master" *] {
+  foreach pin [get_pins -of_objects $sram] {
+    if {[lindex [split [get_full_name $pin] /] end] in {A_CLK B_CLK}} {
+      dict lappend macro_arrivals [clock_of $pin] [get_property $pin arrival_max_rise]
+    }
+  }
 }
 
 # insertion from the clock port through the root mux, and the spread of late arrivals
 set misses 0
 set report [open $build/reports/clock_report.$corner.txt w]
-set line [format "%-9s %-5s %7s %10s %10s %8s %s" clock corner sinks insertion earliest skew verdict]
+set line [format "%-9s %-5s %7s %10s %10s %8s %-7s %s" clock corner sinks insertion earliest skew verdict sram_clock_pins]
 puts $report $line
 puts $line
 foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk} {
@@ -53,13 +65,40 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk} {
     set verdict FAIL
     incr misses
   }
-  set line [format "%-9s %-5s %7d %10.3f %10.3f %8.3f %s" $clock $corner [llength $values] $latest $earliest $skew $verdict]
+  set macros ""
+  if {[dict exists $macro_arrivals $clock]} {
+    set macro_values [dict get $macro_arrivals $clock]
+    set macros [format "%d at %.3f to %.3f" [llength $macro_values] [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values]]
+  }
+  set line [format "%-9s %-5s %7d %10.3f %10.3f %8.3f %-7s %s" $clock $corner [llength $values] $latest $earliest $skew $verdict $macros]
+  puts $report $line
+  puts $line
+}
+# each sram read clock must not arrive later than the flops that capture its read data
+foreach sram [get_cells -filter "ref_name == $sram_master" *] {
+  set clock_arrival ""
+  set earliest_capture ""
+  foreach pin [get_pins -of_objects $sram] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {$port eq "B_CLK"} { set clock_arrival [get_property $pin arrival_max_rise] }
+    if {![string match B_DOUT* $port]} continue
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $load]] {
+        if {![string match */CLK [get_full_name $clock_pin]]} continue
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$earliest_capture eq "" || $arrival < $earliest_capture} { set earliest_capture $arrival }
+      }
+    }
+  }
+  set verdict [expr {$clock_arrival <= $earliest_capture ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr misses }
+  set line [format "%-40s B_CLK %.3f, earliest capture flop %.3f %s" [get_full_name $sram] $clock_arrival $earliest_capture $verdict]
   puts $report $line
   puts $line
 }
 puts $report "limits: insertion $latency_limit ns, skew $skew_limit ns; parasitics $parasitics; $database"
 close $report
 if {$misses} {
-  puts "clock report: $misses domains miss at the $corner corner"
+  puts "clock report: $misses misses at the $corner corner"
   exit 1
 }
