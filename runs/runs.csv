@@ -8,3 +8,6 @@ place_6,4_place,94352,0.452,0.00,-0.398,0.0993,,3023076,RTL update; cells of glo
 place_7,4_place,94352,0.008,0.00,-0.398,0.0993,,3023246,scan port buffers; check_floorplan judges global placement after legalization in memory
 ci_1,4_1_global_place,87938,,,,,,,make flow-ci: ci checks and check_floorplan pass; signoff --early fails sdc without the scan port entries
 place_8,4_place,88078,0.432,0.00,-0.378,0.0999,,2901366,RTL at DESC_DEPTH 2; all clocks met at placement; check_floorplan passes
+cts_1,5_cts,,0.269,0.00,0.078,,,,trees from place_5; insertion up to 3.24 ns and skew up to 1.55 ns at slow; repaired at both corners
+route_1,6_1_global_route,,,,,44049,,,FastRoute after 2 rounds at 0.1 adjustment; CUGR 1031; no detailed route
+cts_2,5_cts,,0.256,0.00,0.076,,,,trees from place_8; insertion up to 3.17 ns and skew up to 1.33 ns at slow; repaired at both corners
