@@ -3,9 +3,13 @@ design = "design.json"
 # 94,000 logic cells and eight SRAMs in one flat level: the checks get four times the usual time
 patience = 4
 
+# stage picks an earlier database for checks that need no routing (-D stage=5_cts)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mmr_frontend/synth.v"
-odb = "build/mmr_frontend/final.odb"
+odb = "build/mmr_frontend/$stage.odb"
 gds = "build/mmr_frontend/final.gds"
 
 [[mode]]
