@@ -38,6 +38,7 @@ proc flop_count {units} {
   return $count
 }
 
+# net names never repeat a cell's name, since a netlist cannot hold both
 proc new_net {name} {
   return [odb::dbNet_create $::block $name]
 }
@@ -46,7 +47,7 @@ proc new_net {name} {
 proc port_buffer {net name bterm} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer_cell] $name]
   [$buffer findITerm A] connect $net
-  set output [new_net $name]
+  set output [new_net ${name}_out]
   [$buffer findITerm X] connect $output
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set core [$::block getCoreArea]
@@ -185,12 +186,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
           set name "scan_lockup_${chain}_$latches"
           set latch [odb::dbInst_create $block $latch_master $name]
           set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-          set tie_net [new_net ${name}_tie]
+          set tie_net [new_net ${name}_high]
           [$tie findITerm L_HI] connect $tie_net
           [$latch findITerm RESET_B] connect $tie_net
           [$latch findITerm D] connect $previous
           [$latch findITerm GATE_N] connect $previous_clock
-          set previous [new_net $name]
+          set previous [new_net ${name}_q]
           [$latch findITerm Q] connect $previous
           # the latch sits at the launching flop, so the long hop to the next domain stays on the scan-only net
           lassign [$previous_flop getLocation] x y
