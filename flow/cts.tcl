@@ -59,6 +59,7 @@ foreach mux [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_cl
   set name [string map {. _ [ "" ] ""} [get_full_name $mux]]_root
   set root [buffer_after [get_pins -of_objects $mux -filter "direction == output"] sg13g2_buf_16 $name 4.0]
   puts "domain root [get_full_name $mux] through [get_full_name $root]"
+  if {[get_full_name $mux] eq "u_axi_clock_mux.u_mux"} { set axi_root $root }
 }
 
 # In shift mode core_clk reaches every receive and AXI tree through the muxes' A1 legs. Taken from the
@@ -109,7 +110,7 @@ proc mean_arrival {clock} {
 }
 set target [expr {[mean_arrival core_clk] - 0.1}]
 set before [mean_arrival axi_clk]
-set chain [buffer_after $root sg13g2_buf_4 axi_clock_delay 8.0]
+set chain [buffer_after $axi_root sg13g2_buf_4 axi_clock_delay 8.0]
 estimate_parasitics -placement
 set step [expr {[mean_arrival axi_clk] - $before}]
 set stages [expr {max(1, int(ceil(($target - $before) / $step)))}]

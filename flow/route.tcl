@@ -16,20 +16,11 @@ write_db $build/6_1_global_route.odb
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
-# repair at global route parasitics, then route again from scratch, which takes seconds
+# No repair at this stage: a second CUGR route in one session stops with GRT-0076, and FastRoute's
+# incremental pass over the CUGR routes had not ended after six minutes. Timing is judged after extraction.
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 puts $summary [format "global route: setup %.3f ns, hold %.3f ns" [expr {$setup_worst * 1e9}] [expr {$hold_worst * 1e9}]]
-if {$setup_worst < -0.05e-9 || $hold_worst < 0.0} {
-  repair_timing -setup -repair_tns 100 -max_passes 5
-  unset_dont_use {sg13g2_dlygate*}
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -allow_setup_violations
-  detailed_placement
-  connect_supplies
-  global_route -use_cugr -verbose
-  estimate_parasitics -global_routing
-  report_stage_timing global_route_repair
-}
 
 # antenna diodes on the global routes, and fill without decap cells before the detailed route
 repair_antennas sg13g2_antennanp -iterations 3
@@ -40,8 +31,6 @@ check_placement -verbose
 
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 \
   -droute_end_iter 30 \
   -verbose 1
 connect_supplies

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -36,9 +37,11 @@ stream = db.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top).copy_tree(layout.cell(top))
 
+# the SRAM's bit-cell periphery cells are empty in the kit's own layout
+empty_in_kit = re.compile(r"RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 errors = 0
 for cell in stream.each_cell():
-    if cell.is_empty() and cell.name != top:
+    if cell.is_empty() and cell.name != top and not empty_in_kit.match(cell.name):
         print(f"error: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top and cell.parent_cells() == 0:

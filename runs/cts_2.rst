@@ -33,5 +33,28 @@ rx_clk2    >+0.5    +0.085   >+0.5    +0.081
 rx_clk3    >+0.5    +0.256   >+0.5    +0.079
 ========== ======== ======== ======== ========
 
+Shift mode, checked in a session of its own with placement parasitics, misses
+hold by -0.378 ns (slow, 51 endpoints) and -0.253 ns (fast, 79 endpoints). Every
+one is a D input, which a scan flop does not capture while shifting. The worst
+are the first stages of the receive-to-core synchronizers.
+
+``make clock-report`` on this database (one corner a session):
+
+========== ========= ========= ========= =========
+clock      slow      slow      fast      fast
+           insertion skew      insertion skew
+========== ========= ========= ========= =========
+rx_clk0    2.064     0.968     1.014     0.481
+rx_clk1    2.297     1.311     1.188     0.720
+rx_clk2    2.750     1.499     1.353     0.703
+rx_clk3    2.873     1.333     1.457     0.646
+core_clk   3.149     1.172     1.612     0.730
+axi_clk    2.294     0.016     0.978     0.018
+========== ========= ========= ========= =========
+
+``B_CLK`` of ``E2`` and ``P2`` arrives 0.053 and 0.163 ns after their earliest
+capture flop at the slow corner, and five read clocks are late by up to 0.085 ns
+at the fast corner.
+
 Insertion and skew miss as in cts_1, for the same reason: each receive domain's
 registers spread over most of the die.

@@ -11,3 +11,5 @@ place_8,4_place,88078,0.432,0.00,-0.378,0.0999,,2901366,RTL at DESC_DEPTH 2; all
 cts_1,5_cts,,0.269,0.00,0.078,,,,trees from place_5; insertion up to 3.24 ns and skew up to 1.55 ns at slow; repaired at both corners
 route_1,6_1_global_route,,,,,44049,,,FastRoute after 2 rounds at 0.1 adjustment; CUGR 1031; no detailed route
 cts_2,5_cts,,0.256,0.00,0.076,,,,trees from place_8; insertion up to 3.17 ns and skew up to 1.33 ns at slow; repaired at both corners
+route_2,6_route,,-1.203,-11.16,-0.162,1230,98790,,CUGR global route; detailed route stopped after its first pass (shorts on Metal4 48449); no final database
+signoff_full_1,signoff,,,,,,,,SIGNOFF FAIL: lock design size bench coverage mutants goals pass; every check on the layout fails for want of final.odb
