@@ -85,7 +85,7 @@ number, 0 to 3.
      - out
      - 8
      - ``core_clk``
-     - Scan chain outputs, 0 in functional mode
+     - Scan chain outputs; in functional mode they follow the last flop of each chain
    * - ``out_valid``
      - out
      - 1

@@ -459,6 +459,12 @@ specification are not targeted. The exact point of overflow and the number of
 refused frames depend on the reader's read-ahead and on ``DESC_DEPTH``, and are
 checked only within the bounds above.
 
+``scan_out`` is not checked in functional mode. The RTL ties it to 0, but once
+the flow stitches the chains it follows the last flop of each chain, so an
+earlier assertion that it stays 0 failed every gate-level run of the stitched
+netlist and was removed together with that sentence of the specification. The
+chains themselves are checked by the scan shift simulation (doc/checks.rst).
+
 Code coverage
 ~~~~~~~~~~~~~
 
