@@ -31,6 +31,10 @@ signoff-early: place
 signoff:
 	signoff run $(CONFIG)
 
+# feed points of the IR check where the chip grid crosses the block's straps
+power-sources: $(BUILD)/3_pdn.odb
+	DB=$(BUILD)/3_pdn.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
 ci:
 	bash .ci/run
 
