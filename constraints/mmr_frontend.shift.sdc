@@ -56,8 +56,9 @@ set_max_delay -ignore_clock_latency 8.0 -from $resets
 set_false_path -hold -from $resets
 
 # scan enable holds every scan flop on its SCD input while shifting, so the
-# functional D input is not captured in this mode and its hold check is removed;
-# setup on D stays, functional mode times D fully, and the scan shift simulation
-# (scripts/scan_shift) shows every chain shifting through SCD
+# functional D input is not captured in this mode and its hold check from other
+# registers is removed; setup on D and hold from the ports stay, functional mode
+# times D fully, and the scan shift simulation (scripts/scan_shift) shows every
+# chain shifting through SCD
 set scan_flops [get_cells -hierarchical * -filter "ref_name =~ sg13g2_sdfrbpq*"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

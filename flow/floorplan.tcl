@@ -77,8 +77,10 @@ foreach inst [sram_instances] {
 }
 if {[dict size $srams] != 8} { error "expected 8 srams, found [dict size $srams]" }
 
+# the lanes share the height that the sram rows leave, so that the receive logic fits them
+set lane_um [expr {max($sram_lane_um, $row_height * floor(($core_height - 4 * $sram_height - $sram_halo_um) / 4 / $row_height))}]
 set array_width [expr {2 * $sram_width + $sram_channel_um}]
-set array_height [expr {4 * ($sram_lane_um + $sram_height)}]
+set array_height [expr {4 * ($lane_um + $sram_height)}]
 set core_column_x [expr {$core_x0 + $array_width + $sram_east_channel_um}]
 if {$array_height > $core_height || $core_column_x + 500.0 > $core_x1} {
   error "the sram array ($array_width x $array_height um) does not fit the core"
@@ -86,7 +88,7 @@ if {$array_height > $core_height || $core_column_x + 500.0 > $core_x1} {
 
 set east_x [expr {$core_x0 + $site_width * ceil(($sram_width + $sram_channel_um) / $site_width)}]
 foreach port {0 1 2 3} {
-  set top_y [expr {$core_y1 - $sram_lane_um - $port * ($sram_lane_um + $sram_height)}]
+  set top_y [expr {$core_y1 - $lane_um - $port * ($lane_um + $sram_height)}]
   set bottom_y [expr {$core_y0 + $row_height * floor(($top_y - $sram_height - $core_y0) / $row_height)}]
   # mirrored about x so that the pins on the macro's bottom edge face the lane above it
   place_macro -macro_name [[dict get $srams p$port] getName] -location [list $core_x0 $bottom_y] -orientation MX
@@ -192,6 +194,7 @@ foreach inst [$block getInsts] {
 set report [open $build/reports/floorplan.txt w]
 puts $report [format "die_um %.2f %.2f" $die_width $die_height]
 puts $report [format "core_um %.2f %.2f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts $report [format "lane_um %.2f" $lane_um]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]

@@ -13,3 +13,4 @@ route_1,6_1_global_route,,,,,44049,,,FastRoute after 2 rounds at 0.1 adjustment;
 cts_2,5_cts,,0.256,0.00,0.076,,,,trees from place_8; insertion up to 3.17 ns and skew up to 1.33 ns at slow; repaired at both corners
 route_2,6_route,,-1.203,-11.16,-0.162,1230,98790,,CUGR global route; detailed route stopped after its first pass (shorts on Metal4 48449); no final database
 signoff_full_1,signoff,,,,,,,,SIGNOFF FAIL: lock design size bench coverage mutants goals pass; every check on the layout fails for want of final.odb
+lanes_1,4_place,,-0.055,-0.19,-0.450,0.0993,,2900649,receive lanes held by placement regions; tree: rx insertion 1.76-2.59 ns met, rx skew 0.76-0.82 slow (sram write clocks early), core_clk 3.31/1.10 ns
