@@ -257,7 +257,9 @@ Floorplan
 The outline is derived from synthesis. With A the synthesized cell area
 including scan flops and M = 8 x 685.49 x 219.77 um2 = 1.205 mm2 of macros, the
 core area is (A + M) / 0.52 and the core is 1.6 times as wide as it is high.
-For A = 0.95 mm2 this gives 4.14 mm2, a core of about 2,575 x 1,610 um.
+At ``DESC_DEPTH`` = 2 synthesis gives A = 1.616 mm2, so the core is 5.42 mm2,
+2,946 x 1,841 um (run place_8). The plan's estimate of 0.95 mm2 was low because
+the flop count is 1.7 times the planned 7,800 (runs/sizing.rst).
 
 All signal pins are on the north edge in the order port 0, port 1, port 2,
 port 3, then ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
@@ -266,7 +268,11 @@ port 3, then ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
 
 The SRAMs form two columns of four rows in the west part of the core,
 unrotated and mirrored about the x axis (MX) so that their pins face north into
-a lane above each row. The express SRAM is the east one of each pair, nearer
+a lane above each row. The lanes take the height that the rows leave, 238 um
+each, because one port's receive logic (about 0.22 mm2) does not fit the
+150 um of the first plan. Placement holds each port's receive logic in a region
+over its lane that runs from the west edge of the core to x = 2,189 um, and the
+core units fill the column east of it (runs/lanes_1.rst). The express SRAM is the east one of each pair, nearer
 its reader. Port p's receive pipeline, its SRAM write registers and the capture
 flops of its two SRAMs sit in lane p, its descriptor FIFOs at the lane's east
 end. The core column lies east of the array under the output, descriptor and
@@ -280,10 +286,10 @@ Metal4, so only Metal5 and TopMetal1 cross them.
 
    * - Quantity
      - um
-   * - SRAM row pitch (219.77 + lane of 150)
-     - 370
-   * - four rows
-     - 1,479
+   * - SRAM row pitch (219.77 + lane of 238)
+     - 458
+   * - four rows (core height)
+     - 1,841
    * - SRAM columns (2 x 685.49 + 100)
      - 1,471
    * - array with east channel
