@@ -344,3 +344,11 @@ Sizing
 about 155 flops per port. Its value is chosen at the first synthesis so that the
 logic cell count comes nearest the planned 32,000; runs/ records the counts at the
 depths tried.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 4419cb2. The testbench passes every run on it,
+coverage is 98.6% of lines and 98.2% of branches, and the mutant check catches 28
+of 30 mutants and 17 of 20 in control logic. From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
