@@ -28,6 +28,25 @@ foreach net [$block getNets] {
   if {$loads > 9} { puts "net [$net getName] has $loads pins" }
 }
 
+# The tree builder balances every sink of a net against the trees behind it. The A1 legs of the root
+# muxes led it to the receive trees, and it delayed the core registers by 1.2 ns to match them, so the
+# legs are left off and driven after the tree. The SRAM clock pins go on a macro branch of their own
+# that arrives 0.7 ns before the lane flops, so they too are left off and hung on the register tree.
+set mux_legs {}
+foreach mux [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_clock_mux.u_mux]] {
+  set leg [[sta::sta_to_db_inst $mux] findITerm A1]
+  lappend mux_legs $leg
+  $leg disconnect
+}
+set sram_clocks {}
+foreach sram [sram_instances] {
+  foreach name {A_CLK B_CLK} {
+    set iterm [$sram findITerm $name]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
 # Clusters of at most 8 sinks keep every leaf within the kit's fanout limit. Long segments between
 # buffers keep the trunks from the north-edge pins to the far lanes short in levels.
 clock_tree_synthesis \
@@ -40,6 +59,67 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets \
   -apply_ndr none
+
+# clock net of the register behind an input, through buffers
+proc register_clock {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 3} { return "" }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[set clock [$inst findITerm CLK]] ne "NULL"} { return [$clock getNet] }
+    if {[set input [$inst findITerm A]] ne "NULL"} { return [register_clock $input [expr {$depth + 1}]] }
+  }
+  return ""
+}
+
+proc most_common {nets} {
+  set counts {}
+  foreach net $nets { if {$net ne ""} { dict incr counts $net } }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
+
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[[$iterm getInst] findITerm A] getNet] }
+  }
+  error "[$net getName] has no driver"
+}
+
+# A_CLK joins the leaf that clocks most of the SRAM's write registers, or its parent where the leaf is
+# full, so that the write clock arrives with the lane's flops. Hold at the write pins is repaired below.
+# B_CLK joins the parent of its capture flops' leaf, one buffer ahead of them.
+foreach {iterm net} $sram_clocks {
+  set sram [$iterm getInst]
+  set port [[$iterm getMTerm] getName]
+  set leaves {}
+  foreach pin [$sram getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {$port eq "A_CLK" && [string match A_* $name] && [$pin isInputSignal]} {
+      lappend leaves [register_clock $pin 0]
+    }
+    if {$port eq "B_CLK" && [string match B_DOUT* $name] && [$pin getNet] ne "NULL"} {
+      foreach load [[$pin getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set clock [[$load getInst] findITerm CLK]
+        if {$clock ne "NULL"} { lappend leaves [$clock getNet] }
+      }
+    }
+  }
+  set leaf [most_common $leaves]
+  if {$leaf eq ""} { error "[$sram getName]/$port: no register found on its pins" }
+  set hook $leaf
+  if {$port eq "B_CLK" || [clock_loads $leaf] >= 8} { set hook [parent_net $leaf] }
+  $iterm connect $hook
+  puts [format "%s/%s on %s (%d loads), %s before the tree" [$sram getName] $port [$hook getName] \
+    [clock_loads $hook] [$net getName]]
+}
 
 # Every domain is rooted at its own clock_mux (g_port[p].u_rx_clock_mux, u_axi_clock_mux) or at the
 # core_clk port. The mux2_2 reaches its tree's root buffers over up to a millimetre, 0.75 ns at the slow
@@ -74,30 +154,112 @@ $test_root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 12000}]
 $test_root setPlacementStatus PLACED
 [$test_root findITerm A] connect $port_net
 [$test_root findITerm X] connect $test_net
-foreach mux [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_clock_mux.u_mux]] {
-  set leg [[sta::sta_to_db_inst $mux] findITerm A1]
-  $leg disconnect
-  $leg connect $test_net
-}
-
-# tree buffers that drove only the legs
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-      if {$output ne "NULL"} { odb::dbNet_destroy $output }
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-}
+foreach leg $mux_legs { $leg connect $test_net }
 
 # the port budgets follow the tree, so the constraints are read again with propagated clocks
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.func.sdc
+estimate_parasitics -placement
+
+# Each reader's gated tree also reaches the capture flops at both of its SRAMs, up to 1.4 mm west of
+# the reader, and arrives there 0.5 ns after the reader's own flops and the core registers. Branches
+# that end well before the latest sink of their clock get one buffer ahead of them per pass, from the
+# root down, which narrows the spread at the cost of some insertion.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} { return $inst }
+  }
+  return ""
+}
+
+proc tree_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
+  return $iterm
+}
+
+set trim_margin 0.2
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set latest {}
+  set branch_latest {}
+  set branch_clock {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_name [lindex $clocks 0]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[set driver [tree_driver $net]] ne ""} {
+      if {![dict exists $branch_latest $driver] || $arrival > [dict get $branch_latest $driver]} {
+        dict set branch_latest $driver $arrival
+      }
+      dict set branch_clock $driver $clock
+      set net [[tree_input $driver] getNet]
+    }
+  }
+  set early {}
+  dict for {inst arrival} $branch_latest {
+    if {[dict get $latest [dict get $branch_clock $inst]] - $arrival > $trim_margin} { dict set early $inst 1 }
+  }
+  set delayed 0
+  foreach inst [dict keys $early] {
+    set input [tree_input $inst]
+    set parent [tree_driver [$input getNet]]
+    if {$parent ne "" && [dict exists $early $parent]} continue
+    lassign [$inst getLocation] x y
+    set load [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $load] -load_pins $load \
+      -buffer_name clock_trim -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts "clock trim pass $pass: $delayed branches delayed"
+  if {$delayed == 0} break
+}
+
+# B_CLK on the parent net arrives 0.3 ns ahead of its capture flops, which alone breaks the skew limit.
+# A buffer in front of it takes most of that back, and is removed again where B_CLK would then come
+# less than 0.05 ns before the earliest capture flop.
+set read_captures {}
+foreach sram [sram_instances] {
+  set pins {}
+  foreach pin [$sram getITerms] {
+    if {![string match B_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {[$load isInputSignal] && $clock ne "NULL"} { lappend pins [get_pins [[$load getInst] getName]/CLK] }
+    }
+  }
+  if {$pins ne ""} { dict set read_captures $sram $pins }
+}
+
+dict for {sram pins} $read_captures {
+  set clock_pin [get_pins [$sram getName]/B_CLK]
+  set box [[$sram findITerm B_CLK] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+    -buffer_name read_clock_delay -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 5.0}]]
+}
+estimate_parasitics -placement
+dict for {sram pins} $read_captures {
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  set arrival [get_property [get_pins [$sram getName]/B_CLK] arrival_max_rise]
+  set iterm [$sram findITerm B_CLK]
+  set delay_net [$iterm getNet]
+  set buffer [tree_driver $delay_net]
+  if {$arrival <= $earliest - 0.05} {
+    puts [format "%s/B_CLK %.3f ns, earliest capture flop %.3f ns" [$sram getName] $arrival $earliest]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delay_net
+  puts [format "%s/B_CLK stays on the parent net, %.3f ns with the buffer against %.3f ns" [$sram getName] $arrival $earliest]
+}
 estimate_parasitics -placement
 
 # axi_clk is timed with core_clk, but its tree of 98 sinks is far shorter than the core tree. A chain of
@@ -131,7 +293,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0.05 -max_passes 5
 unset_dont_use {sg13g2_dlygate*}
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 15 -allow_setup_violations
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose

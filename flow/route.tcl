@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 set summary [open $build/reports/route.txt w]
 
 # FastRoute with the IHP adjustments (0.65 Metal2, 0.5 Metal3, 0.15 above) still had 44,000 of vertical
-# overflow after 20 rip-up rounds, and as much with 0.1 on every layer. The CUGR router leaves about
-# 1,000 on the same placement in seconds, so it routes here without layer adjustments.
+# overflow after 20 rip-up rounds, and as much with 0.1 on every layer. The CUGR router leaves a few
+# thousand at most on the same placements in seconds, so it routes here without layer adjustments.
+utl::teeStringBegin
 global_route -use_cugr -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp {Total wire overflow:\s+(\d+)} $route_log -> overflow]} { error "no overflow figure from the global route" }
 write_db $build/6_1_global_route.odb
 
 estimate_parasitics -global_routing
@@ -20,7 +23,13 @@ report_stage_timing global_route
 # incremental pass over the CUGR routes had not ended after six minutes. Timing is judged after extraction.
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
-puts $summary [format "global route: setup %.3f ns, hold %.3f ns" [expr {$setup_worst * 1e9}] [expr {$hold_worst * 1e9}]]
+puts $summary [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow [expr {$setup_worst * 1e9}] [expr {$hold_worst * 1e9}]]
+
+# the detailed router cannot clear a global route that overflows, so the run stops here
+if {$overflow > 0} {
+  close $summary
+  error "global route overflow $overflow, no detailed route"
+}
 
 # antenna diodes on the global routes, and fill without decap cells before the detailed route
 repair_antennas sg13g2_antennanp -iterations 3

@@ -14,3 +14,6 @@ cts_2,5_cts,,0.256,0.00,0.076,,,,trees from place_8; insertion up to 3.17 ns and
 route_2,6_route,,-1.203,-11.16,-0.162,1230,98790,,CUGR global route; detailed route stopped after its first pass (shorts on Metal4 48449); no final database
 signoff_full_1,signoff,,,,,,,,SIGNOFF FAIL: lock design size bench coverage mutants goals pass; every check on the layout fails for want of final.odb
 lanes_1,4_place,,-0.055,-0.19,-0.450,0.0993,,2900649,receive lanes held by placement regions; tree: rx insertion 1.76-2.59 ns met, rx skew 0.76-0.82 slow (sram write clocks early), core_clk 3.31/1.10 ns
+cts_3,5_cts,,0.103,0.00,0.059,,,,trees from the lane placement; sram clock pins and mux legs kept off the tree builder and early branches delayed; insertion up to 2.57 ns and skew up to 0.58 ns at slow; B_CLK of P0 and P1 late at fast by 41 and 21 ps
+route_3,6_1_global_route,,-0.199,-1.20,-0.148,2480,,,CUGR on cts_3; stopped before detailed route for overflow; in scratch routability-driven placement left 673 and a wider core column 736
+signoff_cts_1,signoff,,,,,,,,-D stage=5_cts on cts_3: placement macros grid structure crossings equiv gatesim size pass; only their pending rows fail
