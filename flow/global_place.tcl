@@ -132,7 +132,9 @@ dict for {name boxes} $areas {
 }
 puts "$ungrouped cells in no area"
 
-global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+# routability mode inflates cells where the global router sees congestion: the
+# core column overflowed on Metal2 (2,139 without it, 673 with it, route_3)
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 foreach flop $captures { $flop setPlacementStatus PLACED }
 
 foreach group [$block getGroups] {
