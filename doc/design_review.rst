@@ -28,8 +28,8 @@ First review
        class, merges each continuation at that offset, holds the last four
        bytes of every mPacket until ``/T/``, and publishes only complete words
        before them.
-     - bench run ``conformance`` (99.1.5 B, 99.1.7 A to C with express frames
-       between fragments); Murphi model of the write pipeline
+     - bench runs ``errors`` (99.1.5 B, 99.1.7 A to C in every lane with express
+       frames between fragments) and ``conformance``; the write pipeline model
    * - R2
      - A streamed 1,518-byte frame leaves at the port's pace, about 602 core
        cycles, so 380 cycles cannot hold for it.
@@ -73,7 +73,7 @@ First review
        delivers every frame whose descriptor was written, ends each open frame
        with an error beat and a stopped descriptor, and only then raises
        ``flushed``.
-     - bench run ``stop_restart`` (resets at every receive cycle from T to T+8
+     - bench run ``stop_cases`` (resets at every receive cycle from T to T+8
        after an express terminate, a stop with ``out_ready`` low)
    * - R7
      - A core reset alone left the receive pointers ahead of the reset core
@@ -90,8 +90,8 @@ First review
      - serious
      - ``rx_events`` keeps a 4-bit Gray count per event, synchronized like the
        pointers, and ``core_regs`` adds the steps.
-     - bench run ``conformance`` (99.2.7) and ``backpressure`` (refusals);
-       counters read over AXI
+     - bench runs ``conformance`` (99.2.7), ``errors`` and ``backpressure``
+       (refusals); counters read over AXI
    * - R9
      - A Gray pointer from ``core_clk`` bounded to 12.8 ns can have two steps
        in flight.
@@ -137,8 +137,8 @@ Second review
        register, and a word is published a cycle after it is written, so a
        reset can only cancel a pending update. The core side waits four cycles
        before it takes its copies.
-     - bench run ``stop_restart``; recovery and removal in timing sign-off.
-       Zero-delay simulation cannot show the hazard itself.
+     - bench runs ``stop`` and ``stop_cases``; recovery and removal in timing
+       sign-off. Zero-delay simulation cannot show the hazard itself.
    * - S2
      - After a one-cycle ``core_rst_n`` the core side could take the old high
        ``port_up`` as the end of the handshake and replay old SRAM data.
@@ -154,7 +154,8 @@ Second review
      - The reader holds a full beat until a later word or the descriptor is
        visible. A frame closed with no stored byte produces only a
        descriptor.
-     - bench runs ``stop_restart`` and ``conformance``
+     - bench runs ``errors`` (mPackets cut within their first word) and
+       ``stop_cases``
    * - S4
      - Event counters gained the events from before a core reset or a port
        restart.
@@ -167,4 +168,4 @@ Second review
      - serious
      - A frame is at most 2,000 bytes. The 2,001st byte closes it as oversize
        with its first 2,000 bytes.
-     - bench run ``conformance`` (2,112-byte frame)
+     - bench run ``errors`` (frames of 2,001 to 2,112 bytes)
