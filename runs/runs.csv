@@ -17,3 +17,4 @@ lanes_1,4_place,,-0.055,-0.19,-0.450,0.0993,,2900649,receive lanes held by place
 cts_3,5_cts,,0.103,0.00,0.059,,,,trees from the lane placement; sram clock pins and mux legs kept off the tree builder and early branches delayed; insertion up to 2.57 ns and skew up to 0.58 ns at slow; B_CLK of P0 and P1 late at fast by 41 and 21 ps
 route_3,6_1_global_route,,-0.199,-1.20,-0.148,2480,,,CUGR on cts_3; stopped before detailed route for overflow; in scratch routability-driven placement left 673 and a wider core column 736
 signoff_cts_1,signoff,,,,,,,,-D stage=5_cts on cts_3: placement macros grid structure crossings equiv gatesim size pass; only their pending rows fail
+place_9,4_place,88078,0.111,0.00,-0.601,,,2254005,lane placement in routability mode; every clock met at placement; route not rerun
