@@ -18,3 +18,4 @@ cts_3,5_cts,,0.103,0.00,0.059,,,,trees from the lane placement; sram clock pins 
 route_3,6_1_global_route,,-0.199,-1.20,-0.148,2480,,,CUGR on cts_3; stopped before detailed route for overflow; in scratch routability-driven placement left 673 and a wider core column 736
 signoff_cts_1,signoff,,,,,,,,-D stage=5_cts on cts_3: placement macros grid structure crossings equiv gatesim size pass; only their pending rows fail
 place_9,4_place,88078,0.111,0.00,-0.601,,,2254005,lane placement in routability mode; every clock met at placement; route not rerun
+route_4,6_1_global_route,88078,0.101,0.00,-0.487,847,,,trees of cts_3 on place_9: core_clk 2.71 ns / 0.72 ns at slow; CUGR overflow 847; no detailed route
