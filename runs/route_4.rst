@@ -40,7 +40,7 @@ axi_clk    2.305 / 0.016    0.979 / 0.017
 ========== ================ ================
 
 ``B_CLK`` of P0 is 0.053 ns late at slow and 0.080 ns at fast, and that of E1
-0.028 ns at fast. The skew trim of cts_3 was tuned on the lanes_1 placement, and
-the readers' capture flops moved with routability mode. Not done: a tree tuned to
+0.028 ns at fast. The skew trim of cts_3 was tuned on the lanes_1 placement,
+which routability mode changed; the cause on this placement was not examined. Not done: a tree tuned to
 this placement, a map of where the 847 remain, and a placement with zero
 global-route overflow.
