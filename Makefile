@@ -28,8 +28,16 @@ test:
 signoff-early: place
 	signoff run $(CONFIG) --early $(BUILD)/4_place.odb --out build/signoff-early
 
-signoff:
-	signoff run $(CONFIG)
+# from a clean checkout: the flow to gds, every check of the command, then the project's own checks;
+# every step runs, and the target fails if any of them failed
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory clock-report DB=$(BUILD)/final.odb || status=1; \
+	DB=$(BUILD)/final.odb $(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory targets-check || status=1; \
+	exit $$status
 
 # feed points of the IR check where the chip grid crosses the block's straps
 power-sources: $(BUILD)/3_pdn.odb

@@ -300,7 +300,12 @@ Power grid
 
 Metal1 rails, Metal5 straps across the core and over the SRAMs, where they meet
 the SRAMs' Metal4 supply pins, and TopMetal1 straps north to south. The block's
-supply pins are the TopMetal1 straps. The chip grid is on TopMetal2 (VDD and VSS
+supply pins are the TopMetal1 straps. Each rail joins every TopMetal1 strap of
+its net through a via stack two cuts wide (0.7 um), so that the stacks leave
+Metal2 and Metal4 nearly free for the north-south buses. The Metal5 straps of
+the core lie midway between two rails and touch none of them, since a strap on
+a rail would bring a row of vias along its whole length, a wall across Metal2 to
+Metal4 (runs/route_5.rst). The chip grid is on TopMetal2 (VDD and VSS
 pairs every 100 um, east to west), and the IR analysis feeds the block only
 where those would cross the TopMetal1 straps. The static drop limit is 3% of the
 supply on each rail, all of it in this level (36 mV at 1.2 V).

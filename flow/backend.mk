@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report route gds route-picture backend signoff-full FORCE
+.PHONY: cts clock-report global-route route gds route-picture backend signoff-full handoff FORCE
 FORCE:
 
 # clock trees, timing repair at both corners
@@ -41,13 +41,30 @@ clock-report: $(BUILD)/5_cts.odb
 	  grep -A20 '^clock ' $(BUILD)/logs/clock_report.$$corner.log || { tail -20 $(BUILD)/logs/clock_report.$$corner.log; status=1; }; \
 	done; exit $$status
 
-# global and detailed routing, antennas and fill
-$(BUILD)/route.sha: $(BUILD)/5_cts.odb flow/route.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+# global route with repair, antennas and fill
+$(BUILD)/global_route.sha: $(BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
-$(BUILD)/final.odb: $(BUILD)/route.sha
-	$(call backend_tool,route,openroad,timeout 14400 $(BACKEND_OPENROAD) flow/route.tcl)
-	@cat $(BUILD)/reports/route.txt
+$(BUILD)/6_1_global_route.odb: $(BUILD)/global_route.sha
+	$(call backend_tool,global_route,openroad,timeout 7200 $(BACKEND_OPENROAD) flow/global_route.tcl)
+	@cat $(BUILD)/reports/global_route.txt $(BUILD)/reports/timing_global_route.txt
+
+global-route: $(BUILD)/6_1_global_route.odb
+
+# detailed route
+$(BUILD)/detail_route.sha: $(BUILD)/6_1_global_route.odb flow/detail_route.tcl $(BACKEND_COMMON) FORCE
+	$(backend_stamp)
+
+$(BUILD)/6_2_route.odb: $(BUILD)/detail_route.sha
+	$(call backend_tool,detail_route,openroad,timeout 14400 $(BACKEND_OPENROAD) flow/detail_route.tcl)
+
+# extraction, the route's figures and the final database
+$(BUILD)/final.sha: $(BUILD)/6_2_route.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(BUILD)/final.odb: $(BUILD)/final.sha
+	$(call backend_tool,final,openroad,ROUTED=6_2_route timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
+	@cat $(BUILD)/reports/route.txt $(BUILD)/reports/timing_route.txt
 
 route: $(BUILD)/final.odb
 
@@ -68,3 +85,16 @@ backend: $(BUILD)/final.gds runs/route_$(RUN).png
 # every check, on the final database and gds
 signoff-full: $(BUILD)/final.gds
 	signoff run signoff/mmr_frontend.toml -j $(THREADS) --out build/signoff-full
+
+# views for chip integration: gds, lef, liberty and spef per corner, netlist, constraints, pin order
+HANDOFF ?= build/handoff
+handoff: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	@for corner in slow fast; do \
+	  echo "handoff: $$corner"; \
+	  $(BACKEND_ENV) CORNER=$$corner OUT=$(HANDOFF) timeout 3600 $(BACKEND_OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff.$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/handoff.$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(HANDOFF)/mmr_frontend.gds
+	cp constraints/mmr_frontend.func.sdc constraints/mmr_frontend.shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)

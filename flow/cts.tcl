@@ -28,6 +28,26 @@ foreach net [$block getNets] {
   if {$loads > 9} { puts "net [$net getName] has $loads pins" }
 }
 
+# Placement puts each reader's clock gate beside the reader at the east end of its lane, but the
+# gate also clocks the capture flops of both SRAMs, up to 2.5 mm west. The clock then ran from the
+# core_clk pin east to the gate and back west, 4.8 mm for port 3 (2.71 ns at slow, route_4). At the
+# centre of its flops the gate leaves the shortest path from the pin to the farthest of them.
+foreach gate [get_cells g_port*.u_reader.u_clock_gate.u_gate] {
+  set inst [sta::sta_to_db_inst $gate]
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [[$iterm getInst] getLocation] }
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  # the row of the flop nearest that x, since the centre itself can fall on an SRAM
+  set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks { list [expr {abs([lindex $sink 0] - $x)}] [lindex $sink 1] }]] 0]
+  set y [lindex $nearest 1]
+  $inst setLocation $x $y
+  puts [format "%s to %.1f %.1f, the centre of %d flops" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $sinks]]
+}
+detailed_placement
+
 # The tree builder balances every sink of a net against the trees behind it. The A1 legs of the root
 # muxes led it to the receive trees, and it delayed the core registers by 1.2 ns to match them, so the
 # legs are left off and driven after the tree. The SRAM clock pins go on a macro branch of their own
@@ -59,6 +79,82 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets \
   -apply_ndr none
+
+# The gated tree's trunk runs to the centre of all its sinks, most of them reader flops in the core
+# column, and reaches the capture flops at the SRAMs from there, up to 2 mm round. Their leaf buffers
+# move to a spine of their own: a buf_16 at the gate and one at each SRAM's capture leaves.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc only_captures {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *.capture_data* [[$iterm getInst] getName]]} { return 0 }
+  }
+  return 1
+}
+
+proc new_clock_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# buffers of the old tree left with no load go, up to the first net that still has one
+proc remove_unloaded {name} {
+  set net [[ord::get_db_block] findNet $name]
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return } }
+    set driver [leaf_driver $net]
+    if {$driver eq ""} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set site 480
+foreach port {0 1 2 3} {
+  set gate [sta::sta_to_db_inst [get_cells g_port\[$port\].u_reader.u_clock_gate.u_gate]]
+  lassign [$gate getLocation] gate_x gate_y
+  set trunk [new_clock_buffer capture_clock_root_$port [[$gate findITerm GCLK] getNet] $gate_x [expr {$gate_y + 3780}]]
+  foreach class {e p} {
+    set leaves {}
+    foreach pin [[sta::sta_to_db_inst [get_cells g_port\[$port\].u_sram_$class.u_macro]] getITerms] {
+      if {![string match B_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      foreach load [[$pin getNet] getITerms] {
+        set clock [[$load getInst] findITerm CLK]
+        if {![$load isInputSignal] || $clock eq "NULL"} continue
+        set leaf [leaf_driver [$clock getNet]]
+        if {$leaf ne "" && [only_captures [$clock getNet]]} { dict set leaves $leaf 1 }
+      }
+    }
+    set leaves [dict keys $leaves]
+    set xs [lmap leaf $leaves { lindex [$leaf getLocation] 0 }]
+    set ys [lmap leaf $leaves { lindex [$leaf getLocation] 1 }]
+    set x [expr {$site * round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $site)}]
+    set branch [new_clock_buffer capture_clock_${class}$port $trunk $x [tcl::mathfunc::max {*}$ys]]
+    set old {}
+    foreach leaf $leaves {
+      set input [$leaf findITerm A]
+      lappend old [[$input getNet] getName]
+      $input disconnect
+      $input connect $branch
+    }
+    foreach name [lsort -unique $old] { remove_unloaded $name }
+    puts "port $port class $class: [llength $leaves] capture leaves on their own branch"
+  }
+}
 
 # clock net of the register behind an input, through buffers
 proc register_clock {iterm depth} {

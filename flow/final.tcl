@@ -1,0 +1,31 @@
+source flow/backend_common.tcl
+load_corners $build/$::env(ROUTED).odb
+set ::clock_tree_built 1
+read_sdc constraints/mmr_frontend.func.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set summary [open $build/reports/route.txt w]
+
+# drc markers of the detailed route, antennas and timing on extracted parasitics
+set markers 0
+set handle [open $build/reports/route_drc.rpt]
+foreach line [split [read $handle] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
+close $handle
+puts $summary "drc_markers $markers"
+puts $summary "antenna_nets [check_antennas -report_file $build/reports/antennas.txt]"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing route
+puts $summary [format "setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+close $summary
+
+write_db $build/final.odb
+write_def $build/final.def
