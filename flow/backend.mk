@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report global-route route gds route-picture backend signoff-full handoff FORCE
+.PHONY: cts clock-report global-route route timing-routed gds route-picture backend signoff-full handoff FORCE
 FORCE:
 
 # clock trees, timing repair at both corners
@@ -58,12 +58,20 @@ $(BUILD)/detail_route.sha: $(BUILD)/6_1_global_route.odb flow/detail_route.tcl $
 $(BUILD)/6_2_route.odb: $(BUILD)/detail_route.sha
 	$(call backend_tool,detail_route,openroad,timeout 14400 $(BACKEND_OPENROAD) flow/detail_route.tcl)
 
+# hold repair in both modes on extracted parasitics, with a new route of what it changed
+$(BUILD)/eco.sha: $(BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
+	$(call backend_tool,eco,openroad,timeout 7200 $(BACKEND_OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco.txt
+
 # extraction, the route's figures and the final database
-$(BUILD)/final.sha: $(BUILD)/6_2_route.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+$(BUILD)/final.sha: $(BUILD)/6_3_eco.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	$(call backend_tool,final,openroad,ROUTED=6_2_route timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
+	$(call backend_tool,final,openroad,ROUTED=6_3_eco timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
 	@cat $(BUILD)/reports/route.txt $(BUILD)/reports/timing_route.txt
 
 route: $(BUILD)/final.odb
@@ -98,3 +106,10 @@ handoff: $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(HANDOFF)/mmr_frontend.gds
 	cp constraints/mmr_frontend.func.sdc constraints/mmr_frontend.shift.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# routed timing per mode and corner, each in a session of its own
+timing-routed: $(BUILD)/final.odb
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(BACKEND_ENV) MODE=$$mode CORNER=$$corner timeout 3600 $(BACKEND_OPENROAD) flow/report_routed.tcl \
+	    > $(BUILD)/logs/timing_routed.$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/timing_routed.$$mode.$$corner.log; status=1; }; \
+	done; done; cat $(BUILD)/reports/timing_routed.*.txt; exit $$status

@@ -278,6 +278,7 @@ proc tree_input {inst} {
 }
 
 set trim_margin 0.2
+set on_spine {}
 for {set pass 1} {$pass <= 6} {incr pass} {
   set latest {}
   set branch_latest {}
@@ -289,16 +290,22 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set arrival [get_property $pin arrival_max_rise]
     if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
     set net [[sta::sta_to_db_pin $pin] getNet]
+    set chain {}
     while {[set driver [tree_driver $net]] ne ""} {
+      lappend chain $driver
       if {![dict exists $branch_latest $driver] || $arrival > [dict get $branch_latest $driver]} {
         dict set branch_latest $driver $arrival
       }
       dict set branch_clock $driver $clock
+      if {[string match capture_clock_* [$driver getName]]} { foreach inst $chain { dict set on_spine $inst 1 } }
       set net [[tree_input $driver] getNet]
     }
   }
+  # The capture spines are left as built. Their long wires are slower on the routes than in this
+  # estimate, and trim buffers chosen here put the capture flops 0.6 ns late at global route.
   set early {}
   dict for {inst arrival} $branch_latest {
+    if {[dict exists $on_spine $inst]} continue
     if {[dict get $latest [dict get $branch_clock $inst]] - $arrival > $trim_margin} { dict set early $inst 1 }
   }
   set delayed 0
@@ -380,6 +387,9 @@ puts [format "axi_clk mean arrival %.3f ns with %d stages of %.3f ns, core_clk %
   [mean_arrival axi_clk] $stages $step [expr {$target + 0.1}]]
 report_clock_arrivals
 report_stage_timing cts_tree
+
+# the port budgets are taken again against the finished tree
+read_sdc constraints/mmr_frontend.func.sdc
 
 # the clock nets' own slew and fanout
 repair_design

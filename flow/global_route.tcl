@@ -35,7 +35,9 @@ if {$overflow > 0} {
   error "global route overflow $overflow, see reports/congestion.rpt"
 }
 
+# the port budgets follow the tree as the global routes give it
 estimate_parasitics -global_routing
+read_sdc constraints/mmr_frontend.func.sdc
 report_stage_timing global_route_before_repair
 
 # repairs on the global routes, each followed by legalisation and an incremental route of what moved

@@ -17,8 +17,10 @@ yosys proc
 setattr -set keep 1 sync_2ff*/t:\$*dff* reset_sync*/t:\$*dff*
 setattr -set keep 1 clock_mux*/t:sg13g2_* clock_gate*/t:sg13g2_*
 
-# mapped per module, so that every gate keeps its unit's prefix after flattening
-synth -top $top -run :fine
+# Mapped per module, so that every gate keeps its unit's prefix after flattening. State machines keep
+# the encoding of the RTL: recoded one-hot, the lane aligners' line_state had no partner in the RTL,
+# and the comparison with the RTL left 2,562 registers unproved.
+synth -top $top -run :fine -nofsm
 synth -top $top -run fine:check -noabc
 opt -purge
 
