@@ -242,6 +242,20 @@ receive domain and the AXI domain has a root ``clock_mux`` that selects
 output whose enable is forced by ``scan_en``. Insertion delay including the root
 mux is at most 2.7 ns and skew at most 0.6 ns in every domain.
 
+The trees are built by ``flow/cts.tcl`` around the tree builder. Each domain
+is rooted at its ``clock_mux``, with a ``buf_16`` beside it for the wire to the
+tree. The mux legs that carry ``core_clk`` in test mode are driven from a
+``buf_16`` beside the ``core_clk`` pin. Each reader's ``clock_gate`` is moved to
+the middle of the flops it clocks, which span from the reader in the core
+column to the capture flops of both SRAMs 2.5 mm to the west. The capture flops'
+leaf buffers hang on a spine of their own, a ``buf_16`` at the gate and one at
+each SRAM, so that their clock does not run through the centre of the reader's
+tree. ``B_CLK`` joins the spine one buffer ahead of its capture flops and
+``A_CLK`` the leaf of the SRAM's write registers. Branches that end more than
+0.2 ns ahead of their clock's latest register get a buffer in front, and
+``axi_clk`` gets a chain of buffers that brings its mean arrival to that of
+``core_clk``, with which it is timed.
+
 Paths between domains are timed only where the domains are synchronous
 (``core_clk`` and ``axi_clk``). Each asynchronous crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` to 8.0 ns, the shorter of its two

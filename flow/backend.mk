@@ -55,15 +55,17 @@ global-route: $(BUILD)/6_1_global_route.odb
 $(BUILD)/detail_route.sha: $(BUILD)/6_1_global_route.odb flow/detail_route.tcl $(BACKEND_COMMON) FORCE
 	$(backend_stamp)
 
+# the detailed route is most of the run and runs alone, so it takes every core but one
+ROUTE_THREADS ?= 14
 $(BUILD)/6_2_route.odb: $(BUILD)/detail_route.sha
-	$(call backend_tool,detail_route,openroad,timeout 14400 $(BACKEND_OPENROAD) flow/detail_route.tcl)
+	$(call backend_tool,detail_route,openroad,THREADS=$(ROUTE_THREADS) timeout 14400 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
 # hold repair in both modes on extracted parasitics, with a new route of what it changed
 $(BUILD)/eco.sha: $(BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
-	$(call backend_tool,eco,openroad,timeout 7200 $(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call backend_tool,eco,openroad,THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco.txt
 
 # extraction, the route's figures and the final database
