@@ -9,8 +9,32 @@ Views
 -----
 
 ``make handoff`` builds the views from a clean checkout into build/handoff/:
-GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist,
-SPEF at each corner, and the SDC of both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``mmr_frontend.gds``
+     - the final layout with the kit's cell and SRAM layouts
+   * - ``mmr_frontend.lef``
+     - abstract with pins and obstructions
+   * - ``mmr_frontend.slow.lib``, ``mmr_frontend.fast.lib``
+     - timing views of the functional mode, one corner each
+   * - ``mmr_frontend.spef``
+     - parasitics extracted from the final database
+   * - ``mmr_frontend.v``, ``mmr_frontend.pg.v``
+     - final netlist, without and with supply pins
+   * - ``mmr_frontend.func.sdc``, ``mmr_frontend.shift.sdc``
+     - constraints of both modes
+   * - ``mmr_frontend.pins.csv``
+     - every pin with its position, west to east
+
+Each timing view is written in a session with only its own corner loaded, and
+without the port drivers of the SDC, so that the chip's own drivers are not
+counted twice. The kit's flow has one set of extraction rules, so one SPEF file
+serves both corners. The Liberty views model the block with the tree as built,
+so the clock latency at each port is part of every arc.
 
 Pin order
 ---------

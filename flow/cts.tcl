@@ -154,6 +154,11 @@ foreach port {0 1 2 3} {
     foreach name [lsort -unique $old] { remove_unloaded $name }
     puts "port $port class $class: [llength $leaves] capture leaves on their own branch"
   }
+
+  # the gate is a size-1 cell, 0.74 ns into its tree's wires at global route, so a buf_16 beside it drives them
+  set gated [[$gate findITerm GCLK] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$gated getName]] -buffer_name gate_drive_$port \
+    -net_name gate_drive_${port}_net -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0 - 3.78}]]
 }
 
 # clock net of the register behind an input, through buffers
@@ -297,12 +302,13 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         dict set branch_latest $driver $arrival
       }
       dict set branch_clock $driver $clock
-      if {[string match capture_clock_* [$driver getName]]} { foreach inst $chain { dict set on_spine $inst 1 } }
+      if {[string match capture_clock_* [$driver getName]] && ![string match capture_clock_root_* [$driver getName]]} {
+        foreach inst $chain { dict set on_spine $inst 1 }
+      }
       set net [[tree_input $driver] getNet]
     }
   }
-  # The capture spines are left as built. Their long wires are slower on the routes than in this
-  # estimate, and trim buffers chosen here put the capture flops 0.6 ns late at global route.
+  # A spine is delayed only at its root, so that its two SRAMs keep the same clock.
   set early {}
   dict for {inst arrival} $branch_latest {
     if {[dict exists $on_spine $inst]} continue

@@ -7,8 +7,6 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 \
   -droute_end_iter 40 \
   -verbose 1
 connect_supplies

@@ -61,8 +61,6 @@ if {$changed > 0} {
   repair_antennas sg13g2_antennanp -iterations 3
   detailed_route \
     -output_drc $build/reports/route_drc.rpt \
-    -bottom_routing_layer Metal2 \
-    -top_routing_layer TopMetal1 \
     -droute_end_iter 40 \
     -verbose 1
 }

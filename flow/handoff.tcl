@@ -10,9 +10,10 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.func.sdc
 
+# the platform has one set of extraction rules, so one parasitics file serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$top.$corner.spef
+if {$corner eq "slow"} { write_spef $out/$top.spef }
 
 # the timing view without the port drivers of the sdc, which it would count into every arc
 foreach port [all_inputs] { set_drive 0 $port }

@@ -22,3 +22,4 @@ route_4,6_1_global_route,88078,0.101,0.00,-0.487,847,,,trees of cts_3 on place_9
 route_5,6_1_global_route,88078,-0.063,-0.15,-0.326,0,,,Metal5 straps off the rails and narrow rail stacks; FastRoute without overflow in 30 s; stopped in repair for the new clock tree
 signoff_rtl_1,signoff,88078,,,,,,,rtl check: 2562 registers unproved after Yosys recoded line_state one-hot; synth -nofsm passes it on the synthesized netlist (88074 cells)
 place_10,4_place,88074,0.352,0.00,-0.591,,,2250552,grid without walls and synth -nofsm; core 2944.32 x 1840.86 um at 51.99%; every clock met at placement
+route_6,6_1_global_route,88074,0.055,0.00,0.030,0,,,place_10 with spine trees; FastRoute 0 overflow before and after repair; core_clk 2.713 ns / 1.134 ns at global route (spines early)
