@@ -3,6 +3,9 @@ load_corners $build/6_2_route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set block [ord::get_db_block]
 set summary [open $build/reports/eco.txt w]
 
@@ -20,9 +23,12 @@ proc net_shapes {} {
   return $shapes
 }
 
+# extracted once and read back, so that both corners carry the parasitics
 proc extracted_slack {label} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/eco.spef
+  read_spef $::build/eco.spef
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts $::summary [format "%s: setup %.3f ns, hold %.3f ns" $label $setup $hold]

@@ -15,6 +15,8 @@ puts $summary "drc_markers $markers"
 puts $summary "antenna_nets [check_antennas -report_file $build/reports/antennas.txt]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 report_stage_timing route
 puts $summary [format "setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 

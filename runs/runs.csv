@@ -23,3 +23,5 @@ route_5,6_1_global_route,88078,-0.063,-0.15,-0.326,0,,,Metal5 straps off the rai
 signoff_rtl_1,signoff,88078,,,,,,,rtl check: 2562 registers unproved after Yosys recoded line_state one-hot; synth -nofsm passes it on the synthesized netlist (88074 cells)
 place_10,4_place,88074,0.352,0.00,-0.591,,,2250552,grid without walls and synth -nofsm; core 2944.32 x 1840.86 um at 51.99%; every clock met at placement
 route_6,6_1_global_route,88074,0.055,0.00,0.030,0,,,place_10 with spine trees; FastRoute 0 overflow before and after repair; core_clk 2.713 ns / 1.134 ns at global route (spines early)
+cts_4,5_cts,88074,0.070,0.00,0.077,,,,reader gates at the middle of their flops, capture spines trimmed at the root, buf_16 after each gate; core_clk 2.641 ns / 0.566 ns on global-route parasitics (slow)
+route_7,6_1_global_route,88074,0.030,0.00,0.039,0,,,cts_4 trees: FastRoute 0 overflow; after repair setup +0.030 ns and hold +0.039 ns on global-route parasitics
