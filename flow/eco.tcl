@@ -47,6 +47,8 @@ set ::clock_tree_built 1
 foreach mode {func shift} {
   read_sdc constraints/mmr_frontend.$mode.sdc
   lassign [extracted_slack "$mode before"] setup hold
+  # slew, capacitance and fanout on the routed wires, once
+  if {$mode eq "func"} { repair_design }
   if {$hold < 0.0} {
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
   }
