@@ -28,8 +28,11 @@ check with ``FAIL``.
    * - ``make targets-check``
      - ``scripts/targets.py``
      - ``reports/floorplan.txt``, ``4_place.odb``, the stop run
+   * - ``make clock-report``
+     - ``scripts/clock_report.tcl``
+     - ``5_cts.odb`` or the database given as ``DB``, extracted where it is routed
    * - ``make checks``
-     - all three
+     - scan shift, four-state and target checks
      -
 
 Each target has a twin with the suffix ``-bad`` that runs its check on a bad
@@ -40,7 +43,7 @@ Scan shift simulation
 ---------------------
 
 The script takes the newest database from global placement on
-(``4_1_global_place.odb``, ``4_place.odb`` or a later stage) and the chain
+(``4_1_global_place.odb``, ``4_place.odb``, a later stage or ``final.odb``) and the chain
 lengths from the stitching report, which must not be newer than that database.
 OpenROAD writes the netlist, and ``cell_models.py`` writes a behavioural model
 of every cell in it from the slow Liberty file of the kit. Icarus simulates
@@ -194,3 +197,18 @@ Bad-input results
    * - ``targets-check``
      - stop run of 50,001 cycles
      - stop and restart run fails
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` reads one corner a session and the functional
+constraints with propagated clocks. On a routed database it extracts the
+parasitics; on an earlier one it estimates them from placement, with clock
+wires on Metal4 as the tree was built. For each domain it takes the latest
+arrival at any flop, latch or SRAM clock pin as the insertion delay, which
+counts the root mux, and the spread between the earliest and the latest as the
+skew. A domain fails above 2.7 ns or 0.6 ns, and an SRAM fails where its
+``B_CLK`` arrives after the earliest flop that captures its read data.
+``make clock-report`` runs the slow and the fast corner and fails if either
+does. ``LATENCY_LIMIT=1.0 make clock-report`` shows it failing on a limit that
+the tree misses.

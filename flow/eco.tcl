@@ -1,5 +1,6 @@
 source flow/backend_common.tcl
-load_corners $build/6_2_route.odb
+set mode $::env(MODE)
+load_corners $build/$::env(IN).odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -7,7 +8,7 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set block [ord::get_db_block]
-set summary [open $build/reports/eco.txt w]
+set summary [open $build/reports/eco.$mode.txt w]
 
 # pins and places of every signal net, to find the nets that the repair touches
 proc net_shapes {} {
@@ -23,35 +24,34 @@ proc net_shapes {} {
   return $shapes
 }
 
-# extracted once and read back, so that both corners carry the parasitics
-proc extracted_slack {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build/eco.spef
-  read_spef $::build/eco.spef
+proc worst_slack {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-  puts $::summary [format "%s: setup %.3f ns, hold %.3f ns" $label $setup $hold]
+  puts $::summary [format "%s %s: setup %.3f ns, hold %.3f ns" $::mode $label $setup $hold]
   return [list $setup $hold]
 }
 
-# Hold in both modes, on extracted parasitics. The shift mode clocks every domain from the core_clk pin
-# through the root muxes, so its hold paths differ from the functional ones. Its constraints are read
-# second: they replace the functional clocks on the core_clk pin, and the functional crossing
-# exceptions that remain name clocks that shift mode no longer has.
+# Hold on extracted parasitics, one mode a session: the shift mode clocks every domain from the core_clk
+# pin through the root muxes, so its hold paths differ from the functional ones. The functional session
+# also repairs slew, capacitance and fanout on the routed wires. Nets that a repair changes lose their
+# wires and get new global routes; the shift session routes them in detail with its own.
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
 unset_dont_use {sg13g2_dlygate*}
+
+# extracted and read back, so that both corners carry the parasitics, and the constraints read after
+# them, because the port budgets are taken against the clock arrivals that they give
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco.$mode.spef
+read_spef $build/eco.$mode.spef
 set ::clock_tree_built 1
-foreach mode {func shift} {
-  read_sdc constraints/mmr_frontend.$mode.sdc
-  lassign [extracted_slack "$mode before"] setup hold
-  # slew, capacitance and fanout on the routed wires, once
-  if {$mode eq "func"} { repair_design }
-  if {$hold < 0.0} {
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
-  }
+read_sdc constraints/mmr_frontend.$mode.sdc
+lassign [worst_slack before] setup hold
+if {$mode eq "func"} { repair_design }
+if {$hold < 0.0} {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 }
 detailed_placement
 set changed 0
@@ -61,20 +61,27 @@ dict for {name pins} [net_shapes] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr changed
 }
-puts $summary "nets rerouted $changed"
+puts $summary "$mode: nets with new pins or places $changed"
 global_route -end_incremental
 
-# the detailed route runs again only where the repair changed a net
-if {$changed > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route \
-    -output_drc $build/reports/route_drc.rpt \
-    -droute_end_iter 40 \
-    -verbose 1
+if {$mode eq "shift"} {
+  # every net without wires, from either session, is routed in detail
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { incr open }
+  }
+  puts $summary "nets to route $open"
+  if {$open > 0} {
+    repair_antennas sg13g2_antennanp -iterations 3
+    detailed_route \
+      -output_drc $build/reports/route_drc.rpt \
+      -droute_end_iter 40 \
+      -verbose 1
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  connect_supplies
+  check_placement -verbose
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-connect_supplies
-check_placement -verbose
-extracted_slack "shift after"
 close $summary
-write_db $build/6_3_eco.odb
+write_db $build/$::env(OUT).odb

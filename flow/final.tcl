@@ -1,7 +1,5 @@
 source flow/backend_common.tcl
 load_corners $build/$::env(ROUTED).odb
-set ::clock_tree_built 1
-read_sdc constraints/mmr_frontend.func.sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set summary [open $build/reports/route.txt w]
@@ -17,6 +15,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/mmr_frontend.func.sdc
 report_stage_timing route
 puts $summary [format "setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 

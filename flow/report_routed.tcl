@@ -5,11 +5,12 @@ set corner $::env(CORNER)
 # one corner and one mode a session, as the timing sign-off reads them
 foreach lef [list $tech_lef $cell_lef $sram_lef] { read_lef $lef }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_db $build/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/mmr_frontend.$mode.sdc
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/final.odb"}]
+# the port budgets are taken against the clock arrivals of the extracted layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc constraints/mmr_frontend.$mode.sdc
 
 set summary [open $build/reports/timing_routed.$mode.$corner.txt w]
 puts $summary [format "%-10s %-6s %-5s %9s %9s %9s %9s" clock mode corner setup_ns tns_ns hold_ns hold_tns]

@@ -28,7 +28,7 @@ done
 
 # newest stitched database: global placement or any later stage
 if [ -z "${DB:-}" ]; then
-  DB=$(ls -t "$BUILD"/4_1_global_place.odb "$BUILD"/[4-9]_*.odb 2>/dev/null | head -1 || true)
+  DB=$(ls -t "$BUILD"/4_1_global_place.odb "$BUILD"/[4-9]_*.odb "$BUILD"/final.odb 2>/dev/null | head -1 || true)
 fi
 [ -n "$DB" ] && [ -f "$DB" ] || fail "no stitched database (4_1_global_place.odb or later) in $BUILD"
 CHAINS_REPORT=$BUILD/reports/scan_chains.txt
