@@ -60,14 +60,13 @@ ROUTE_THREADS ?= 14
 $(BUILD)/6_2_route.odb: $(BUILD)/detail_route.sha
 	$(call backend_tool,detail_route,openroad,THREADS=$(ROUTE_THREADS) timeout 14400 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
-# hold repair in both modes on extracted parasitics, with a new route of what it changed
+# hold repair on extracted parasitics, with a new route of what it changed
 $(BUILD)/eco.sha: $(BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
-	$(call backend_tool,eco_func,openroad,MODE=func IN=6_2_route OUT=6_3_eco_func THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
-	$(call backend_tool,eco_shift,openroad,MODE=shift IN=6_3_eco_func OUT=6_3_eco THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
-	@cat $(BUILD)/reports/eco.func.txt $(BUILD)/reports/eco.shift.txt
+	$(call backend_tool,eco,openroad,THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco.txt
 
 # extraction, the route's figures and the final database
 $(BUILD)/final.sha: $(BUILD)/6_3_eco.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE

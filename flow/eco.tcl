@@ -1,6 +1,5 @@
 source flow/backend_common.tcl
-set mode $::env(MODE)
-load_corners $build/$::env(IN).odb
+load_corners $build/6_2_route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -8,7 +7,7 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set block [ord::get_db_block]
-set summary [open $build/reports/eco.$mode.txt w]
+set summary [open $build/reports/eco.txt w]
 
 # pins and places of every signal net, to find the nets that the repair touches
 proc net_shapes {} {
@@ -27,14 +26,10 @@ proc net_shapes {} {
 proc worst_slack {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-  puts $::summary [format "%s %s: setup %.3f ns, hold %.3f ns" $::mode $label $setup $hold]
+  puts $::summary [format "%s: setup %.3f ns, hold %.3f ns" $label $setup $hold]
   return [list $setup $hold]
 }
 
-# Hold on extracted parasitics, one mode a session: the shift mode clocks every domain from the core_clk
-# pin through the root muxes, so its hold paths differ from the functional ones. The functional session
-# also repairs slew, capacitance and fanout on the routed wires. Nets that a repair changes lose their
-# wires and get new global routes; the shift session routes them in detail with its own.
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
@@ -44,15 +39,23 @@ unset_dont_use {sg13g2_dlygate*}
 # them, because the port budgets are taken against the clock arrivals that they give
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.$mode.spef
-read_spef $build/eco.$mode.spef
+write_spef $build/eco.spef
+read_spef $build/eco.spef
 set ::clock_tree_built 1
-read_sdc constraints/mmr_frontend.$mode.sdc
+read_sdc constraints/mmr_frontend.func.sdc
+
+# In shift mode the AXI registers are clocked through the root mux and the axi_clk delay chain, up to
+# 0.33 ns after the mean arrival of scan_clk that the AXI inputs are held against (signoff on
+# 6_2_route, shift, slow). These inputs have 7 ns of setup to spare, so the functional repair
+# takes them 0.4 ns early, which gives them the hold delay that shift mode needs.
+set requests [get_ports {s_axi_awaddr[*] s_axi_awprot[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+  s_axi_bready s_axi_araddr[*] s_axi_arprot[*] s_axi_arvalid s_axi_rready}]
+set_input_delay {*}[at_mean_arrival axi_clk] -min -0.4 $requests
 lassign [worst_slack before] setup hold
-if {$mode eq "func"} { repair_design }
-if {$hold < 0.0} {
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
-}
+
+# slew, capacitance and fanout on the routed wires, then hold at both corners
+repair_design
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 detailed_placement
 set changed 0
 dict for {name pins} [net_shapes] {
@@ -61,27 +64,19 @@ dict for {name pins} [net_shapes] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr changed
 }
-puts $summary "$mode: nets with new pins or places $changed"
+puts $summary "nets with new pins or places $changed"
 global_route -end_incremental
 
-if {$mode eq "shift"} {
-  # every net without wires, from either session, is routed in detail
-  set open 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { incr open }
-  }
-  puts $summary "nets to route $open"
-  if {$open > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3
-    detailed_route \
-      -output_drc $build/reports/route_drc.rpt \
-      -droute_end_iter 40 \
-      -verbose 1
-  }
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  connect_supplies
-  check_placement -verbose
+# the detailed route runs again only where the repair changed a net
+if {$changed > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route \
+    -output_drc $build/reports/route_drc.rpt \
+    -droute_end_iter 40 \
+    -verbose 1
 }
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement -verbose
 close $summary
-write_db $build/$::env(OUT).odb
+write_db $build/6_3_eco.odb
