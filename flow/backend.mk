@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report global-route route timing-routed gds route-picture backend signoff-full handoff FORCE
+.PHONY: cts clock-report global-route route eco timing-routed gds route-picture backend signoff-full handoff FORCE
 FORCE:
 
 # clock trees, timing repair at both corners
@@ -68,12 +68,15 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
 	$(call backend_tool,eco,openroad,THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco.txt
 
-# extraction, the route's figures and the final database
-$(BUILD)/final.sha: $(BUILD)/6_3_eco.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+eco: $(BUILD)/6_3_eco.odb
+
+# extraction, the route's figures and the final database; the hold ECO does not finish yet
+# (runs/route_7.rst), so the final database is the detailed route's
+$(BUILD)/final.sha: $(BUILD)/6_2_route.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	$(call backend_tool,final,openroad,ROUTED=6_3_eco timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
+	$(call backend_tool,final,openroad,ROUTED=6_2_route timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
 	@cat $(BUILD)/reports/route.txt $(BUILD)/reports/timing_route.txt
 
 route: $(BUILD)/final.odb

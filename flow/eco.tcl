@@ -33,6 +33,30 @@ proc worst_slack {label} {
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
+
+# A capture flop that the tree builder clustered with other sinks stays off its SRAM's spine, and one of
+# them hung on a 950 um branch with a clock slew of 191 ps at the typical corner (signoff on 6_2_route).
+# Such flops move to the spine branch of their SRAM.
+foreach sram [sram_instances] {
+  regexp {g_port\\?\[([0-3])\\?\]\.u_sram_([ep])\.} [$sram getName] -> port class
+  set spine [$block findNet capture_clock_${class}${port}_net]
+  if {$spine eq "NULL"} { error "no spine net for [$sram getName]" }
+  foreach pin [$sram getITerms] {
+    if {![string match B_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {![$load isInputSignal] || $clock eq "NULL" || [$clock getNet] eq $spine} continue
+      set leaf_ok 1
+      foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match *.capture_data* [[$iterm getInst] getName]]} { set leaf_ok 0 }
+      }
+      if {$leaf_ok} continue
+      $clock disconnect
+      $clock connect $spine
+      puts $summary "[[$load getInst] getName] moved to [$spine getName]"
+    }
+  }
+}
 unset_dont_use {sg13g2_dlygate*}
 
 # extracted and read back, so that both corners carry the parasitics, and the constraints read after
@@ -60,18 +84,34 @@ detailed_placement
 set changed 0
 dict for {name pins} [net_shapes] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr changed
 }
 puts $summary "nets with new pins or places $changed"
 global_route -end_incremental
 
-# the detailed route runs again only where the repair changed a net
+# Wires kept on ports whose nets the repair split made the detailed router stop (DRT-1010, a
+# non-orthogonal wire at a north-edge pin). Every signal wire goes, and the detailed route runs
+# again on the global routes, which the repair kept up to date.
 if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   repair_antennas sg13g2_antennanp -iterations 3
   detailed_route \
-    -output_drc $build/reports/route_drc.rpt \
+    -output_drc $build/reports/eco_drc.rpt \
+    -droute_end_iter 40 \
+    -verbose 1
+}
+
+# diodes where the detailed routes still break the antenna rule (42 nets on 6_2_route), then a new route
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas]
+  puts $summary "antenna nets after route $round: $violations"
+  if {$violations == 0} break
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
     -droute_end_iter 40 \
     -verbose 1
 }
