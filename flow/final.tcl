@@ -4,6 +4,10 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set summary [open $build/reports/route.txt w]
 
+# written before the extraction, which drops the router's patches and leaves their wires under minimum area
+write_db $build/final.odb
+write_def $build/final.def
+
 # drc markers of the detailed route, antennas and timing on extracted parasitics
 set markers 0
 set handle [open $build/reports/route_drc.rpt]
@@ -28,6 +32,3 @@ foreach inst [$block getInsts] {
 }
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 close $summary
-
-write_db $build/final.odb
-write_def $build/final.def

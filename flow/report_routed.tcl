@@ -9,6 +9,8 @@ read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/final.odb"}]
 # the port budgets are taken against the clock arrivals of the extracted layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/reports/routed.$mode.$corner.spef
+read_spef $build/reports/routed.$mode.$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.$mode.sdc
 
