@@ -18,8 +18,11 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+  # the extracted parasitics reach the timer only when they are read back
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/reports/clock_report.$corner.spef
+  read_spef $build/reports/clock_report.$corner.spef
   set parasitics extracted
 } else {
   # clock wires run on Metal3 to Metal5, as the tree was built
