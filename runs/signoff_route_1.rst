@@ -1,0 +1,37 @@
+signoff_route_1: routing rules and DRC with the router's patches
+=================================================================
+
+After ``flow/final.tcl`` was changed to write the database and the DEF before
+extraction, ``final.odb`` and ``final.gds`` were written again from the same
+detailed route (``6_2_route.odb`` of route_7), and
+
+.. code-block:: text
+
+   signoff run signoff/mmr_frontend.toml -j 6 --only routing,drc --out build/signoff-route
+
+judged them.
+
+``routing`` passes every rule item. The minimum-area faults of signoff_full_2
+(17,134 on Metal2, 1,776 on Metal3, 598 on Metal4) and its Metal3 spacing
+fault are gone, so they came from the missing patches.
+
+``drc`` runs the kit's deck in nine parts. Six had finished when this was
+written, each with no marker:
+
+========== ========== =========
+part       finished   markers
+========== ========== =========
+wells      16:08      0
+front end  16:27      0
+back end   16:32      0
+extra 1    15:54      0
+extra 2    16:15      0
+extra 5    16:53      0
+extra 0    running since 15:28
+extra 3    running since 16:33
+extra 4    running since 15:28
+========== ========== =========
+
+The check has no verdict until the last three parts end, so ``drc`` stays in
+signoff/pending. The time of a 5.5 mm2 core with fill is in line with the
+deck's own estimate of over an hour for the extra rules on a large die.
