@@ -65,7 +65,7 @@ $(BUILD)/eco.sha: $(BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEN
 	$(backend_stamp)
 
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
-	$(call backend_tool,eco,openroad,THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call backend_tool,eco,openroad,THREADS=$(ROUTE_THREADS) timeout 14400 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco.txt
 
 eco: $(BUILD)/6_3_eco.odb

@@ -93,4 +93,4 @@ The hold ECO on this database stopped twice in its detailed route (DRT-1010, a
 non-orthogonal wire at a north-edge pin on a net that the repair had split), so
 ``final.odb`` is the detailed route's, and every miss above stands in
 signoff/pending. The ECO now removes every signal wire after its repairs and
-routes again on the updated global routes (route_8).
+routes again on the updated global routes (eco_1).

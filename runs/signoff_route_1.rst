@@ -15,7 +15,7 @@ judged them.
 (17,134 on Metal2, 1,776 on Metal3, 598 on Metal4) and its Metal3 spacing
 fault are gone, so they came from the missing patches.
 
-``drc`` runs the kit's deck in nine parts. Six had finished when this was
+``drc`` runs the kit's deck in nine parts. Eight had finished when this was
 written, each with no marker:
 
 ========== ========== =========
@@ -27,11 +27,11 @@ back end   16:32      0
 extra 1    15:54      0
 extra 2    16:15      0
 extra 5    16:53      0
+extra 3    17:13      0
+extra 4    17:24      0
 extra 0    running since 15:28
-extra 3    running since 16:33
-extra 4    running since 15:28
 ========== ========== =========
 
-The check has no verdict until the last three parts end, so ``drc`` stays in
+The check has no verdict until the last part ends, so ``drc`` stays in
 signoff/pending. The time of a 5.5 mm2 core with fill is in line with the
 deck's own estimate of over an hour for the extra rules on a large die.
