@@ -20,16 +20,30 @@ Changes to ``flow/cts.tcl``, each tried in a scratch build on the same
 placement and judged on global-route parasitics (FastRoute, then
 ``estimate_parasitics -global_routing``), slow corner:
 
-================================================================== ============ ======== ============
-tree                                                                latest (ns)  skew     note
-================================================================== ============ ======== ============
-gate at the middle of its flops, tree builder alone                 2.675 [1]_   0.630 [1]_ placement estimate
-capture spine, every early branch trimmed                           2.845        \-       trim buffers in front of the spine, core_clk setup -0.624
-capture spine, spine left untrimmed (route_6)                       2.713        1.134    spines 0.5 ns early
-spine trimmed at its root, a buf_16 driving each gate's tree        2.641        0.566    this run
-================================================================== ============ ======== ============
+.. list-table::
+   :header-rows: 1
 
-.. [1] placement estimate, not global route
+   * - tree
+     - latest (ns)
+     - skew (ns)
+     - note
+   * - gate at the middle of its flops, tree builder alone
+     - 2.675
+     - 0.630
+     - placement estimate, not global route
+   * - capture spine, every early branch trimmed
+     - 2.845
+     - not read
+     - trim buffers in front of the spine, core_clk setup -0.624 ns
+   * - capture spine, spine left untrimmed (route_6)
+     - 2.713
+     - 1.134
+     - spines 0.5 ns early
+   * - spine trimmed at its root, a buf_16 driving each gate's tree
+     - 2.641
+     - 0.566
+     - this run
+
 
 The last is the committed tree:
 

@@ -29,7 +29,7 @@ extra 2    16:15      0
 extra 5    16:53      0
 extra 3    17:13      0
 extra 4    17:24      0
-extra 0    running since 15:28
+extra 0    running    not yet
 ========== ========== =========
 
 The check has no verdict until the last part ends, so ``drc`` stays in
