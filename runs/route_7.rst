@@ -94,3 +94,12 @@ non-orthogonal wire at a north-edge pin on a net that the repair had split), so
 ``final.odb`` is the detailed route's, and every miss above stands in
 signoff/pending. The ECO now removes every signal wire after its repairs and
 routes again on the updated global routes (eco_1).
+
+Hand-off views
+--------------
+
+``make handoff`` on this final database wrote every view into build/handoff:
+the GDS (133 MB), the LEF abstract (2964.48 x 1863.54 um), timing views at the
+slow and fast corners, one SPEF, the netlist with and without supply pins,
+both SDC files and the pin list (582 pins on the north edge). The views were
+not read back by another tool.
