@@ -101,5 +101,6 @@ Hand-off views
 ``make handoff`` on this final database wrote every view into build/handoff:
 the GDS (133 MB), the LEF abstract (2964.48 x 1863.54 um), timing views at the
 slow and fast corners, one SPEF, the netlist with and without supply pins,
-both SDC files and the pin list (582 pins on the north edge). The views were
+both SDC files and the pin list (582 signal pins, all on the north edge, and
+the two supplies). The views were
 not read back by another tool.
