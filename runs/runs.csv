@@ -29,3 +29,4 @@ route_7,6_2_route,88074,0.035,0.00,-0.330,0,0,1794991,detailed route in 5 passes
 signoff_full_2,signoff,88074,0.035,0.00,-0.330,0,,,first routed sign-off: 23 checks pass; antenna electrical slack clocks routing fail; stopped in drc (patches dropped by extraction)
 signoff_route_1,signoff,88074,,,,,,,routing passes on the database with patches; drc: no marker in 6 of 9 parts, 3 still running
 eco_1,6_3_eco,88074,,,,0,,,hold ECO: 146 hold buffers, full reroute 32428 to 0, antenna rounds 48 then 4 nets; stopped by its 2-hour time-out in the last reroute
+signoff_goals_1,signoff,88074,,,,,,,goals met (drain 371 cycles, latency 107.2 ns); no [[fault]] listed
