@@ -27,6 +27,6 @@ cts_4,5_cts,88074,0.070,0.00,0.077,,,,reader gates at the middle of their flops,
 route_7,6_1_global_route,88074,0.030,0.00,0.039,0,,,cts_4 trees: FastRoute 0 overflow; after repair setup +0.030 ns and hold +0.039 ns on global-route parasitics
 route_7,6_2_route,88074,0.035,0.00,-0.330,0,0,1794991,detailed route in 5 passes and 26 min on 14 threads; signoff slack on it; clocks within 2.7/0.6 ns at both corners; 42 antenna nets
 signoff_full_2,signoff,88074,0.035,0.00,-0.330,0,,,first routed sign-off: 23 checks pass; antenna electrical slack clocks routing fail; stopped in drc (patches dropped by extraction)
-signoff_route_1,signoff,88074,,,,,,,routing passes on the database with patches; drc: no marker in 6 of 9 parts, 3 still running
+signoff_route_1,signoff,88074,,,,,0,,routing and drc pass on the database and GDS with patches (drc 10852 s)
 eco_1,6_3_eco,88074,,,,0,,,hold ECO: 146 hold buffers, full reroute 32428 to 0, antenna rounds 48 then 4 nets; stopped by its 2-hour time-out in the last reroute
 signoff_goals_1,signoff,88074,,,,,,,goals met (drain 371 cycles, latency 107.2 ns); no [[fault]] listed

@@ -15,8 +15,8 @@ judged them.
 (17,134 on Metal2, 1,776 on Metal3, 598 on Metal4) and its Metal3 spacing
 fault are gone, so they came from the missing patches.
 
-``drc`` runs the kit's deck in nine parts. Eight had finished when this was
-written, each with no marker:
+``drc`` passes: the kit's deck, run in nine parts, found no marker in any of
+them (10,852 s in all; density is not checked for a block):
 
 ========== ========== =========
 part       finished   markers
@@ -29,9 +29,9 @@ extra 2    16:15      0
 extra 5    16:53      0
 extra 3    17:13      0
 extra 4    17:24      0
-extra 0    running    not yet
+extra 0    18:19      0
 ========== ========== =========
 
-The check has no verdict until the last part ends, so ``drc`` stays in
-signoff/pending. The time of a 5.5 mm2 core with fill is in line with the
-deck's own estimate of over an hour for the extra rules on a large die.
+The pending row of ``drc`` is removed. Three hours for a 5.5 mm2 core with
+fill is in line with the deck's own estimate of over an hour for the extra
+rules on a large die, and is most of a sign-off run.
