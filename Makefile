@@ -29,10 +29,12 @@ signoff-early: place
 	signoff run $(CONFIG) --early $(BUILD)/4_place.odb --out build/signoff-early
 
 # from a clean checkout: the flow to gds, every check of the command, then the project's own checks;
-# every step runs, and the target fails if any of them failed
+# every step runs, and the target fails if any of them failed; SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv (a run of record, not in CI)
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff-full || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory clock-report DB=$(BUILD)/final.odb || status=1; \
 	DB=$(BUILD)/final.odb $(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
