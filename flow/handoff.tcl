@@ -13,7 +13,10 @@ read_sdc constraints/mmr_frontend.func.sdc
 # the platform has one set of extraction rules, so one parasitics file serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-if {$corner eq "slow"} { write_spef $out/$top.spef }
+# the extracted parasitics reach timing only when read back from the file
+write_spef $out/$top.$corner.spef
+read_spef $out/$top.$corner.spef
+if {$corner eq "slow"} { file rename -force $out/$top.$corner.spef $out/$top.spef } else { file delete $out/$top.$corner.spef }
 
 # the timing view without the port drivers of the sdc, which it would count into every arc
 foreach port [all_inputs] { set_drive 0 $port }
