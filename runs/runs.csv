@@ -30,3 +30,5 @@ signoff_full_2,signoff,88074,0.035,0.00,-0.330,0,,,first routed sign-off: 23 che
 signoff_route_1,signoff,88074,,,,,0,,routing and drc pass on the database and GDS with patches (drc 10852 s)
 eco_1,6_3_eco,88074,,,,0,,,hold ECO: 146 hold buffers, full reroute 32428 to 0, antenna rounds 48 then 4 nets; stopped by its 2-hour time-out in the last reroute
 signoff_goals_1,signoff,88074,,,,,,,goals met (drain 371 cycles, latency 107.2 ns); no [[fault]] listed
+eco_2,6_3_eco,88074,0.281,0.00,0.038,0,0,1804011,hold ECO to its end (2 h 52 min on 6 threads): 5 leaves and 146 hold buffers; reroute 32428 to 0; antenna rounds 48 and 4 nets; 0 antenna nets after
+signoff_eco_1,signoff,88074,0.108,0.00,-0.004,,,,partial run on 6_3_eco (no gds checks): slack antenna clocks routing pass except one 4 ps shift hold; electrical 12 items (leaf fanout 12, 349 fF)
