@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report global-route route eco timing-routed gds route-picture backend signoff-full handoff FORCE
+.PHONY: cts clock-report global-route route eco eco-fix timing-routed gds route-picture backend signoff-full handoff FORCE
 FORCE:
 
 # clock trees, timing repair at both corners
@@ -69,6 +69,17 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
 	@cat $(BUILD)/reports/eco.txt
 
 eco: $(BUILD)/6_3_eco.odb
+
+# second round on the routed ECO database: leaves over the fanout limit, scan-in hold, and the
+# capacitance and slew left by the new wires, rerouting only the nets that changed
+$(BUILD)/eco_fix.sha: $(BUILD)/6_3_eco.odb flow/eco_fix.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(BUILD)/6_4_eco_fix.odb: $(BUILD)/eco_fix.sha
+	$(call backend_tool,eco_fix,openroad,THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_fix.tcl)
+	@cat $(BUILD)/reports/eco_fix.txt
+
+eco-fix: $(BUILD)/6_4_eco_fix.odb
 
 # extraction, the route's figures and the final database; the hold ECO does not finish yet
 # (runs/route_7.rst), so the final database is the detailed route's
