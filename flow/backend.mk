@@ -71,7 +71,8 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
 eco: $(BUILD)/6_3_eco.odb
 
 # second round on the routed ECO database: leaves over the fanout limit, scan-in hold, and the
-# capacitance and slew left by the new wires, rerouting only the nets that changed
+# capacitance and slew left by the new wires, with a full reroute; not on the way to final.odb,
+# since its run (eco_fix_1) made setup and slew worse
 $(BUILD)/eco_fix.sha: $(BUILD)/6_3_eco.odb flow/eco_fix.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 

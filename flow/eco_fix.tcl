@@ -1,6 +1,8 @@
 # Second ECO round (eco_fix) on the routed database of the hold ECO (6_3_eco.odb): the last electrical and hold
 # misses that signoff found on it (signoff_eco_1), mended in place. Unchanged cells stay where they
 # are; the detailed route runs again over the whole design.
+# Not used: its run eco_fix_1 lost 0.45 ns of setup and broke the SRAM address slew, most likely
+# through repair_design's margins on its own estimate; the next round mends the named items only.
 source flow/backend_common.tcl
 load_corners $build/6_3_eco.odb
 source $platform_dir/setRC.tcl

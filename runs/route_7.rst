@@ -104,3 +104,8 @@ slow and fast corners, one SPEF, the netlist with and without supply pins,
 both SDC files and the pin list (582 signal pins, all on the north edge, and
 the two supplies). The views were
 not read back by another tool.
+
+Later correction: the Liberty views that ``make handoff`` wrote for this
+database carried no wire load, since flow/handoff.tcl did not read the
+extracted SPEF back (pin capacitance 3.7 fF where the wires give 42.4 fF).
+flow/handoff.tcl now reads it back, and the views were written again.

@@ -32,3 +32,5 @@ eco_1,6_3_eco,88074,,,,0,,,hold ECO: 146 hold buffers, full reroute 32428 to 0, 
 signoff_goals_1,signoff,88074,,,,,,,goals met (drain 371 cycles, latency 107.2 ns); no [[fault]] listed
 eco_2,6_3_eco,88074,0.281,0.00,0.038,0,0,1804011,hold ECO to its end (2 h 52 min on 6 threads): 5 leaves and 146 hold buffers; reroute 32428 to 0; antenna rounds 48 and 4 nets; 0 antenna nets after
 signoff_eco_1,signoff,88074,0.108,0.00,-0.004,,,,partial run on 6_3_eco (no gds checks): slack antenna clocks routing pass except one 4 ps shift hold; electrical 12 items (leaf fanout 12, 349 fF)
+signoff_full_3,signoff,88074,0.035,0.00,-0.330,0,0,1794991,make signoff from a clean checkout; complete run in both modes: 25 pass; antenna electrical slack clocks open; record written; drc 12216 s
+eco_fix_1,6_4_eco_fix,88074,-0.168,-1.01,0.021,0,0,1806043,second ECO round on 6_3_eco: leaves split and scan-in delay cells; repair_design with margins added 159 buffers and lost 0.45 ns of setup; not used
