@@ -10,6 +10,7 @@ all: place
 
 include $(wildcard flow/flow.mk)
 include $(wildcard flow/backend.mk)
+include $(wildcard flow/handoff.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard tb/bench.mk)
 include $(wildcard murphi/model.mk)

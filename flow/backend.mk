@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report global-route route eco eco-fix timing-routed gds route-picture backend signoff-full handoff FORCE
+.PHONY: cts clock-report global-route route eco eco-fix timing-routed gds route-picture backend signoff-full FORCE
 FORCE:
 
 # clock trees, timing repair at both corners
@@ -110,19 +110,6 @@ backend: $(BUILD)/final.gds runs/route_$(RUN).png
 # every check, on the final database and gds
 signoff-full: $(BUILD)/final.gds
 	signoff run signoff/mmr_frontend.toml -j $(THREADS) --out build/signoff-full
-
-# views for chip integration: gds, lef, liberty and spef per corner, netlist, constraints, pin order
-HANDOFF ?= build/handoff
-handoff: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF)
-	@for corner in slow fast; do \
-	  echo "handoff: $$corner"; \
-	  $(BACKEND_ENV) CORNER=$$corner OUT=$(HANDOFF) timeout 3600 $(BACKEND_OPENROAD) flow/handoff.tcl > $(BUILD)/logs/handoff.$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/handoff.$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/final.gds $(HANDOFF)/mmr_frontend.gds
-	cp constraints/mmr_frontend.func.sdc constraints/mmr_frontend.shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
 
 # routed timing per mode and corner, each in a session of its own
 timing-routed: $(BUILD)/final.odb
