@@ -1,4 +1,5 @@
 source flow/common.tcl
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 
 # both corners in one session, so that repair sees setup at slow and hold at fast together
 proc load_corners {odb} {
