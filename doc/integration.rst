@@ -2,65 +2,166 @@ Integration notes
 =================
 
 ``mmr_frontend`` is delivered as one hard block for a die corner against the pad
-ring. Every signal pin is on its north edge, and its supply pins are TopMetal1
-straps that the chip's TopMetal2 grid joins from above.
+ring. Every signal pin is on its north edge, which must face the neighbours that
+its buses connect to. The supply pins are TopMetal1 straps, fed from above by the
+chip's TopMetal2 grid. The block is not yet signed off, and its open items are
+listed under Not checked.
 
-Views
------
+Every figure below is from signoff_full_3, the ``make signoff`` run of commit
+80718d8 from a clean checkout, unless another run is named. A later run of record
+replaces them.
 
-``make handoff`` builds the views from a clean checkout into build/handoff/:
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die (block outline)
+     - 2,964.48 x 1,863.54 um, 5.524 mm2, origin at the south-west corner
+   * - core
+     - 2,944.32 x 1,840.86 um, from (10.08, 11.34) um
+   * - macros
+     - eight ``RM_IHPSG13_2P_512x32_c2_bm_bist``, in two columns in the west
+
+The block uses Metal1 to TopMetal1. Signals route on Metal2 to TopMetal1 and
+clock trees on Metal3 to Metal5, and TopMetal2 carries no wire of the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Content
-   * - ``mmr_frontend.gds``
-     - the final layout with the kit's cell and SRAM layouts
-   * - ``mmr_frontend.lef``
-     - abstract with pins and obstructions
-   * - ``mmr_frontend.slow.lib``, ``mmr_frontend.fast.lib``
-     - timing views of the functional mode, one corner each
-   * - ``mmr_frontend.spef``
-     - parasitics extracted from the final database
-   * - ``mmr_frontend.v``, ``mmr_frontend.pg.v``
-     - final netlist, without and with supply pins
-   * - ``mmr_frontend.func.sdc``, ``mmr_frontend.shift.sdc``
-     - constraints of both modes
-   * - ``mmr_frontend.pins.csv``
-     - every pin with its position, west to east
+   * - Layer
+     - Block
+     - Chip over the block
+   * - Metal1 to Metal5
+     - cells, SRAMs (Metal1 to Metal4), routing, power rails and straps
+     - none
+   * - TopMetal1
+     - signal routing, VDD and VSS straps (supply pins)
+     - none, except TopVia2 onto the supply straps
+   * - TopMetal2
+     - none
+     - power grid and signals
 
-Each timing view is written in a session with only its own corner loaded, and
-without the port drivers of the SDC, so that the chip's own drivers are not
-counted twice. The kit's flow has one set of extraction rules, so one SPEF file
-serves both corners. The Liberty views model the block with the tree as built,
-so the clock latency at each port is part of every arc.
+The LEF view obstructs Metal1 to TopMetal1 over the whole block except a margin
+of about 10 um on the west, south and east edges.
 
-Pin order
----------
+Pins
+----
 
-Pins are placed west to east in this order. Bus bits run from bit 0 in the
-west.
+The 582 signal pins are Metal4 rectangles of 0.24 x 1.0 um whose north side lies
+on the die edge (y = 1,862.54 to 1,863.54 um). They sit on a pitch of 2.88 um,
+six Metal4 tracks, in the order below from west to east. Each bus runs from
+bit 0 in the west.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 50 8 28
 
    * - Group
-     - Pins
-   * - port 0 to port 3
-     - ``rx_clk<p>``, ``rx_rst_n<p>``, ``rx_data<p>``, ``rx_ctrl<p>``,
-       ``rx_verify<p>``, ``rx_respond<p>``
+     - Pins in order
+     - Count
+     - Centres, x (um)
+   * - port 0
+     - ``rx_clk0``, ``rx_rst_n0``, ``rx_data0``, ``rx_ctrl0``, ``rx_verify0``,
+       ``rx_respond0``
+     - 40
+     - 296.64 to 408.96
+   * - port 1
+     - the same for port 1
+     - 40
+     - 689.28 to 801.60
+   * - port 2
+     - the same for port 2
+     - 40
+     - 1,082.40 to 1,194.72
+   * - port 3
+     - the same for port 3
+     - 40
+     - 1,435.68 to 1,548.00
    * - core and scan
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
+     - 20
+     - 1,550.88 to 1,605.60
    * - beat bus
      - ``out_valid``, ``out_ready``, ``out_data``, ``out_port``, ``out_class``,
        ``out_first``, ``out_last``, ``out_bytes``, ``out_error``
+     - 140
+     - 1,608.48 to 2,008.80
    * - descriptor bus
      - ``desc_valid``, ``desc_ready``, ``desc_vector``, ``desc_port``,
        ``desc_class``, ``desc_length``, ``desc_status``
+     - 148
+     - 2,011.68 to 2,435.04
    * - AXI4-Lite
-     - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``
+     - ``axi_clk``, ``axi_rst_n``, ``s_axi_awaddr``, ``s_axi_awprot``,
+       ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata``, ``s_axi_wstrb``,
+       ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp``, ``s_axi_bvalid``,
+       ``s_axi_bready``, ``s_axi_araddr``, ``s_axi_arprot``, ``s_axi_arvalid``,
+       ``s_axi_arready``, ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``,
+       ``s_axi_rready``
+     - 114
+     - 2,437.92 to 2,763.36
+
+The ports themselves are specified in Interface specification, section Ports.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are each 39 TopMetal1 straps, 5.0 um wide, running north to
+south over the core on a pitch of 75.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Strap centres, x (um)
+     - Strap extent, y (um)
+   * - ``VDD``
+     - 66.78 + 75.6 k, k = 0 to 38
+     - 11.12 to 1,852.83
+   * - ``VSS``
+     - 28.98 + 75.6 k, k = 0 to 38
+     - 10.71 to 1,852.42
+
+The chip's TopMetal2 grid must run east to west over the block with a ``VDD``
+and a ``VSS`` strap every 100 um, ``VDD`` at y = 45 + 100 k um and ``VSS`` at
+y = 65 + 100 k um in block coordinates, and must drop a TopVia2 array at every
+crossing with a block strap of its net. The static IR analysis fed the block only
+at these crossings (741 for ``VDD``, 702 for ``VSS``), each an ideal 5 x 5 um
+source. A chip grid with another pitch or offset needs new feed points
+(``make power-sources``, after its pitch and offsets are changed) and a new IR
+analysis of the block.
+
+The specification allows a static drop of 3% of the supply on each rail, 36 mV at
+1.2 V. The drops of the chip grid and of the block add, so the chip grid, from
+its supply to the crossings above the block, may use only what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block, worst (mV)
+     - Block, of 1.2 V
+     - Left for the chip grid (mV)
+     - Left, of 1.2 V
+   * - ``VDD``
+     - 2.35
+     - 0.20%
+     - 33.65
+     - 2.80%
+   * - ``VSS``
+     - 3.08
+     - 0.26%
+     - 32.92
+     - 2.74%
+
+These drops are estimates, because the power behind them (121.2 mW, about 101 mA
+on each rail) was computed at the typical corner with the activity of the
+testbench's sustained four-port workload.
 
 Clocks
 ------
@@ -69,62 +170,413 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Period (ns)
-     - Note
+     - Source
    * - ``rx_clk0`` to ``rx_clk3``
+     - ``rx_clk0`` to ``rx_clk3``
      - 12.79872
      - recovered by each PCS, asynchronous to every other clock, may stop
    * - ``core_clk``
+     - ``core_clk``
      - 8.0
-     - 40.0 ns as ``scan_clk`` in shift mode
+     - the switch's core clock
    * - ``axi_clk``
+     - ``axi_clk``
      - 16.0
-     - divided from ``core_clk`` outside the block, rising edges aligned with
-       it at the pins
+     - ``core_clk`` divided by 2 outside the block
+   * - ``scan_clk`` (shift mode)
+     - ``core_clk``
+     - 40.0
+     - the tester
 
-The SDC declares ``axi_clk`` at its own port with the phase of ``core_clk``.
-The chip must deliver the two with their rising edges aligned at the pins within
-the clock uncertainty, because paths between the two domains are timed as
-synchronous.
+The block expects ``axi_clk`` to be ``core_clk`` divided by two outside it, with
+each rising edge of ``axi_clk`` aligned with a rising edge of ``core_clk`` at the
+pins. The SDC declares ``axi_clk`` at its own pin with the phase of ``core_clk``,
+and the paths between the two domains are timed as synchronous. Their worst
+slacks are 0.131 ns of hold (``axi_clk`` to ``core_clk``, fast) and 1.293 ns of
+setup (``axi_clk`` to ``core_clk``, slow), so ``axi_clk`` may arrive at its pin
+at most 0.13 ns before and at most 1.29 ns after ``core_clk``.
 
-Resets
-------
-
-``rx_rst_n0`` to ``rx_rst_n3``, ``core_rst_n`` and ``axi_rst_n`` are active low,
-assert asynchronously and are released inside the block through synchronizers.
-A PCS must assert its port's reset before it stops ``rx_clk<p>`` and release it
-16 cycles after the clock restarts. ``test_mode`` must be 0 in functional
-operation and 1, with ``scan_en``, for scan shift.
-
-Port budgets
-------------
+Insertion delay runs from the clock pin, driven by ``sg13g2_buf_4`` as the SDC
+assumes, to the clock pins of the registers, on extracted parasitics. The latest
+and earliest arrivals are from the clock report of the same run. The reference
+arrival is that of the register whose arrival is nearest the mean, from which
+the SDC counts the core-side and receive event budgets.
 
 .. list-table::
    :header-rows: 1
 
+   * - Clock
+     - Sinks
+     - Pin load, slow (fF)
+     - Latest, slow (ns)
+     - Earliest, slow (ns)
+     - Latest, fast (ns)
+     - Earliest, fast (ns)
+     - Reference, slow / fast (ns)
+   * - ``rx_clk0``
+     - 1,620
+     - 99
+     - 1.527
+     - 1.315
+     - 0.669
+     - 0.574
+     - 1.456 / 0.588
+   * - ``rx_clk1``
+     - 1,620
+     - 181
+     - 1.682
+     - 1.432
+     - 0.758
+     - 0.633
+     - 1.597 / 0.642
+   * - ``rx_clk2``
+     - 1,620
+     - 182
+     - 1.688
+     - 1.461
+     - 0.730
+     - 0.631
+     - 1.571 / 0.624
+   * - ``rx_clk3``
+     - 1,620
+     - 171
+     - 2.133
+     - 1.892
+     - 0.999
+     - 0.889
+     - 2.076 / 0.870
+   * - ``core_clk``
+     - 6,823
+     - 296
+     - 2.669
+     - 2.082
+     - 1.302
+     - 0.921
+     - 2.368 / 0.974
+   * - ``axi_clk``
+     - 98
+     - 47
+     - 2.165
+     - 2.118
+     - 0.940
+     - 0.884
+     - 2.060 / 0.865
+
+In shift mode the reference arrival of ``scan_clk`` is 2.243 ns (slow) and
+0.911 ns (fast). A chip driver weaker or stronger than ``sg13g2_buf_4`` on a
+clock pin moves these arrivals, most of all on ``core_clk``, whose pin slew is
+0.475 ns at the slow corner.
+
+Resets
+------
+
+Every reset is active low, asserts asynchronously and is released by a two-flop
+synchronizer in its own domain. The synchronized reset is released on the second
+rising edge of its clock after the pin rises, so that clock must run for the
+release. ``test_mode`` at 1 holds every synchronized reset inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Released on
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - receive side of port p
+     - the second rising edge of ``rx_clk<p>``
+   * - ``core_rst_n``
+     - readers, arbiter, registers and counters
+     - the second rising edge of ``core_clk``
+   * - ``axi_rst_n``
+     - AXI4-Lite slave
+     - the second rising edge of ``axi_clk``
+
+Each reset may be asserted and released alone. What each one does is given in
+Interface specification, section Clocks and resets. The reset pins are
+asynchronous to every clock, and their release paths inside the block are
+bounded to 8.0 ns, with at least 4.80 ns of slack in every mode and corner.
+
+A port is stopped and restarted in this order:
+
+#. The PCS drives ``rx_rst_n<p>`` low while ``rx_clk<p>`` still runs.
+#. It stops ``rx_clk<p>`` and keeps the reset low while the clock is stopped.
+#. It restarts ``rx_clk<p>`` and releases ``rx_rst_n<p>`` 16 or more cycles
+   later. The core side needs these cycles to see the port go down.
+#. The port accepts frames from the next SMD-E or SMD-S once the handshake has
+   completed, at most 64 ``rx_clk<p>`` cycles after the later of the release and
+   the end of the core side's flush. Frames that start earlier are dropped and
+   not counted.
+
+``core_clk`` must run throughout, because the core side flushes the port on it.
+The other ports see nothing of the stop (Interface specification, section Port
+stop and restart).
+
+Scan
+----
+
+The block has full scan in eight chains. The SRAMs are not scanned, and their
+BIST inputs are tied off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Functional
+   * - ``test_mode``
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``core_clk``
+     - scan clock, 40 ns (25 MHz)
+     - core clock
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain ends, 10.0 ns input and output delay
+     - timed on ``core_clk`` with 4.0 ns
+
+In test mode each receive domain and the AXI domain take ``core_clk`` through
+their root clock muxes, so ``rx_clk0`` to ``rx_clk3`` and ``axi_clk`` are ignored
+and the resets are held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Lockup latches
+   * - 0
+     - 1,670
+     - 2
+   * - 1 to 6
+     - 1,671
+     - 2 each
+   * - 7
+     - 1,671
+     - 4
+
+One load therefore takes 1,671 shift cycles, 66.8 us at 25 MHz. The scan shift
+simulation of signoff_full_3 shifted 1,735 bits through every chain of the final
+netlist intact.
+
+Port timing
+-----------
+
+The tables give the worst slack in ns of the paths through each group of pins,
+from the sign-off timing of signoff_full_3 with extracted parasitics and 5% OCV.
+Each input is driven by ``sg13g2_buf_4`` and each output drives 10 fF. The receive inputs count from ``rx_clk<p>`` at the pin, and every
+other budget from the reference arrival of its clock (see Clocks).
+
+Mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 10 10 10 10 10
+
    * - Ports
-     - Clock
      - Budget
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
    * - ``rx_data*``, ``rx_ctrl*``
-     - ``rx_clk<p>``
-     - input valid 5.8 ns max, 0.8 ns min after the clock at the pin
+     - valid 5.8 max, 0.8 min
+     - 5.697
+     - 6.105
+     - 6.319
+     - **-0.214**
+     - 0.147
+     - 0.364
    * - ``rx_verify*``, ``rx_respond*``
-     - ``rx_clk<p>``
-     - output delay 5.0 ns
+     - output 5.0
+     - 5.113
+     - 6.081
+     - 6.633
+     - 0.689
+     - 0.392
+     - 0.234
+   * - ``out_ready``, ``desc_ready``
+     - input 4.0
+     - 0.090
+     - 1.560
+     - 2.371
+     - 0.509
+     - 0.300
+     - 0.171
    * - ``out_*``, ``desc_*``
-     - ``core_clk``
-     - output delay 4.0 ns; ``out_ready``, ``desc_ready`` input delay 4.0 ns
-   * - ``s_axi_*``
-     - ``axi_clk``
-     - input and output delay 8.8 ns
+     - output 4.0
+     - 1.942
+     - 2.706
+     - 3.141
+     - 0.464
+     - 0.258
+     - 0.142
+   * - ``s_axi_*`` inputs
+     - input 8.8
+     - 3.379
+     - 4.680
+     - 5.394
+     - 0.249
+     - 0.129
+     - 0.054
+   * - ``s_axi_*`` outputs
+     - output 8.8
+     - 5.969
+     - 6.268
+     - 6.434
+     - 0.450
+     - 0.263
+     - 0.155
+   * - ``scan_in*``
+     - input 4.0
+     - 2.036
+     - 2.717
+     - 3.070
+     - 0.347
+     - 0.177
+     - 0.081
+   * - ``scan_out*``
+     - output 4.0
+     - 1.653
+     - 2.506
+     - 3.004
+     - 0.895
+     - 0.531
+     - 0.333
 
-Core-side budgets count from the mean clock arrival at the block's registers.
-The receive inputs count from ``rx_clk<p>`` at the pin. The SDC assumes that
-every input is driven by ``sg13g2_buf_4`` and that every output drives 10 fF.
+The one receive input that misses hold is ``rx_data2[5]``. The other ports'
+receive inputs keep at least 0.093 ns of hold slack at the slow corner.
 
-Static IR drop
---------------
+Mode ``shift``, with every port timed on ``scan_clk`` at 10.0 ns:
 
-The static drop limit of 3% per rail is used entirely inside this block. A
-chip that spends part of that budget in its own grid must allocate the remainder
-to this block and check it again.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Ports
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - ``scan_in*``
+     - 27.207
+     - 27.849
+     - 28.176
+     - 0.228
+     - 0.094
+     - 0.021
+   * - ``scan_out*``
+     - 26.563
+     - 27.454
+     - 27.978
+     - 1.013
+     - 0.615
+     - 0.394
+   * - other inputs
+     - 25.261
+     - 26.692
+     - 27.478
+     - **-0.330**
+     - **-0.216**
+     - **-0.182**
+   * - other outputs
+     - 26.646
+     - 27.567
+     - 28.091
+     - 0.542
+     - 0.289
+     - 0.159
+
+In shift mode 19 AXI inputs miss hold at every corner, on 26 registers of the AXI
+slave. They are bits of ``s_axi_araddr`` and ``s_axi_wdata``, ``s_axi_awvalid``
+and ``s_axi_rready``. The other inputs keep at least 0.176 ns of hold slack at
+the slow corner in that mode.
+
+Views
+-----
+
+``make handoff`` builds the views from the final database into build/handoff/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the final layout, streamed with the kit's cell and SRAM layouts
+   * - LEF
+     - abstract with pins, obstructions, and antenna gate and diffusion areas
+       on the pins
+   * - Liberty, slow, typ and fast
+     - timing model of mode ``func``, one corner each
+   * - netlist, without and with supplies
+     - the final netlist, the second with ``VDD`` and ``VSS`` connections
+   * - SPEF
+     - parasitics extracted from the final database
+   * - SDC, ``func`` and ``shift``, each at slow, typ and fast
+     - stand-alone constraints, every port delay a number against its clock
+       at the pin, resolved with that corner's clock arrivals
+   * - pin order
+     - CSV of every signal and supply pin with its side, layer and offset,
+       west to east
+   * - reports
+     - worst paths per mode and corner (setup and recovery, hold and
+       removal), port budgets, insertion and skew per domain, and the worst
+       static drop per rail with its feed points, all from the sign-off run
+   * - README.txt
+     - the run and commit of the views, and their notes
+
+The port delays of the project's constraints are taken against the mean clock
+arrival inside the block, which differs by corner, so each mode has one SDC per
+corner. ``make handoff`` reads every SDC back on the routed design and compares
+its slack with the project's constraints at every port.
+
+Each Liberty view is written in a session with only its corner loaded, and
+without the port drivers of the SDC, so that the chip's own drivers are not
+counted twice. It models the clock trees as built, so the insertion delay at
+each clock pin is part of every arc. The kit's flow has one set of extraction
+rules, so one SPEF file serves every corner.
+
+Not checked
+-----------
+
+signoff_full_3 ended ``SIGNOFF FAIL`` with 25 checks passing. These items are open
+on its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - hold, receive input
+     - ``rx_data2[5]``, -0.214 ns (``func``, slow)
+   * - hold, AXI inputs in shift mode
+     - 19 inputs, worst -0.330 ns (``s_axi_araddr[7]``, slow)
+   * - hold, inside the block
+     - 4 to 12 endpoints a corner, worst -0.097 ns (``core_clk``, ``func``, fast)
+   * - antennas
+     - 42 nets, worst ratio 287 on Metal3
+   * - electrical
+     - two SRAM capture outputs at 370 and 360 fF (limit 300), one clock
+       buffer with fanout 16 (limit 8)
+   * - clock slew
+     - 191 ps at the typical corner on one capture flop (limit 150)
+   * - SRAM read clock
+     - ``B_CLK`` of P2 0.20 ns (slow) after its earliest capture flop
+
+The following were not run for this block:
+
+* timing in scan capture (``test_mode`` = 1, ``scan_en`` = 0), which has no SDC,
+  and any ATPG pattern or fault coverage
+* a test of the SRAMs, whose BIST inputs are tied off
+* metal density in DRC
+* LVS inside the SRAMs, which the check treats as the kit's black boxes
+* IR drop with the chip's real grid, dynamic IR drop and crosstalk
+* the Liberty and LEF views against the flat netlist in a chip context
