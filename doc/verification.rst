@@ -259,7 +259,7 @@ other frame's vector is compared whole.
 Runs
 ----
 
-The eight runs take about 214,000 core cycles of traffic together. The cycle
+The eight runs take about 264,000 core cycles of traffic together. The cycle
 counts below are the model's, up to the last descriptor; the final register
 reads add about 2,500 cycles to each.
 
@@ -333,9 +333,17 @@ reads add about 2,500 cycles to each.
        10 cycles while port 2 is stopped, and ``COUNT[0][10]`` reads 0 after
        the restart and 1 after one more SMD-C. The ports then go quiet,
        ``CLEAR`` is written, and traffic resumes, so that the final counters
-       are exact.
+       are exact. After the final reads the run ends with about 1,800 cycles
+       in test mode: the receive clocks stop low, ``test_mode`` rises with
+       ``scan_en`` at 0, and ``test.txt`` drives every port on ``core_clk``
+       with express frames (SMD in each lane, up to 1,518 bytes) and a
+       preemptable frame in two fragments with an express frame between
+       them, while ``rx_rst_n1`` and ``rx_rst_n3`` are held low. Every frame
+       arrives as in functional mode, because test mode feeds every domain
+       from ``core_clk`` and holds the synchronized resets off.
      - Each reset alone, R7, the one-cycle core reset, a core reset during a
-       port stop, model counterexample 2
+       port stop, model counterexample 2, the root clock muxes and the reset
+       bypass in test mode
    * - ``conformance``
      - 16,300
      - The receive cases of the MAC Merge Frame Preemption Conformance Test
@@ -345,8 +353,15 @@ reads add about 2,500 cycles to each.
        checked through ``events.txt`` and the counters.
      - Receive processing, R1, R8
    * - ``backpressure``
-     - 26,400
-     - ``out_ready`` low for 5 us from the middle of P1 (1,518 bytes) until
+     - 76,500
+     - First 29 rounds with ``out_ready`` low, in which every port receives a
+       1,518-byte express frame and then an express mPacket that ends in an
+       mCRC, 136 to 164 words long with the last one to three mCRC bytes in
+       the word after them, one length a round. The ports start 24 receive
+       cycles apart, so that each port sees the same SRAM room in every
+       round, and one length on each port ends exactly where that room
+       ends. The counters are read and cleared after the rounds. Then
+       ``out_ready`` low for 5 us from the middle of P1 (1,518 bytes) until
        after P2, E1 and E2 (64 bytes) on port 0. Bursts of 200 minimum express
        frames at 9- and then 12-byte gaps on all ports while a preempted frame
        waits, with no overflow or refusal. ``desc_ready`` low for 500 cycles
@@ -360,7 +375,7 @@ reads add about 2,500 cycles to each.
        of the cycles at random, in runs of one or more cycles, for 2,600
        receive cycles at half load on every port.
      - R4, R5, R8 (overflow and refusal), beats held over stalls of every
-       length
+       length, an mCRC end with the SRAM full
    * - ``errors``
      - 50,300
      - Erred SMDs (0xAB, 0x9B, 0x00, 0xD4, 0x62 and the 0x55 case), one between
@@ -414,17 +429,21 @@ Marks and unchecked reads
      - 2
      - frames around the three core resets
    * - ``backpressure``
-     - 30
-     - 3
+     - 254
+     - 115
      - the last seven frames of each of the four refusal bursts, one
-       preemptable frame and the 3-byte express mPacket of port 3, and the
-       three overflowed frames
+       preemptable frame and the 3-byte express mPacket of port 3, the
+       three overflowed frames, and the 112 mCRC frames that one variant
+       keeps whole and the other closes as overflow, each listed twice
+       (whole, and as an overflow prefix of its whole words)
 
 In ``backpressure`` the good and refused counters of the classes that refuse
 frames (port 0 both classes, port 1 preemptable, port 2 express) are not
 compared, nor are the preemptable good, SMD-C without a frame and refused
 counters and the express overflow counter of port 3, because their values
-depend on ``DESC_DEPTH``. In ``stop_cases`` the stopped counter of port 0 is
+depend on ``DESC_DEPTH``. The reads before that run's ``CLEAR`` do not compare
+the express crc_error and overflow counters, which count the mCRC frames of
+either kind. In ``stop_cases`` the stopped counter of port 0 is
 not compared, because of its optional frames. Every other register read of every
 run is compared.
 
@@ -489,40 +508,140 @@ reach together. These points are not reached:
      - both need two closes of one class within the two or three cycles
        before the first one commits, which no run produces yet
 
+Open defects
+~~~~~~~~~~~~
+
+Three or more express mPackets in consecutive words, each cut by the ``/S/``
+of the next, are handled wrongly by the RTL. The descriptor of a middle frame
+carries the header vector of the frame after it, although its beats are
+correct, and the last frame is accepted where the model refuses it. The header
+vector rule of doc/interface.rst is broken, so this is a defect of the RTL, not
+of the model. ``model/probe_cut_chain.py`` writes the stimulus, and ``make
+probe-cut-chain`` runs it and ends in ``BENCH FAIL`` (for example, port 2
+class 1 frame 25 gets status 2, length 2 where the model expects status 1,
+length 5). The run is kept out of the bench runs under tests/cases/ until the
+RTL is corrected, since the RTL is frozen and a correction restarts the flow
+from synthesis.
+
 Mutants not caught
 ~~~~~~~~~~~~~~~~~~
 
-The mutant check of the sign-off catches 28 of the 30 mutants drawn over all
-modules and 17 of the 20 drawn in control logic. The five that survive cannot
-change a port in functional mode, as follows.
+Run signoff_mutants_1 (``signoff run signoff/mmr_frontend.toml --only
+bench,mutants -j 4``, 6.5 min) judged the runs above. The bench passed, and
+the mutant check caught 29 of the 30 mutants drawn over all modules and 18 of
+the 20 drawn in control logic. A later run of the checks of ``make test``
+(lock, design, bench, coverage, mutants, 7.3 min) passed with the same
+survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 40
+
+   * - Draw
+     - signoff_full_3
+     - signoff_mutants_1
+     - Bar
+   * - all modules
+     - 28 of 30
+     - 29 of 30
+     - 26 of 30
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 14 of 20
+
+Two mutants that survived signoff_full_3 are now caught. The ``core_clk``
+input of the receive clock mux of port 2 stuck at 1 stops that port in test
+mode, so the test-mode phase of ``resets`` never receives its frames. The
+terminal write at an express mCRC end (``outcome_write`` set to 1 there) was
+taken to be harmless, but when the SRAM is full up to the word that holds the
+last mCRC bytes, that word is the oldest one not yet read, and the write
+corrupts a stored frame. The rounds at the start of ``backpressure`` catch it
+on port 1. Both new phases were also run at gate level, outside the sign-off,
+on the final netlist of signoff_full_3: ``resets`` from a random start and from
+all ones, and ``backpressure`` from a random start, which now takes 103 s
+there against 38 s before. All three passed. The synthesized netlist was not
+tried.
+
+The three that survive are not caught by any run of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 42 26
 
    * - Place
      - Change
      - Reason
-   * - ``clock_mux``, the ``core_clk`` input of a receive clock mux
-     - stuck at 1
-     - the input is selected only with ``test_mode`` at 1, which every run
-       holds at 0 as functional mode requires
-   * - ``core_regs``, carry into bits 24 and up of a counter
+     - Check instead
+   * - ``core_regs``, carry into bits 24 and up of ``COUNT[3][7]``
      - stuck at 0
-     - the counter must first reach 2^24 increments, far beyond any run
+     - the counter must first reach 2^24 increments, far beyond any run.
+       Counters are read-only, and the bench cannot load one by a
+       hierarchical reference, because the sign-off also runs it on the
+       mutated design and on netlists, which are flat
+     - proof ``counter_step``: every counter steps by exactly its increment
+       from any value
    * - ``rx_write_ctrl`` (express), ``waiting_valid`` at a commit
      - ``close_now`` stuck at 0
-     - an express frame can close while a descriptor waits only if it started
-       while the previous one was still closing, which ``refuse_start``
-       prevents, so the term is always 0 when the commit comes
+     - the term needs an express frame to close in the cycle in which the
+       descriptor of the frame two closes earlier commits while the one
+       between waits. No run and no sequence tried at the ports reaches it,
+       but it is not shown to be unreachable (see below)
+     - assertion ``write_ctrl_checks``, which holds in every run
    * - ``core_reader``, ``class_idle``
      - ``capture_valid`` stuck at 0
      - a word can be in capture with the class otherwise idle only in the two
        cycles after the retire of the previous frame, while that frame's
        descriptor still holds ``desc_valid``, so the flush cannot complete
        early
-   * - ``rx_write_ctrl`` (express), ``outcome_write`` for an mCRC end
-     - set to 1
-     - the extra write lands on the word after the frame's end, which the
-       next frame of the class writes before it publishes it, and on header
-       bytes beyond ``desc_length``, which read 0
+     - assertion ``reader_checks``, which holds in every run, and the
+       bounded check ``flush_idle``
+
+The two assertions are in ``tb/mmr_frontend_checks.sv``, which ``make bench``
+binds to the RTL modules. The sign-off does not compile that file, because it
+runs the same bench on the mutated design and on netlists, where those modules
+no longer exist. Each assertion was seen to fail once its condition was
+widened (a close at any commit, a flush with either class idle).
+
+``make formal`` runs the checks under ``tb/formal`` with SymbiYosys. Each has a
+check task, which must pass, and a fault task, which must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Claim
+     - Fault task
+   * - ``counter_step``
+     - over ``core_regs``, every counter steps by exactly its increment, or
+       clears, from any value; a proof by induction (9 s)
+     - the carry into bit 24 of ``COUNT[3][7]`` held at 0, from any start;
+       fails in its second cycle
+   * - ``flush_idle``
+     - over ``core_reader`` with any receive side that keeps the pointer and
+       descriptor rules, the claim of ``reader_checks``; bounded to 60 cycles
+       from reset (40 s), because PDR did not end within 15 minutes. A run to
+       80 cycles also passed (8 min)
+     - the claim widened to a flush with either class idle, which fails in
+       46 cycles
+
+The write-control term was also checked over ``rx_port`` alone, with any
+core-side timing and line words that hold idles after ``/T/``. That bounded
+check reaches the term in 20 cycles: an express frame is cut by the ``/S/`` of
+a second one of about 26 bytes, and two short mPackets follow, each cut by the
+next ``/S/`` or by a control character. The publish lag of the back-to-back
+frames delays the commit of the second frame to the cycle of the fourth close,
+and the core side frees the first frame's entry just before. With the reader's
+own timing, 1,200 such sequences of varied lengths and lanes, sent at the
+ports outside the runs, did not reach the term, so the mutant stays listed and
+that check is not part of ``make formal``. A proof over the receive side by
+PDR did not end within 15 minutes either.
+
+While the write-control term was probed, three express mPackets were sent,
+each cut by the ``/S/`` of the next one in the following word. The descriptor
+of the middle frame then carries the header vector of the frame after it,
+while its beats are right, and the third frame is accepted where the model
+refuses it, because it starts at the close that finds the descriptor FIFO
+full. The first disagrees with the header vector rule of the interface
+specification. It is an RTL finding that no run holds yet, because the bench
+would fail.

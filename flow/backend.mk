@@ -19,35 +19,50 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report global-route route eco eco-fix timing-routed gds route-picture backend signoff-full FORCE
+.PHONY: cts clock-report clock-check global-route route eco eco-fix timing-routed gds route-picture backend signoff-full FORCE
 FORCE:
 
-# clock trees, timing repair at both corners
-$(BUILD)/cts.sha: $(BUILD)/4_place.odb flow/cts.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+# clock trees and functional repair, shift-mode hold, both modes timed again, then the trees'
+# structure, slew and order checked at three corners before the database is taken
+CTS_STEPS = flow/cts.tcl flow/hold_shift.tcl flow/report_stage.tcl scripts/clock_report.tcl
+$(BUILD)/cts.sha: $(BUILD)/4_place.odb $(CTS_STEPS) $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/5_cts.odb: $(BUILD)/cts.sha
+	@rm -f $@
 	$(call backend_tool,cts,openroad,timeout 7200 $(BACKEND_OPENROAD) flow/cts.tcl)
-	@cat $(BUILD)/reports/timing_cts.txt
+	$(call backend_tool,cts_shift,openroad,STAGE=cts IN=5_1_cts OUT=5_2_cts timeout 3600 $(BACKEND_OPENROAD) flow/hold_shift.tcl)
+	$(call backend_tool,cts_timing,openroad,MODE=func STAGE=cts IN=5_2_cts PARASITICS=placement timeout 3600 $(BACKEND_OPENROAD) flow/report_stage.tcl)
+	@cat $(BUILD)/reports/timing_cts.func.txt $(BUILD)/reports/timing_cts_shift.txt
+	@$(MAKE) --no-print-directory clock-check DB=$(BUILD)/5_2_cts.odb
+	@cp $(BUILD)/5_2_cts.odb $@
 
 cts: $(BUILD)/5_cts.odb
 
-# insertion delay and skew per domain at both corners; DB, LATENCY_LIMIT and SKEW_LIMIT may be given
+# insertion delay and skew per domain at slow and fast, clock slew at typical, tree fanout and the
+# sram read clocks; DB, LATENCY_LIMIT and SKEW_LIMIT may be given
 clock-report: DB ?= $(BUILD)/5_cts.odb
-clock-report: $(BUILD)/5_cts.odb
-	@status=0; for corner in slow fast; do \
+clock-report: $(BUILD)/5_cts.odb clock-check
+
+clock-check: DB ?= $(BUILD)/5_cts.odb
+clock-check:
+	@status=0; for corner in slow typ fast; do \
 	  $(BACKEND_ENV) DB=$(DB) CORNER=$$corner $(if $(LATENCY_LIMIT),LATENCY_LIMIT=$(LATENCY_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
 	    timeout 1800 $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.$$corner.log 2>&1 || status=1; \
-	  grep -A20 '^clock ' $(BUILD)/logs/clock_report.$$corner.log || { tail -20 $(BUILD)/logs/clock_report.$$corner.log; status=1; }; \
+	  grep -A30 '^clock ' $(BUILD)/logs/clock_report.$$corner.log || { tail -20 $(BUILD)/logs/clock_report.$$corner.log; status=1; }; \
 	done; exit $$status
 
-# global route with repair, antennas and fill
-$(BUILD)/global_route.sha: $(BUILD)/5_cts.odb flow/global_route.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+# global route with functional repair, shift-mode hold with antennas and fill, both modes timed again
+GLOBAL_ROUTE_STEPS = flow/global_route.tcl flow/hold_shift.tcl flow/report_stage.tcl
+$(BUILD)/global_route.sha: $(BUILD)/5_cts.odb $(GLOBAL_ROUTE_STEPS) $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/6_1_global_route.odb: $(BUILD)/global_route.sha
+	@rm -f $@
 	$(call backend_tool,global_route,openroad,timeout 7200 $(BACKEND_OPENROAD) flow/global_route.tcl)
-	@cat $(BUILD)/reports/global_route.txt $(BUILD)/reports/timing_global_route.txt
+	$(call backend_tool,global_route_shift,openroad,STAGE=global_route IN=6_1_global_route_func OUT=6_1_global_route timeout 3600 $(BACKEND_OPENROAD) flow/hold_shift.tcl)
+	$(call backend_tool,global_route_timing,openroad,MODE=func STAGE=global_route IN=6_1_global_route PARASITICS=global_routing timeout 3600 $(BACKEND_OPENROAD) flow/report_stage.tcl)
+	@cat $(BUILD)/reports/global_route.txt $(BUILD)/reports/timing_global_route.func.txt $(BUILD)/reports/timing_global_route_shift.txt
 
 global-route: $(BUILD)/6_1_global_route.odb
 
@@ -99,13 +114,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 
 gds: $(BUILD)/final.gds
 
-# layout picture of the routed design
-runs/route_$(RUN).png: $(BUILD)/final.odb flow/route_picture.py
+# layout picture of the routed design, cells coloured by unit
+runs/floorplan.png: $(BUILD)/final.odb flow/route_picture.py
 	$(call backend_tool,route_picture,klayout,$(PYTHON_EXE) flow/route_picture.py $(BUILD)/final.def $@)
 
-route-picture: runs/route_$(RUN).png
+route-picture: runs/floorplan.png
 
-backend: $(BUILD)/final.gds runs/route_$(RUN).png
+backend: $(BUILD)/final.gds runs/floorplan.png
 
 # every check, on the final database and gds
 signoff-full: $(BUILD)/final.gds

@@ -12,7 +12,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps -Itb --top-module mmr_frontend_tb \
 	  -Mdir $(BENCH_DIR)/obj -o mmr_frontend_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) tb/mmr_frontend_tb.sv > $(BENCH_DIR)/verilator.log 2>&1 \
+	  $(BENCH_MODELS) $(BENCH_RTL) tb/mmr_frontend_tb.sv tb/mmr_frontend_checks.sv > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/verilator.log; exit 1; }
 
 # every case folder is one run, passing only on a last line of BENCH PASS
@@ -32,3 +32,31 @@ bench: $(BENCH_BINARY)
 	  printf '%-24s %s %6.1f s\n' $$run "$$verdict" $$(echo "$$end - $$begin" | bc); \
 	done; \
 	exit $$failed
+
+# each check task must pass, and its fault task, which plants a known fault, must fail
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_CHECKS ?= $(sort $(basename $(notdir $(wildcard tb/formal/*.sby))))
+
+.PHONY: formal
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	@test -n "$(FORMAL_CHECKS)" || { echo "no check under tb/formal"; exit 1; }
+	@failed=0; \
+	for check in $(FORMAL_CHECKS); do \
+	  for task in check fault; do \
+	    log=$(abspath $(FORMAL_DIR))/$${check}_$$task.log; \
+	    ( cd tb/formal && timeout 1200 sby -f -d $(abspath $(FORMAL_DIR))/$${check}_$$task $$check.sby $$task ) > $$log 2>&1; \
+	    status=$$(grep -o 'DONE ([A-Z]*' $$log | tail -1 | cut -c7-); \
+	    expected=PASS; [ $$task = fault ] && expected=FAIL; \
+	    if [ "$$status" = "$$expected" ]; then verdict=ok; else verdict="FAILED (got $${status:-no result})"; failed=1; fi; \
+	    printf '%-16s %-6s %-5s %s\n' $$check $$task "$$status" "$$verdict"; \
+	  done; \
+	done; \
+	exit $$failed
+
+# express mPackets each cut by the next one's start: a known miss (doc/verification.rst, Open defects),
+# kept out of the bench runs until the RTL is corrected
+.PHONY: probe-cut-chain
+probe-cut-chain: $(BENCH_BINARY)
+	python3 model/probe_cut_chain.py $(BENCH_DIR)/probe_cut_chain
+	set -o pipefail; timeout 300 $(BENCH_BINARY) +case=./$(BENCH_DIR)/probe_cut_chain +period_ns=8.0 | tail -20

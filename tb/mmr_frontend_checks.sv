@@ -1,0 +1,71 @@
+// bound to the rtl by make bench only: the sign-off runs the bench on netlists,
+// where these modules no longer exist
+
+// an express frame never closes in the cycle that commits a waiting descriptor
+module write_ctrl_checks #(
+  parameter bit PREEMPT = 1'b0
+) (
+  input logic clock,
+  input logic enable,
+  input logic commit,
+  input logic waiting_valid,
+  input logic close_now
+);
+
+  always @(posedge clock) begin
+    if (!PREEMPT && enable && commit && waiting_valid)
+      assert (!close_now)
+        else $error("express close in the cycle that commits a waiting descriptor");
+  end
+
+endmodule
+
+// the flush never finds a class idle but for a word in capture
+module reader_checks (
+  input logic       clock,
+  input logic       drain_armed,
+  input logic       desc_valid,
+  input logic [1:0] current_valid,
+  input logic [1:0] desc_pending,
+  input logic [1:0] nonempty,
+  input logic [1:0] counting,
+  input logic [1:0] packing,
+  input logic [1:0] ready_full,
+  input logic [1:0] read_pending,
+  input logic [1:0] capture_valid
+);
+
+  logic [1:0] idle_but_capture;
+
+  assign idle_but_capture = ~current_valid & ~desc_pending & ~nonempty & ~counting & ~packing
+                          & ~ready_full & ~read_pending;
+
+  always @(posedge clock) begin
+    if (drain_armed && !desc_valid && (&idle_but_capture))
+      assert (capture_valid == 2'b00)
+        else $error("flush sees a class idle with a word in capture");
+  end
+
+endmodule
+
+bind rx_write_ctrl write_ctrl_checks #(.PREEMPT(PREEMPT)) u_write_ctrl_checks (
+  .clock         (clock),
+  .enable        (enable),
+  .commit        (commit),
+  .waiting_valid (waiting_valid),
+  .close_now     (close_now)
+);
+
+bind core_reader reader_checks u_reader_checks (
+  .clock         (clock),
+  .drain_armed   (drain_armed),
+  .desc_valid    (desc_valid),
+  .current_valid ({class_path[1].current_valid, class_path[0].current_valid}),
+  .desc_pending  ({class_path[1].desc_pending, class_path[0].desc_pending}),
+  .nonempty      ({class_path[1].nonempty, class_path[0].nonempty}),
+  .counting      ({class_path[1].frame_words != 9'd0, class_path[0].frame_words != 9'd0}),
+  .packing       ({class_path[1].pack_count != 2'd0, class_path[0].pack_count != 2'd0}),
+  .ready_full    ({class_path[1].ready_full, class_path[0].ready_full}),
+  .read_pending  ({class_path[1].read_pending, class_path[0].read_pending}),
+  .capture_valid ({class_path[1].capture_valid, class_path[0].capture_valid})
+);
