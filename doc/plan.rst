@@ -247,14 +247,22 @@ is rooted at its ``clock_mux``, with a ``buf_16`` beside it for the wire to the
 tree. The mux legs that carry ``core_clk`` in test mode are driven from a
 ``buf_16`` beside the ``core_clk`` pin. Each reader's ``clock_gate`` is moved to
 the middle of the flops it clocks, which span from the reader in the core
-column to the capture flops of both SRAMs 2.5 mm to the west. The capture flops'
-leaf buffers hang on a spine of their own, a ``buf_16`` at the gate and one at
-each SRAM, so that their clock does not run through the centre of the reader's
-tree. ``B_CLK`` joins the spine one buffer ahead of its capture flops and
-``A_CLK`` the leaf of the SRAM's write registers. Branches that end more than
-0.2 ns ahead of their clock's latest register get a buffer in front, and
-``axi_clk`` gets a chain of buffers that brings its mean arrival to that of
-``core_clk``, with which it is timed.
+column to the capture flops of both SRAMs 2.5 mm to the west. The capture flops
+are kept out of the tree builder and get a spine of their own: a ``buf_16`` at
+the gate, one ``buf_16`` over each SRAM's capture flops and leaves of at most
+8 flops, taken west to east. ``B_CLK`` joins the spine one buffer ahead of its
+capture flops and ``A_CLK`` the leaf of the SRAM's write registers. A tree
+buffer that the builder leaves with more than 8 loads gets one buffer for each
+half of them. Branches that end more than 0.2 ns ahead of their clock's latest
+register get a buffer in front, and ``axi_clk`` gets a chain of buffers that
+brings its mean arrival to that of ``core_clk``, with which it is timed.
+
+The clock tree stage fails unless its own database meets these rules at the
+slow, typical and fast corners (``scripts/clock_report.tcl``): every capture
+flop on its SRAM's spine, no tree net with more than 8 loads, clock slew at most
+150 ps at every register clock pin at the typical corner, every ``B_CLK`` no
+later than its earliest capture flop, and insertion and skew within 2.7 and
+0.6 ns in every domain.
 
 Paths between domains are timed only where the domains are synchronous
 (``core_clk`` and ``axi_clk``). Each asynchronous crossing is bounded by
@@ -268,12 +276,15 @@ domain. ``test_mode`` holds every synchronized reset inactive.
 Floorplan
 ---------
 
-The outline is derived from synthesis. With A the synthesized cell area
-including scan flops and M = 8 x 685.49 x 219.77 um2 = 1.205 mm2 of macros, the
-core area is (A + M) / 0.52 and the core is 1.6 times as wide as it is high.
-At ``DESC_DEPTH`` = 2 synthesis gives A = 1.616 mm2, so the core is 5.42 mm2,
-2,946 x 1,841 um (run place_8). The plan's estimate of 0.95 mm2 was low because
-the flop count is 1.7 times the planned 7,800 (runs/sizing.rst).
+The outline was derived from synthesis and is fixed since RTL freeze. With A
+the synthesized cell area including scan flops and M = 8 x 685.49 x 219.77 um2 =
+1.205 mm2 of macros, the core area is (A + M) / 0.52 and the core is 1.6 times as
+wide as it is high. At ``DESC_DEPTH`` = 2 synthesis gives A = 1.613 mm2, so the
+core is 2,944.32 x 1,840.86 um and the die, with a margin of 10.08 um east and
+west and 11.34 um north and south, 2,964.48 x 1,863.54 um (5.524 mm2). The
+floorplan script takes these figures and stops if a synthesis moves the
+starting utilization outside 50 to 54%. The plan's estimate of 0.95 mm2 was low
+because the flop count is 1.7 times the planned 7,800 (runs/sizing.rst).
 
 All signal pins are on the north edge in the order port 0, port 1, port 2,
 port 3, then ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
@@ -355,6 +366,48 @@ Budgets
 With 1.2 to 2 ns of insertion delay at the input registers, the receive inputs
 need 0.4 to 1.2 ns of delay each for hold, because the 0.6 ns skew limit rules
 out an early branch.
+
+Repair margins
+--------------
+
+Timing and electrical repair run on estimated parasitics, placement after the
+clock tree and global routes after that, while sign-off reads the extracted
+design. The margins are the gap between the two, measured on the routed design
+of signoff_full_3 at every endpoint within 0.4 ns of a hold miss (global-route
+estimate against extraction, both corners, both modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Gap, slow (ns)
+     - Gap, fast (ns)
+     - Margin used (ns)
+   * - SRAM read side (``B_ADDR``, ``B_REN``), 20 and 71
+     - 0.342
+     - 0.218
+     - 0.34 on top of 0.06
+   * - receive input registers, 34 and 140
+     - 0.237
+     - 0.037
+     - 0.24 on top of 0.06
+   * - all others, 95th percentile at fast
+     - 0.098
+     - 0.036
+     - 0.06
+
+The general margin of 0.06 ns covers the 95th percentile of the gap at the
+fast corner, where almost every hold endpoint lies. It is given to
+``repair_timing -hold``. The two classes whose gap was largest get theirs on top
+as hold uncertainty at their clock pins, set only while the repair runs. Hold is
+repaired in both modes: functional first, then shift mode on the same database,
+after the clock tree and again on the global routes.
+
+Capacitance came out up to 1.94 times the global-route estimate on the nets
+that broke the 300 fF limit (a capture flop's output at 0.17 pF estimated and
+0.33 pF extracted), against a median of 1.05 over the 324 nets above 150 fF.
+``repair_design`` therefore runs with a capacitance margin of 45% and a slew
+margin of 30%.
 
 Sizing
 ------

@@ -46,6 +46,20 @@ foreach gate [get_cells g_port*.u_reader.u_clock_gate.u_gate] {
   $inst setLocation $x $y
   puts [format "%s to %.1f %.1f, the centre of %d flops" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $sinks]]
 }
+
+# lockup latches back onto their launching flops, whose clock leaf they share
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lockup_latch} continue
+  set driver ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "[$inst getName] has no driver" }
+  $inst setLocation {*}[$driver getLocation]
+  set tie [$block findInst [$inst getName]_tie]
+  if {$tie ne "NULL"} { $tie setLocation {*}[$driver getLocation] }
+  puts "[$inst getName] beside [$driver getName]"
+}
 detailed_placement
 
 # The tree builder balances every sink of a net against the trees behind it. The A1 legs of the root
@@ -67,6 +81,38 @@ foreach sram [sram_instances] {
   }
 }
 
+# The flops that capture each SRAM's read data sit at its pins, up to 1.4 mm west of the reader and its
+# gate. Left to the tree builder, most of them hung on leaves of their own but some joined other
+# sinks' clusters on long branches (191 ps of clock slew, signoff_full_3). They are left off the tree
+# here and get a spine of their own below.
+set captures {}
+foreach sram [sram_instances] {
+  foreach pin [$sram getITerms] {
+    if {![string match B_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {![$load isInputSignal] || $clock eq "NULL"} continue
+      dict lappend captures [$sram getName] $clock
+      $clock disconnect
+    }
+  }
+}
+
+# a lockup latch after a capture flop is clocked with it, from the same spine
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lockup_latch} continue
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {![$iterm isOutputSignal] || ![string match *.capture_data* [[$iterm getInst] getName]]} continue
+    dict for {sram clocks} $captures {
+      if {[[$iterm getInst] findITerm CLK] ni $clocks} continue
+      set gate [$inst findITerm GATE_N]
+      $gate disconnect
+      dict lappend captures $sram $gate
+      puts "[$inst getName] on the spine of $sram"
+    }
+  }
+}
+
 # Clusters of at most 8 sinks keep every leaf within the kit's fanout limit. Long segments between
 # buffers keep the trunks from the north-edge pins to the far lanes short in levels.
 clock_tree_synthesis \
@@ -80,28 +126,44 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# The gated tree's trunk runs to the centre of all its sinks, most of them reader flops in the core
-# column, and reaches the capture flops at the SRAMs from there, up to 2 mm round. Their leaf buffers
-# move to a spine of their own: a buf_16 at the gate and one at each SRAM's capture leaves.
-proc leaf_driver {net} {
+# A tree buffer over the kit's fanout limit of 8 (clkbuf_0_axi_clock drove 16, signoff_full_3) gives
+# each half of its loads, split west and east, a buffer of its own, so that both halves keep one depth.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
   }
-  return ""
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set half [expr {[llength $loads] / 2}]
+  set index 0
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach load $group {
+      set iterm [lindex $load 1]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2000.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+      -buffer_name clock_split_[incr index] -net_name clock_split_net -location [list $x $y]
+  }
+  puts "[$net getName]: [llength $loads] loads split in two"
 }
 
-proc only_captures {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match *.capture_data* [[$iterm getInst] getName]]} { return 0 }
-  }
-  return 1
-}
-
-proc new_clock_buffer {name input x y} {
+proc new_clock_buffer {name cell input x y} {
   set block [ord::get_db_block]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -109,50 +171,35 @@ proc new_clock_buffer {name input x y} {
   return $net
 }
 
-# buffers of the old tree left with no load go, up to the first net that still has one
-proc remove_unloaded {name} {
-  set net [[ord::get_db_block] findNet $name]
-  while {$net ne "NULL"} {
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return } }
-    set driver [leaf_driver $net]
-    if {$driver eq ""} return
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
+# Each reader's gate clocks its two SRAMs' capture flops through a spine: a buf_16 at the gate, one
+# buf_16 over each SRAM's capture flops, and leaves of at most 8 flops taken west to east.
 set site 480
 foreach port {0 1 2 3} {
   set gate [sta::sta_to_db_inst [get_cells g_port\[$port\].u_reader.u_clock_gate.u_gate]]
   lassign [$gate getLocation] gate_x gate_y
-  set trunk [new_clock_buffer capture_clock_root_$port [[$gate findITerm GCLK] getNet] $gate_x [expr {$gate_y + 3780}]]
+  set trunk [new_clock_buffer capture_clock_root_$port sg13g2_buf_16 [[$gate findITerm GCLK] getNet] $gate_x [expr {$gate_y + 3780}]]
   foreach class {e p} {
-    set leaves {}
-    foreach pin [[sta::sta_to_db_inst [get_cells g_port\[$port\].u_sram_$class.u_macro]] getITerms] {
-      if {![string match B_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
-      foreach load [[$pin getNet] getITerms] {
-        set clock [[$load getInst] findITerm CLK]
-        if {![$load isInputSignal] || $clock eq "NULL"} continue
-        set leaf [leaf_driver [$clock getNet]]
-        if {$leaf ne "" && [only_captures [$clock getNet]]} { dict set leaves $leaf 1 }
-      }
+    set sram [sta::sta_to_db_inst [get_cells g_port\[$port\].u_sram_$class.u_macro]]
+    set flops {}
+    foreach clock [dict get $captures [$sram getName]] {
+      lappend flops [list {*}[[$clock getInst] getLocation] $clock]
     }
-    set leaves [dict keys $leaves]
-    set xs [lmap leaf $leaves { lindex [$leaf getLocation] 0 }]
-    set ys [lmap leaf $leaves { lindex [$leaf getLocation] 1 }]
+    set flops [lsort -integer -index 0 $flops]
+    set xs [lmap flop $flops { lindex $flop 0 }]
+    set ys [lmap flop $flops { lindex $flop 1 }]
     set x [expr {$site * round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $site)}]
-    set branch [new_clock_buffer capture_clock_${class}$port $trunk $x [tcl::mathfunc::max {*}$ys]]
-    set old {}
-    foreach leaf $leaves {
-      set input [$leaf findITerm A]
-      lappend old [[$input getNet] getName]
-      $input disconnect
-      $input connect $branch
+    set spine [new_clock_buffer capture_clock_${class}$port sg13g2_buf_16 $trunk $x [tcl::mathfunc::max {*}$ys]]
+    set groups [expr {([llength $flops] + 7) / 8}]
+    set size [expr {int(ceil([llength $flops] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $flops [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set xs [lmap flop $members { lindex $flop 0 }]
+      set ys [lmap flop $members { lindex $flop 1 }]
+      set leaf_x [expr {$site * round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $site)}]
+      set leaf [new_clock_buffer capture_leaf_${class}${port}_$group sg13g2_buf_4 $spine $leaf_x [tcl::mathfunc::max {*}$ys]]
+      foreach flop $members { [lindex $flop 2] connect $leaf }
     }
-    foreach name [lsort -unique $old] { remove_unloaded $name }
-    puts "port $port class $class: [llength $leaves] capture leaves on their own branch"
+    puts "port $port class $class: [llength $flops] capture flops and latches on $groups leaves"
   }
 
   # the gate is a size-1 cell, 0.74 ns into its tree's wires at global route, so a buf_16 beside it drives them
@@ -193,9 +240,31 @@ proc parent_net {net} {
   error "[$net getName] has no driver"
 }
 
-# A_CLK joins the leaf that clocks most of the SRAM's write registers, or its parent where the leaf is
-# full, so that the write clock arrives with the lane's flops. Hold at the write pins is repaired below.
-# B_CLK joins the parent of its capture flops' leaf, one buffer ahead of them.
+# A_CLK joins the leaf nearest to it among those that clock the SRAM's write registers and have room,
+# or the parent of the nearest where none has, so that the write clock arrives with the lane's flops.
+# The leaf that clocked most of them lay up to a lane's length away (277 ps of clock slew at A_CLK at
+# typical). Hold at the write pins is repaired below. B_CLK joins the parent of its capture flops'
+# leaf, one buffer ahead of them.
+proc nearest_leaf {leaves iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach leaf [lsort -unique $leaves] {
+    if {$leaf eq ""} continue
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $leaf]
+    }
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  foreach entry $ranked {
+    if {[clock_loads [lindex $entry 1]] < 8} { return [lindex $entry 1] }
+  }
+  return [parent_net [lindex $ranked 0 1]]
+}
+
 foreach {iterm net} $sram_clocks {
   set sram [$iterm getInst]
   set port [[$iterm getMTerm] getName]
@@ -213,10 +282,19 @@ foreach {iterm net} $sram_clocks {
       }
     }
   }
-  set leaf [most_common $leaves]
-  if {$leaf eq ""} { error "[$sram getName]/$port: no register found on its pins" }
-  set hook $leaf
-  if {$port eq "B_CLK" || [clock_loads $leaf] >= 8} { set hook [parent_net $leaf] }
+  if {[lsort -unique $leaves] in {{} {{}}}} { error "[$sram getName]/$port: no register found on its pins" }
+  if {$port eq "A_CLK"} {
+    set hook [nearest_leaf $leaves $iterm]
+  } else {
+    set hook [parent_net [most_common $leaves]]
+  }
+  # the write clock gets a buffer of its own at the pin, since the nearest leaf can still be 200 um
+  # away (173 ps of clock slew at typical at A_CLK without it)
+  if {$port eq "A_CLK"} {
+    set box [$iterm getBBox]
+    set hook [new_clock_buffer write_clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _] sg13g2_buf_4 $hook \
+      [expr {480 * round(([$box xMin] + [$box xMax]) / 960.0)}] [expr {[$box yMax] + 5000}]]
+  }
   $iterm connect $hook
   puts [format "%s/%s on %s (%d loads), %s before the tree" [$sram getName] $port [$hook getName] \
     [clock_loads $hook] [$net getName]]
@@ -397,15 +475,17 @@ report_stage_timing cts_tree
 # the port budgets are taken again against the finished tree
 read_sdc constraints/mmr_frontend.func.sdc
 
-# the clock nets' own slew and fanout
-repair_design
+# the clock nets' own slew and fanout, and the data nets' with the margins that extraction needs
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 
 # setup at slow, then hold at both corners with delay cells free
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0.05 -max_passes 5
 unset_dont_use {sg13g2_dlygate*}
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 15
+repair_hold_margins 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+repair_hold_margins 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -413,5 +493,5 @@ connect_supplies
 set_dont_touch $clock_cells
 
 estimate_parasitics -placement
-report_stage_timing cts
-write_db $build/5_cts.odb
+report_stage_timing cts_func
+write_db $build/5_1_cts.odb

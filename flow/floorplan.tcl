@@ -36,15 +36,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+# The outline was derived at RTL freeze as the synthesized area at 52% and 1.6:1, and stays fixed since
+# the specification's limits hold the die to it. A synthesis that moves the starting utilization out of
+# 50 to 54% stops here rather than changing the outline.
+set core_width 2944.32
+set core_height 1840.86
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {abs($utilization - $core_utilization) > 0.02} {
+  error [format "starting utilization %.2f%% is off the frozen outline's %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 set site_width 0.48
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \

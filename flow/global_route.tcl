@@ -14,16 +14,6 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# the total overflow of the router's last congestion table
-proc route_overflow {log} {
-  set overflow ""
-  foreach line [split $log \n] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [string trim $line] -> total]} { set overflow $total }
-  }
-  if {$overflow eq ""} { error "no overflow figure in the global route's log" }
-  return $overflow
-}
-
 utl::teeStringBegin
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $build/reports/congestion.rpt
@@ -41,7 +31,15 @@ read_sdc constraints/mmr_frontend.func.sdc
 report_stage_timing global_route_before_repair
 
 # repairs on the global routes, each followed by legalisation and an incremental route of what moved
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Diodes go in ahead of the timing repair, which then sees their load. Placed after it, 159 diodes
+# and their reroutes took 0.16 ns of setup from out_ready to the beat register (global route of
+# the first trial of this stage).
+repair_antennas sg13g2_antennanp -iterations 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -49,26 +47,19 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0.03 -max_passes 5
 unset_dont_use {sg13g2_dlygate*}
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_hold_margins 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_hold_margins 0
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
 
-# antenna diodes on the global routes
-repair_antennas sg13g2_antennanp -iterations 3
-check_placement -verbose
-
-# fill without decap cells, before the detailed route
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-connect_supplies
-check_placement -verbose
-
 estimate_parasitics -global_routing
-report_stage_timing global_route
+report_stage_timing global_route_func
 puts $summary [format "after repair: overflow %d, setup %.3f ns, hold %.3f ns" $overflow \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 close $summary
 if {$overflow > 0} { error "global route overflow $overflow after repair" }
-write_db $build/6_1_global_route.odb
+write_db $build/6_1_global_route_func.odb

@@ -1,7 +1,9 @@
-source flow/common.tcl
+source flow/backend_common.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 2.7}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
+set slew_limit 0.150
+set fanout_limit 8
 set database $::env(DB)
 
 # one corner a session, as the timing sign-off reads it
@@ -77,10 +79,20 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk} {
   puts $report $line
   puts $line
 }
+# driver of a clock net, through buffers, root muxes and reader gates
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in {sg13g2_mux2_2 sg13g2_slgcp_1} || [string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $inst }
+  }
+  return ""
+}
 # each sram read clock must not arrive later than the flops that capture its read data
 foreach sram [get_cells -filter "ref_name == $sram_master" *] {
   set clock_arrival ""
   set earliest_capture ""
+  set off_spine 0
   foreach pin [get_pins -of_objects $sram] {
     set port [lindex [split [get_full_name $pin] /] end]
     if {$port eq "B_CLK"} { set clock_arrival [get_property $pin arrival_max_rise] }
@@ -89,17 +101,60 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
       foreach clock_pin [get_pins -of_objects [get_cells -of_objects $load]] {
         if {![string match */CLK [get_full_name $clock_pin]]} continue
         set arrival [get_property $clock_pin arrival_max_rise]
+        set leaf [tree_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
+        if {$leaf eq "" || ![string match capture_leaf_* [$leaf getName]]} { incr off_spine }
         if {$earliest_capture eq "" || $arrival < $earliest_capture} { set earliest_capture $arrival }
       }
     }
   }
-  set verdict [expr {$clock_arrival <= $earliest_capture ? "pass" : "FAIL"}]
+  set verdict [expr {$clock_arrival <= $earliest_capture && $off_spine == 0 ? "pass" : "FAIL"}]
   if {$verdict eq "FAIL"} { incr misses }
-  set line [format "%-40s B_CLK %.3f, earliest capture flop %.3f %s" [get_full_name $sram] $clock_arrival $earliest_capture $verdict]
+  set line [format "%-40s B_CLK %.3f, earliest capture flop %.3f, %d capture flops off the spine %s" \
+    [get_full_name $sram] $clock_arrival $earliest_capture $off_spine $verdict]
   puts $report $line
   puts $line
 }
-puts $report "limits: insertion $latency_limit ns, skew $skew_limit ns; parasitics $parasitics; $database"
+# clock slew at every register clock pin, held to the limit at the typical corner as the sign-off reads it
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set verdict [expr {$corner ne "typ" || $worst_slew <= $slew_limit ? "pass" : "FAIL"}]
+if {$verdict eq "FAIL"} { incr misses }
+set line [format "clock slew %.3f ns at %s %s" $worst_slew $worst_pin $verdict]
+puts $report $line
+puts $line
+
+# fanout of every net in the trees, from each register clock pin up to its root
+set tree_nets {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && ![dict exists $tree_nets [$net getName]]} {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    dict set tree_nets [$net getName] $loads
+    set driver [tree_driver $net]
+    if {$driver eq ""} break
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { set input [$driver findITerm A0] }
+    set net [$input getNet]
+  }
+}
+set over {}
+dict for {name loads} $tree_nets { if {$loads > $fanout_limit} { lappend over "$name ($loads)" } }
+set verdict [expr {$over eq "" ? "pass" : "FAIL"}]
+if {$verdict eq "FAIL"} { incr misses }
+set line [format "tree nets %d, over a fanout of %d: %s %s" [dict size $tree_nets] $fanout_limit [expr {$over eq "" ? "none" : [join $over ", "]}] $verdict]
+puts $report $line
+puts $line
+
+puts $report "limits: insertion $latency_limit ns, skew $skew_limit ns, clock slew $slew_limit ns at typ, fanout $fanout_limit; parasitics $parasitics; $database"
 close $report
 if {$misses} {
   puts "clock report: $misses misses at the $corner corner"
