@@ -250,8 +250,10 @@ the middle of the flops it clocks, which span from the reader in the core
 column to the capture flops of both SRAMs 2.5 mm to the west. The capture flops
 are kept out of the tree builder and get a spine of their own: a ``buf_16`` at
 the gate, one ``buf_16`` over each SRAM's capture flops and leaves of at most
-8 flops, taken west to east. ``B_CLK`` joins the spine one buffer ahead of its
-capture flops and ``A_CLK`` the leaf of the SRAM's write registers. A tree
+8 flops, taken west to east. A lockup latch that follows a capture flop
+in a scan chain joins that flop's spine. ``B_CLK`` joins the spine one buffer
+ahead of its capture flops. ``A_CLK`` gets a buffer of its own at the pin, fed
+from the nearest leaf of the SRAM's write registers that has room. A tree
 buffer that the builder leaves with more than 8 loads gets one buffer for each
 half of them. Branches that end more than 0.2 ns ahead of their clock's latest
 register get a buffer in front, and ``axi_clk`` gets a chain of buffers that
@@ -372,28 +374,36 @@ Repair margins
 
 Timing and electrical repair run on estimated parasitics, placement after the
 clock tree and global routes after that, while sign-off reads the extracted
-design. The margins are the gap between the two, measured on the routed design
-of signoff_full_3 at every endpoint within 0.4 ns of a hold miss (global-route
-estimate against extraction, both corners, both modes).
+design. The margins are the gap between the two on the routed design of
+signoff_full_3, at every endpoint within 0.4 ns of a hold miss, between the
+global-route estimate and two extractions of the same layout: the flow's
+(``rcx_patterns.rules`` of the platform) and the sign-off's own (the kit's
+rules with its via resistances, capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one). The margins in use were set from the flow's
+extraction, the only one measured when they were chosen.
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoints
-     - Gap, slow (ns)
-     - Gap, fast (ns)
+     - Gap, flow extraction, slow / fast (ns)
+     - Gap, sign-off extraction, slow / fast (ns)
      - Margin used (ns)
    * - SRAM read side (``B_ADDR``, ``B_REN``), 20 and 71
-     - 0.342
-     - 0.218
+     - 0.342 / 0.218
+     - 0.279 / 0.247
      - 0.34 on top of 0.06
-   * - receive input registers, 34 and 140
-     - 0.237
-     - 0.037
+   * - receive input registers, 34 and 141
+     - 0.237 / 0.037
+     - 0.289 / 0.042
      - 0.24 on top of 0.06
-   * - all others, 95th percentile at fast
-     - 0.098
-     - 0.036
+   * - AXI inputs in shift mode, 61 and 158
+     - 0.110 / 0.108
+     - 0.077 / 0.110
+     - 0.06
+   * - all others, 95th percentile
+     - 0.098 / 0.036
+     - 0.089 / 0.035
      - 0.06
 
 The general margin of 0.06 ns covers the 95th percentile of the gap at the
@@ -403,11 +413,12 @@ as hold uncertainty at their clock pins, set only while the repair runs. Hold is
 repaired in both modes: functional first, then shift mode on the same database,
 after the clock tree and again on the global routes.
 
-Capacitance came out up to 1.94 times the global-route estimate on the nets
-that broke the 300 fF limit (a capture flop's output at 0.17 pF estimated and
-0.33 pF extracted), against a median of 1.05 over the 324 nets above 150 fF.
-``repair_design`` therefore runs with a capacitance margin of 45% and a slew
-margin of 30%.
+Capacitance came out up to 1.94 times the global-route estimate in the flow's
+extraction and 2.2 times in the sign-off's on the nets that broke the 300 fF
+limit (a capture flop's output at 0.17 pF estimated, 0.33 and 0.37 pF
+extracted), against medians of 1.05 and 1.12 over the nets above 150 fF.
+``repair_design`` runs with a capacitance margin of 45% and a slew margin of
+30%, set from the flow's extraction. The sign-off's figures call for 55%.
 
 Sizing
 ------

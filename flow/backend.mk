@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report clock-check global-route route eco eco-fix timing-routed gds route-picture backend signoff-full FORCE
+.PHONY: cts clock-report clock-check global-route route eco timing-routed gds route-picture backend signoff-full FORCE
 FORCE:
 
 # clock trees and functional repair, shift-mode hold, both modes timed again, then the trees'
@@ -75,7 +75,8 @@ ROUTE_THREADS ?= 14
 $(BUILD)/6_2_route.odb: $(BUILD)/detail_route.sha
 	$(call backend_tool,detail_route,openroad,THREADS=$(ROUTE_THREADS) timeout 14400 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
-# hold repair on extracted parasitics, with a new route of what it changed
+# Repair on extracted parasitics with a full new route, for what a routed run still shows. It is
+# not on the way to final.odb: the route stage reaches sign-off without it.
 $(BUILD)/eco.sha: $(BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
@@ -85,20 +86,7 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
 
 eco: $(BUILD)/6_3_eco.odb
 
-# second round on the routed ECO database: leaves over the fanout limit, scan-in hold, and the
-# capacitance and slew left by the new wires, with a full reroute; not on the way to final.odb,
-# since its run (eco_fix_1) made setup and slew worse
-$(BUILD)/eco_fix.sha: $(BUILD)/6_3_eco.odb flow/eco_fix.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
-	$(backend_stamp)
-
-$(BUILD)/6_4_eco_fix.odb: $(BUILD)/eco_fix.sha
-	$(call backend_tool,eco_fix,openroad,THREADS=$(ROUTE_THREADS) timeout 7200 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_fix.tcl)
-	@cat $(BUILD)/reports/eco_fix.txt
-
-eco-fix: $(BUILD)/6_4_eco_fix.odb
-
-# extraction, the route's figures and the final database; the hold ECO does not finish yet
-# (runs/route_7.rst), so the final database is the detailed route's
+# extraction, the route's figures and the final database
 $(BUILD)/final.sha: $(BUILD)/6_2_route.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
