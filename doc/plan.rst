@@ -397,6 +397,10 @@ extraction, the only one measured when they were chosen.
      - 0.237 / 0.037
      - 0.289 / 0.042
      - 0.24 on top of 0.06
+   * - SRAM write side (``A_DIN``, ``A_ADDR``), 32 and 318
+     - 0.181 / 0.098
+     - 0.121 / 0.111
+     - 0.12 on top of 0.06 (from route_8 on)
    * - AXI inputs in shift mode, 61 and 158
      - 0.110 / 0.108
      - 0.077 / 0.110
@@ -408,8 +412,10 @@ extraction, the only one measured when they were chosen.
 
 The general margin of 0.06 ns covers the 95th percentile of the gap at the
 fast corner, where almost every hold endpoint lies. It is given to
-``repair_timing -hold``. The two classes whose gap was largest get theirs on top
-as hold uncertainty at their clock pins, set only while the repair runs. Hold is
+``repair_timing -hold``. The classes whose gap was largest get theirs on top
+as hold uncertainty at their clock pins, set only while the repair runs. The
+write side joined them after route_8, where ``A_CLK`` came through a buffer at
+its pin and one write data pin missed hold by 0.040 ns at fast. Hold is
 repaired in both modes: functional first, then shift mode on the same database,
 after the clock tree and again on the global routes.
 

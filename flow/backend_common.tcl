@@ -67,22 +67,26 @@ proc route_overflow {log} {
 
 # Repair margins, from the gap between global-route estimates and extraction on the routed design
 # of signoff_full_3 (doc/plan.rst, Repair margins). Hold is repaired with 0.06 ns in general, and
-# the read-side SRAM inputs and the receive input registers, whose gaps were largest, get their
-# gap on top as hold uncertainty at their clock pins while the repair runs.
+# the SRAM inputs and the receive input registers, whose gaps were largest, get their gap on top as
+# hold uncertainty at their clock pins while the repair runs.
 set hold_margin 0.06
 set read_hold_gap 0.34
 set receive_hold_gap 0.24
+set write_hold_gap 0.12
 set cap_margin 45
 set slew_margin 30
 
 proc repair_hold_margins {on} {
   set read_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] -filter "lib_pin_name == B_CLK"]
+  set write_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] -filter "lib_pin_name == A_CLK"]
   set receive_clocks [get_pins g_port*.u_rx.u_input.*/CLK]
   if {$on} {
     set_clock_uncertainty -hold [expr {0.05 + $::read_hold_gap}] $read_clocks
+    set_clock_uncertainty -hold [expr {0.05 + $::write_hold_gap}] $write_clocks
     set_clock_uncertainty -hold [expr {0.05 + $::receive_hold_gap}] $receive_clocks
   } else {
     unset_clock_uncertainty -hold $read_clocks
+    unset_clock_uncertainty -hold $write_clocks
     unset_clock_uncertainty -hold $receive_clocks
   }
 }

@@ -34,3 +34,6 @@ eco_2,6_3_eco,88074,0.281,0.00,0.038,0,0,1804011,hold ECO to its end (2 h 52 min
 signoff_eco_1,signoff,88074,0.108,0.00,-0.004,,,,partial run on 6_3_eco (no gds checks): slack antenna clocks routing pass except one 4 ps shift hold; electrical 12 items (leaf fanout 12, 349 fF)
 signoff_full_3,signoff,88074,0.035,0.00,-0.330,0,0,1794991,make signoff from a clean checkout; complete run in both modes: 25 pass; antenna electrical slack clocks open; record written; drc 12216 s
 eco_fix_1,6_4_eco_fix,88074,-0.168,-1.01,0.021,0,0,1806043,second ECO round on 6_3_eco: leaves split and scan-in delay cells; repair_design with margins added 159 buffers and lost 0.45 ns of setup; not used
+cts_5,5_cts,88074,0.109,0.00,0.060,,,,capture flops and their lockup latches on spines of leaves of 8; fanout split; A_CLK buffered at the pin; shift hold repaired (77 buffers); checks pass at slow typ fast
+route_8,6_2_route,88074,0.413,0.00,-0.016,0,0,1804697,one route with repairs at their stages: shift hold and diodes before the detailed route; 3 routes for antennas (42 2 1 nets); figures on the flow's extraction
+signoff_route_8,signoff,88074,0.152,0.00,-0.040,,,,partial run on route_8 (no gds checks): crossings clocks routing pass; 1 antenna net; 1 slew pin; hold -0.040 on one SRAM write pin
