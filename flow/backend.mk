@@ -77,7 +77,7 @@ $(BUILD)/6_2_route.odb: $(BUILD)/detail_route.sha
 
 # Repair on extracted parasitics with a full new route, for what a routed run still shows. It is
 # not on the way to final.odb: the route stage reaches sign-off without it.
-$(BUILD)/eco.sha: $(BUILD)/6_2_route.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+$(BUILD)/eco.sha: $(BUILD)/6_2_route.odb $(BUILD)/final.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha

@@ -36,42 +36,66 @@ global_route -start_incremental
 
 unset_dont_use {sg13g2_dlygate*}
 
-# extracted and read back, so that both corners carry the parasitics, and the constraints read after
-# them, because the port budgets are taken against the clock arrivals that they give
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+# The parasitics are those that the final stage extracted from this database. Extraction in this
+# session drops the router's patches, and the wires kept for the new route then broke minimum area
+# a million times over (1,066,971 router markers in a trial of this stage). The constraints are read
+# after them, because the port budgets are taken against the clock arrivals that they give.
+read_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.func.sdc
 
 lassign [worst_slack before] setup hold
 
-# slew, capacitance and fanout on the routed wires, then functional hold at both corners
-repair_design
+# Slew, capacitance and fanout on the routed wires, then functional hold at both corners. The sign-off
+# scales capacitance by 1.12 at the slow corner and 0.88 at the fast one over this extraction, so the
+# electrical margins are 12% and hold keeps 0.05 ns.
+repair_design -cap_margin 12 -slew_margin 12
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 detailed_placement
-set changed 0
+set changed {}
 dict for {name pins} [net_shapes] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  incr changed
+  lappend changed $name
 }
-puts $summary "nets with new pins or places $changed"
+puts $summary "nets with new pins or places [llength $changed]"
 global_route -end_incremental
 
-# Wires kept on ports whose nets the repair split made the detailed router stop (DRT-1010, a
-# non-orthogonal wire at a north-edge pin). Every signal wire goes, and the detailed route runs
-# again on the global routes, which the repair kept up to date.
-if {$changed > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# The changed nets lose their wires, and so do the nets at the SRAM pins and the ports: the router
+# cannot read back its own off-grid access to those pins (DRT-1010, a non-orthogonal wire on Metal2
+# at an SRAM pin row or the north edge, 68 nets in the first trial of this stage). Where it still
+# stops, every signal wire goes and the detailed route runs again on the global routes, which the
+# repair kept up to date.
+foreach sram [sram_instances] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend changed [$net getName] }
   }
-  repair_antennas sg13g2_antennanp -iterations 3
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend changed [$net getName] }
+}
+set changed [lsort -unique $changed]
+puts $summary "nets routed again [llength $changed]"
+proc route_again {} {
   detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
+    -output_drc $::build/reports/eco_drc.rpt \
     -droute_end_iter 40 \
     -verbose 1
+}
+if {$changed ne ""} {
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {[catch route_again message]} {
+    puts $summary "changed nets alone did not route: $message"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    route_again
+  }
 }
 
 # diodes where the new detailed routes break the antenna rule, then a new route
@@ -79,11 +103,8 @@ for {set round 1} {$round <= 2} {incr round} {
   set violations [check_antennas]
   puts $summary "antenna nets after route $round: $violations"
   if {$violations == 0} break
-  repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 40 \
-    -verbose 1
+  repair_antennas sg13g2_antennanp -iterations 1
+  route_again
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
