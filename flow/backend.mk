@@ -75,9 +75,17 @@ ROUTE_THREADS ?= 14
 $(BUILD)/6_2_route.odb: $(BUILD)/detail_route.sha
 	$(call backend_tool,detail_route,openroad,THREADS=$(ROUTE_THREADS) timeout 14400 openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
-# Repair on extracted parasitics with a full new route, for what a routed run still shows. It is
-# not on the way to final.odb: the route stage reaches sign-off without it.
-$(BUILD)/eco.sha: $(BUILD)/6_2_route.odb $(BUILD)/final.odb flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+# extraction of the detailed route, for the repair below
+$(BUILD)/route_extract.sha: $(BUILD)/6_2_route.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+	$(backend_stamp)
+
+$(BUILD)/route.spef: $(BUILD)/route_extract.sha
+	$(call backend_tool,route_extract,openroad,ROUTED=6_2_route OUT=route DRC_REPORT=route_drc.rpt timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
+	@cat $(BUILD)/reports/route.txt $(BUILD)/reports/timing_route.txt
+
+# Repair on extracted parasitics for what the routed design still shows, with a new route of the
+# nets that it changed. With nothing to repair the database passes through unrouted again.
+$(BUILD)/eco.sha: $(BUILD)/6_2_route.odb $(BUILD)/route.spef flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
@@ -87,12 +95,12 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
 eco: $(BUILD)/6_3_eco.odb
 
 # extraction, the route's figures and the final database
-$(BUILD)/final.sha: $(BUILD)/6_2_route.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+$(BUILD)/final.sha: $(BUILD)/6_3_eco.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	$(call backend_tool,final,openroad,ROUTED=6_2_route timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
-	@cat $(BUILD)/reports/route.txt $(BUILD)/reports/timing_route.txt
+	$(call backend_tool,final,openroad,ROUTED=6_3_eco OUT=final DRC_REPORT=eco_drc.rpt timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
+	@cat $(BUILD)/reports/final.txt $(BUILD)/reports/timing_final.txt
 
 route: $(BUILD)/final.odb
 

@@ -36,15 +36,20 @@ global_route -start_incremental
 
 unset_dont_use {sg13g2_dlygate*}
 
-# The parasitics are those that the final stage extracted from this database. Extraction in this
+# The parasitics are those that the extraction stage wrote for this database. Extraction in this
 # session drops the router's patches, and the wires kept for the new route then broke minimum area
 # a million times over (1,066,971 router markers in a trial of this stage). The constraints are read
 # after them, because the port budgets are taken against the clock arrivals that they give.
-read_spef $build/final.spef
+read_spef $build/route.spef
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.func.sdc
 
 lassign [worst_slack before] setup hold
+
+# repair_design left the slew of delay cells at SRAM pins as it was in the first trial of this
+# stage (B_ADDR[0] of E0 at 0.685 ns in signoff_eco_3), so those nets get their pin buffer first
+detailed_placement
+puts $summary "buffers at sram pins [buffer_sram_inputs]"
 
 # Slew, capacitance and fanout on the routed wires, then functional hold at both corners. The sign-off
 # scales capacitance by 1.12 at the slow corner and 0.88 at the fast one over this extraction, so the
@@ -59,6 +64,7 @@ dict for {name pins} [net_shapes] {
 }
 puts $summary "nets with new pins or places [llength $changed]"
 global_route -end_incremental
+set repaired [llength $changed]
 
 # The changed nets lose their wires, and so do the nets at the SRAM pins and the ports: the router
 # cannot read back its own off-grid access to those pins (DRT-1010, a non-orthogonal wire on Metal2
@@ -76,14 +82,16 @@ foreach bterm [$block getBTerms] {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend changed [$net getName] }
 }
 set changed [lsort -unique $changed]
-puts $summary "nets routed again [llength $changed]"
+if {$repaired > 0} { puts $summary "nets routed again [llength $changed]" }
 proc route_again {} {
   detailed_route \
     -output_drc $::build/reports/eco_drc.rpt \
     -droute_end_iter 40 \
     -verbose 1
 }
-if {$changed ne ""} {
+file delete $build/reports/eco_drc.rpt
+if {$repaired == 0} { file copy $build/reports/route_drc.rpt $build/reports/eco_drc.rpt }
+if {$repaired > 0} {
   foreach name $changed {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -2,26 +2,29 @@ source flow/backend_common.tcl
 load_corners $build/$::env(ROUTED).odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-set summary [open $build/reports/route.txt w]
+set out $::env(OUT)
+set summary [open $build/reports/$out.txt w]
 
 # written before the extraction, which drops the router's patches and leaves their wires under minimum area
-write_db $build/final.odb
-write_def $build/final.def
+if {$out eq "final"} {
+  write_db $build/final.odb
+  write_def $build/final.def
+}
 
 # drc markers of the detailed route, antennas and timing on extracted parasitics
 set markers 0
-set handle [open $build/reports/route_drc.rpt]
+set handle [open $build/reports/$::env(DRC_REPORT)]
 foreach line [split [read $handle] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
 close $handle
 puts $summary "drc_markers $markers"
 puts $summary "antenna_nets [check_antennas -report_file $build/reports/antennas.txt]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/$out.spef
+read_spef $build/$out.spef
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.func.sdc
-report_stage_timing route
+report_stage_timing $out
 puts $summary [format "setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 set cell_area 0.0

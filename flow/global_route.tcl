@@ -50,9 +50,8 @@ unset_dont_use {sg13g2_dlygate*}
 repair_hold_margins 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_hold_margins 0
-# The hold buffers come after the first repair_design, and a delay cell driving a long wire to an
-# SRAM pin broke its slew limit at sign-off (B_ADDR[4] of E3 at 0.619 ns on 0.5952 in
-# signoff_route_8): repair slew and load again on what the timing repair left.
+puts $summary "buffers at sram pins [buffer_sram_inputs]"
+# slew and load again on what the timing repair left
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement

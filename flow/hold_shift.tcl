@@ -32,6 +32,8 @@ if {$stage eq "cts"} {
   repair_hold_margins 1
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
   repair_hold_margins 0
+  detailed_placement
+  puts "buffers at sram pins [buffer_sram_inputs]"
   # slew and load on what the hold buffers changed, as after the functional repair
   repair_design -cap_margin $cap_margin -slew_margin $slew_margin
   global_route -start_incremental

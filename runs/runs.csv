@@ -37,3 +37,5 @@ eco_fix_1,6_4_eco_fix,88074,-0.168,-1.01,0.021,0,0,1806043,second ECO round on 6
 cts_5,5_cts,88074,0.109,0.00,0.060,,,,capture flops and their lockup latches on spines of leaves of 8; fanout split; A_CLK buffered at the pin; shift hold repaired (77 buffers); checks pass at slow typ fast
 route_8,6_2_route,88074,0.413,0.00,-0.016,0,0,1804697,one route with repairs at their stages: shift hold and diodes before the detailed route; 3 routes for antennas (42 2 1 nets); figures on the flow's extraction
 signoff_route_8,signoff,88074,0.152,0.00,-0.040,,,,partial run on route_8 (no gds checks): crossings clocks routing pass; 1 antenna net; 1 slew pin; hold -0.040 on one SRAM write pin
+eco_3,6_3_eco,88074,,,,,0,,repair on extracted parasitics of signoff_full_4's route: 3 buffers and 2 hold buffers; 3340 nets routed again; 8 antenna nets then 0; 43.5 min at 6 threads
+signoff_eco_3,signoff,88074,0.164,0.00,0.048,,0,,partial run on eco_3: slack met in both modes; 3 SRAM address pins over their slew limit (worst 0.6853 ns); antenna routing clocks crossings pass
