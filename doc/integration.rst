@@ -8,8 +8,10 @@ chip's TopMetal2 grid. The block is not yet signed off, and its open items are
 listed under Not checked.
 
 Every figure below is from signoff_full_3, the ``make signoff`` run of commit
-80718d8 from a clean checkout, unless another run is named. A later run of record
-replaces them.
+80718d8 from a clean checkout, and from the hand-off views built on its database,
+unless another run is named. The later run of record, signoff_full_4 (commit
+b5174f2), has its own figures in runs/signoff_full_4.rst. The views have not been
+built from its database yet.
 
 Outline and layers
 ------------------
@@ -547,29 +549,21 @@ rules, so one SPEF file serves every corner.
 Not checked
 -----------
 
-signoff_full_3 ended ``SIGNOFF FAIL`` with 25 checks passing. These items are open
-on its database:
+The run of record, signoff_full_4, ended ``SIGNOFF FAIL`` with 26 checks
+passing. These items are open on its database:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - hold, receive input
-     - ``rx_data2[5]``, -0.214 ns (``func``, slow)
-   * - hold, AXI inputs in shift mode
-     - 19 inputs, worst -0.330 ns (``s_axi_araddr[7]``, slow)
-   * - hold, inside the block
-     - 4 to 12 endpoints a corner, worst -0.097 ns (``core_clk``, ``func``, fast)
-   * - antennas
-     - 42 nets, worst ratio 287 on Metal3
-   * - electrical
-     - two SRAM capture outputs at 370 and 360 fF (limit 300), one clock
-       buffer with fanout 16 (limit 8)
-   * - clock slew
-     - 191 ps at the typical corner on one capture flop (limit 150)
-   * - SRAM read clock
-     - ``B_CLK`` of P2 0.20 ns (slow) after its earliest capture flop
+   * - hold, first flop of scan chain 3
+     - ``scan_in[3]``, -0.028 ns (``func``) and -0.031 ns (``shift``), fast
+   * - slew at SRAM address pins
+     - 4 pins, worst 0.6875 ns (limit 0.5952), slow, both modes
+
+A route with the flow's fixes for both (route_9) met them in a partial sign-off
+run, which no complete run has confirmed yet.
 
 The following were not run for this block:
 

@@ -409,6 +409,10 @@ extraction, the only one measured when they were chosen.
      - 0.098 / 0.036
      - 0.089 / 0.035
      - 0.06
+   * - first flop of each scan chain, from ``scan_in`` (signoff_full_4)
+     - 0.187 at fast
+     - 0.176 at fast
+     - 0.18 on top of 0.06 (from route_9 on)
 
 The general margin of 0.06 ns covers the 95th percentile of the gap at the
 fast corner, where almost every hold endpoint lies. It is given to
@@ -419,12 +423,37 @@ its pin and one write data pin missed hold by 0.040 ns at fast. Hold is
 repaired in both modes: functional first, then shift mode on the same database,
 after the clock tree and again on the global routes.
 
+The first flop of a scan chain is timed in both modes against a port budget
+that follows another register's clock arrival, while its own clock comes at the
+end of a capture spine. In signoff_full_4, ``scan_in[3]`` into a capture flop of
+port 1 had +0.148 ns on the global routes and -0.028 ns at sign-off, because the
+spine's long wire came out later and the port's wire shorter than estimated.
+
 Capacitance came out up to 1.94 times the global-route estimate in the flow's
 extraction and 2.2 times in the sign-off's on the nets that broke the 300 fF
 limit (a capture flop's output at 0.17 pF estimated, 0.33 and 0.37 pF
 extracted), against medians of 1.05 and 1.12 over the nets above 150 fF.
 ``repair_design`` runs with a capacitance margin of 45% and a slew margin of
 30%, set from the flow's extraction. The sign-off's figures call for 55%.
+
+Hold delay cells (``sg13g2_dlygate4sd3_1``) have one drive strength. Where
+the hold repair leaves one driving the wire to an SRAM pin, the load came out
+twice the estimate (0.073 pF for 0.035 on ``B_ADDR[5]`` of E3) and the slew
+up to 0.688 ns on the pin's limit of 0.595 ns in signoff_full_4, 225 to 242 um
+from the pin, while ``repair_design`` saw 0.286 ns. After each hold repair at
+global route, every SRAM input net driven by a delay cell more than 100 um
+from the pin gets a ``buf_4`` at the pin (75 nets in route_9). The repair on
+extracted parasitics does the same before its own ``repair_design``, which in
+eco_3 had left those slews as they were.
+
+What the routed design still shows is repaired on its own extraction by
+``flow/eco.tcl``: slew, capacitance and fanout with margins of 12%, the
+sign-off's capacitance scaling at the slow corner, then functional hold with
+0.05 ns. Only the nets that the repair changed are routed again, together with
+those on SRAM pins and ports, whose off-grid access the router cannot read
+back, and up to two antenna rounds follow. ``flow/final.tcl`` then extracts the
+repaired database. In eco_3 this met the one hold miss of signoff_full_4 in both
+modes, in 43.5 minutes at six threads.
 
 Sizing
 ------

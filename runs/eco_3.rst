@@ -51,9 +51,9 @@ A partial sign-off run on ``6_3_eco.odb``:
    * - Figure
      - signoff_full_4 (route)
      - signoff_eco_3
-   * - setup, worst
-     - see signoff_full_4
-     - +0.164 ns (func, slow)
+   * - setup, worst (func, slow)
+     - +0.167 ns
+     - +0.164 ns
    * - hold, worst, func / shift, fast
      - -0.028 / -0.031 ns, 1 endpoint
      - +0.054 / +0.048 ns

@@ -39,3 +39,6 @@ route_8,6_2_route,88074,0.413,0.00,-0.016,0,0,1804697,one route with repairs at 
 signoff_route_8,signoff,88074,0.152,0.00,-0.040,,,,partial run on route_8 (no gds checks): crossings clocks routing pass; 1 antenna net; 1 slew pin; hold -0.040 on one SRAM write pin
 eco_3,6_3_eco,88074,,,,,0,,repair on extracted parasitics of signoff_full_4's route: 3 buffers and 2 hold buffers; 3340 nets routed again; 8 antenna nets then 0; 43.5 min at 6 threads
 signoff_eco_3,signoff,88074,0.164,0.00,0.048,,0,,partial run on eco_3: slack met in both modes; 3 SRAM address pins over their slew limit (worst 0.6853 ns); antenna routing clocks crossings pass
+signoff_full_4,signoff,88074,0.167,0.00,-0.031,0,0,1806602,make signoff from a clean checkout of b5174f2 in 4 h 58 min: 26 pass; antenna fails on its stale pending row only; 4 SRAM address slews and 1 chain-head hold miss open; own checks pass; record written
+route_9,6_2_route,88074,0.344,0.00,0.005,0,0,1807957,from signoff_full_4's trees: 75 buffers at SRAM pins and the chain heads' hold gap at global route; 2 routes (39 antenna nets then 0); figures on the flow's extraction
+signoff_route_9,signoff,88074,0.173,0.00,0.019,,0,,partial run on route_9: slack electrical antenna met (only stale pending rows fail); clocks routing crossings pass
