@@ -10,8 +10,9 @@ listed under Not checked.
 Every figure below is from signoff_full_3, the ``make signoff`` run of commit
 80718d8 from a clean checkout, and from the hand-off views built on its database,
 unless another run is named. The later run of record, signoff_full_4 (commit
-b5174f2), has its own figures in runs/signoff_full_4.rst. The views have not been
-built from its database yet.
+b5174f2), has its own figures in runs/signoff_full_4.rst. The views were built from its
+database as well (runs/handoff_2.rst), and the tables below have not yet been
+brought up to date from them.
 
 Outline and layers
 ------------------

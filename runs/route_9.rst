@@ -106,3 +106,31 @@ Not run
 The GDS checks (drc, lvs, ir and the rest), the bench, equivalence and the
 project's own checks were not run on this database, and no GDS was written.
 The full ``make signoff`` of this flow is still to be run.
+
+eco_4 and signoff_eco_4
+-----------------------
+
+``flow/eco.tcl`` of commit 8eae5cf with the SRAM pin buffers was then run on
+route_9's detailed route, with the route's own extraction, and ``flow/final.tcl``
+after it, as ``make route`` now does (six threads, 50 minutes beside other runs):
+
+.. code-block:: text
+
+   before: setup 0.344 ns, hold 0.005 ns
+   buffers at sram pins 0
+   nets with new pins or places 16
+   nets routed again 3334
+   antenna nets after route 1: 4
+   antenna nets after route 2: 0
+   drc_markers 0
+   setup 0.342 ns, hold 0.061 ns
+
+The repair added ten buffers on four nets over their fanout limit and one hold
+buffer. A partial sign-off run on ``6_3_eco.odb`` (signoff_eco_4, the same
+checks, six cores, 16 minutes) passed crossings, clocks and routing, and found
+nothing under the antenna, electrical and slack rows: setup +0.170 ns (func,
+slow), hold +0.063 ns (func, fast) and +0.048 ns (shift, fast).
+
+At commit 8eae5cf the chain heads' hold gap also applies at the clock tree
+stage, which route_9 took from signoff_full_4 as it was, so ``make signoff`` on
+this flow will not give this database byte for byte.

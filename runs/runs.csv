@@ -42,3 +42,5 @@ signoff_eco_3,signoff,88074,0.164,0.00,0.048,,0,,partial run on eco_3: slack met
 signoff_full_4,signoff,88074,0.167,0.00,-0.031,0,0,1806602,make signoff from a clean checkout of b5174f2 in 4 h 58 min: 26 pass; antenna fails on its stale pending row only; 4 SRAM address slews and 1 chain-head hold miss open; own checks pass; record written
 route_9,6_2_route,88074,0.344,0.00,0.005,0,0,1807957,from signoff_full_4's trees: 75 buffers at SRAM pins and the chain heads' hold gap at global route; 2 routes (39 antenna nets then 0); figures on the flow's extraction
 signoff_route_9,signoff,88074,0.173,0.00,0.019,,0,,partial run on route_9: slack electrical antenna met (only stale pending rows fail); clocks routing crossings pass
+eco_4,6_3_eco,88074,0.342,0.00,0.061,,0,1808079,repair on extracted parasitics on route_9: no pin buffer needed; 10 fanout buffers and 1 hold buffer; 3334 nets routed again; 4 antenna nets then 0; figures on the flow's extraction
+signoff_eco_4,signoff,88074,0.170,0.00,0.048,,0,,partial run on eco_4: slack electrical antenna met (only stale pending rows fail); clocks routing crossings pass

@@ -138,6 +138,6 @@ Causes and what followed
 Each slew miss is a hold delay cell driving the wire to an SRAM address pin
 from about 230 um away. The hold miss is the first flop of scan chain 3, a
 capture flop that takes ``scan_in[3]``. route_9 and eco_3 hold the diagnosis
-and the fixes. signoff_route_9 shows both classes met on a new route of this
+and the fixes. signoff_route_9 and signoff_eco_4 show both classes met on a new route of this
 run's trees, and a complete ``make signoff`` with those fixes is still to be
 run.
