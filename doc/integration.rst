@@ -4,15 +4,16 @@ Integration notes
 ``mmr_frontend`` is delivered as one hard block for a die corner against the pad
 ring. Every signal pin is on its north edge, which must face the neighbours that
 its buses connect to. The supply pins are TopMetal1 straps, fed from above by the
-chip's TopMetal2 grid. The block is not yet signed off, and its open items are
-listed under Not checked.
+chip's TopMetal2 grid. Whether the run below signed the block off, and
+what it left open, is stated under Not checked.
 
-Every figure below is from signoff_full_3, the ``make signoff`` run of commit
-80718d8 from a clean checkout, and from the hand-off views built on its database,
-unless another run is named. The later run of record, signoff_full_4 (commit
-b5174f2), has its own figures in runs/signoff_full_4.rst. The views were built from its
-database as well (runs/handoff_2.rst), and the tables below have not yet been
-brought up to date from them.
+.. include:: integration_figures.rst
+   :start-after: .. begin-source
+   :end-before: .. end-source
+
+The tables of supplies, clocks and port timing are generated from those reports by
+``scripts/integration_figures.py`` (doc/integration_figures.rst); the outline, pins
+and straps are those of the frozen floorplan.
 
 Outline and layers
 ------------------
@@ -143,28 +144,9 @@ The specification allows a static drop of 3% of the supply on each rail, 36 mV a
 1.2 V. The drops of the chip grid and of the block add, so the chip grid, from
 its supply to the crossings above the block, may use only what the block leaves.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Block, worst (mV)
-     - Block, of 1.2 V
-     - Left for the chip grid (mV)
-     - Left, of 1.2 V
-   * - ``VDD``
-     - 2.35
-     - 0.20%
-     - 33.65
-     - 2.80%
-   * - ``VSS``
-     - 3.08
-     - 0.26%
-     - 32.92
-     - 2.74%
-
-These drops are estimates, because the power behind them (121.2 mW, about 101 mA
-on each rail) was computed at the typical corner with the activity of the
-testbench's sustained four-port workload.
+.. include:: integration_figures.rst
+   :start-after: .. begin-ir
+   :end-before: .. end-ir
 
 Clocks
 ------
@@ -197,80 +179,25 @@ The block expects ``axi_clk`` to be ``core_clk`` divided by two outside it, with
 each rising edge of ``axi_clk`` aligned with a rising edge of ``core_clk`` at the
 pins. The SDC declares ``axi_clk`` at its own pin with the phase of ``core_clk``,
 and the paths between the two domains are timed as synchronous. Their worst
-slacks are 0.131 ns of hold (``axi_clk`` to ``core_clk``, fast) and 1.293 ns of
-setup (``axi_clk`` to ``core_clk``, slow), so ``axi_clk`` may arrive at its pin
-at most 0.13 ns before and at most 1.29 ns after ``core_clk``.
+slacks in mode ``func``, over the endpoints whose worst path crosses:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin-crossing
+   :end-before: .. end-crossing
 
 Insertion delay runs from the clock pin, driven by ``sg13g2_buf_4`` as the SDC
-assumes, to the clock pins of the registers, on extracted parasitics. The latest
-and earliest arrivals are from the clock report of the same run. The reference
-arrival is that of the register whose arrival is nearest the mean, from which
-the SDC counts the core-side and receive event budgets.
+assumes, to the clock pins of the registers, from the sign-off timing on
+extracted parasitics. The reference arrival is that of the register whose
+arrival is nearest the mean, from which the SDC counts the core-side and receive
+event budgets. The SRAMs' read clocks are not in these figures; the project's
+clock report of the same run checks each against its capture flops.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin-clocks
+   :end-before: .. end-clocks
 
-   * - Clock
-     - Sinks
-     - Pin load, slow (fF)
-     - Latest, slow (ns)
-     - Earliest, slow (ns)
-     - Latest, fast (ns)
-     - Earliest, fast (ns)
-     - Reference, slow / fast (ns)
-   * - ``rx_clk0``
-     - 1,620
-     - 99
-     - 1.527
-     - 1.315
-     - 0.669
-     - 0.574
-     - 1.456 / 0.588
-   * - ``rx_clk1``
-     - 1,620
-     - 181
-     - 1.682
-     - 1.432
-     - 0.758
-     - 0.633
-     - 1.597 / 0.642
-   * - ``rx_clk2``
-     - 1,620
-     - 182
-     - 1.688
-     - 1.461
-     - 0.730
-     - 0.631
-     - 1.571 / 0.624
-   * - ``rx_clk3``
-     - 1,620
-     - 171
-     - 2.133
-     - 1.892
-     - 0.999
-     - 0.889
-     - 2.076 / 0.870
-   * - ``core_clk``
-     - 6,823
-     - 296
-     - 2.669
-     - 2.082
-     - 1.302
-     - 0.921
-     - 2.368 / 0.974
-   * - ``axi_clk``
-     - 98
-     - 47
-     - 2.165
-     - 2.118
-     - 0.940
-     - 0.884
-     - 2.060 / 0.865
-
-In shift mode the reference arrival of ``scan_clk`` is 2.243 ns (slow) and
-0.911 ns (fast). A chip driver weaker or stronger than ``sg13g2_buf_4`` on a
-clock pin moves these arrivals, most of all on ``core_clk``, whose pin slew is
-0.475 ns at the slow corner.
+A chip driver weaker or stronger than ``sg13g2_buf_4`` on a clock pin moves these
+arrivals, most of all on ``core_clk``, the largest tree.
 
 Resets
 ------
@@ -362,145 +289,43 @@ and the resets are held inactive.
      - 4
 
 One load therefore takes 1,671 shift cycles, 66.8 us at 25 MHz. The scan shift
-simulation of signoff_full_3 shifted 1,735 bits through every chain of the final
-netlist intact.
+simulation of the same run shifts 1,735 bits through every chain of the final
+netlist and checks that they arrive intact.
 
 Port timing
 -----------
 
 The tables give the worst slack in ns of the paths through each group of pins,
-from the sign-off timing of signoff_full_3 with extracted parasitics and 5% OCV.
-Each input is driven by ``sg13g2_buf_4`` and each output drives 10 fF. The receive inputs count from ``rx_clk<p>`` at the pin, and every
-other budget from the reference arrival of its clock (see Clocks).
+from the sign-off timing with extracted parasitics and 5% OCV. Each input is
+driven by ``sg13g2_buf_4`` and each output drives 10 fF. The receive inputs
+count from ``rx_clk<p>`` at the pin, and every other budget from the reference
+arrival of its clock (see Clocks). A negative slack is set in bold.
+
+Worst slack of each check over the whole block:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin-summary
+   :end-before: .. end-summary
 
 Mode ``func``:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 10 10 10 10 10 10
+.. include:: integration_figures.rst
+   :start-after: .. begin-func-ports
+   :end-before: .. end-func-ports
 
-   * - Ports
-     - Budget
-     - Setup slow
-     - Setup typ
-     - Setup fast
-     - Hold slow
-     - Hold typ
-     - Hold fast
-   * - ``rx_data*``, ``rx_ctrl*``
-     - valid 5.8 max, 0.8 min
-     - 5.697
-     - 6.105
-     - 6.319
-     - **-0.214**
-     - 0.147
-     - 0.364
-   * - ``rx_verify*``, ``rx_respond*``
-     - output 5.0
-     - 5.113
-     - 6.081
-     - 6.633
-     - 0.689
-     - 0.392
-     - 0.234
-   * - ``out_ready``, ``desc_ready``
-     - input 4.0
-     - 0.090
-     - 1.560
-     - 2.371
-     - 0.509
-     - 0.300
-     - 0.171
-   * - ``out_*``, ``desc_*``
-     - output 4.0
-     - 1.942
-     - 2.706
-     - 3.141
-     - 0.464
-     - 0.258
-     - 0.142
-   * - ``s_axi_*`` inputs
-     - input 8.8
-     - 3.379
-     - 4.680
-     - 5.394
-     - 0.249
-     - 0.129
-     - 0.054
-   * - ``s_axi_*`` outputs
-     - output 8.8
-     - 5.969
-     - 6.268
-     - 6.434
-     - 0.450
-     - 0.263
-     - 0.155
-   * - ``scan_in*``
-     - input 4.0
-     - 2.036
-     - 2.717
-     - 3.070
-     - 0.347
-     - 0.177
-     - 0.081
-   * - ``scan_out*``
-     - output 4.0
-     - 1.653
-     - 2.506
-     - 3.004
-     - 0.895
-     - 0.531
-     - 0.333
+The receive inputs of each port, ``rx_data<p>`` and ``rx_ctrl<p>``, which need
+the most hold delay at the slow corner:
 
-The one receive input that misses hold is ``rx_data2[5]``. The other ports'
-receive inputs keep at least 0.093 ns of hold slack at the slow corner.
+.. include:: integration_figures.rst
+   :start-after: .. begin-receive
+   :end-before: .. end-receive
 
-Mode ``shift``, with every port timed on ``scan_clk`` at 10.0 ns:
+Mode ``shift``, with every port timed on ``scan_clk`` at 10.0 ns; the reset pins
+and the clock pins, which have no port budget in this mode, are left out:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 10 10 10 10 10
-
-   * - Ports
-     - Setup slow
-     - Setup typ
-     - Setup fast
-     - Hold slow
-     - Hold typ
-     - Hold fast
-   * - ``scan_in*``
-     - 27.207
-     - 27.849
-     - 28.176
-     - 0.228
-     - 0.094
-     - 0.021
-   * - ``scan_out*``
-     - 26.563
-     - 27.454
-     - 27.978
-     - 1.013
-     - 0.615
-     - 0.394
-   * - other inputs
-     - 25.261
-     - 26.692
-     - 27.478
-     - **-0.330**
-     - **-0.216**
-     - **-0.182**
-   * - other outputs
-     - 26.646
-     - 27.567
-     - 28.091
-     - 0.542
-     - 0.289
-     - 0.159
-
-In shift mode 19 AXI inputs miss hold at every corner, on 26 registers of the AXI
-slave. They are bits of ``s_axi_araddr`` and ``s_axi_wdata``, ``s_axi_awvalid``
-and ``s_axi_rready``. The other inputs keep at least 0.176 ns of hold slack at
-the slow corner in that mode.
+.. include:: integration_figures.rst
+   :start-after: .. begin-shift-ports
+   :end-before: .. end-shift-ports
 
 Views
 -----
