@@ -455,6 +455,21 @@ back, and up to two antenna rounds follow. ``flow/final.tcl`` then extracts the
 repaired database. In eco_3 this met the one hold miss of signoff_full_4 in both
 modes, in 43.5 minutes at six threads.
 
+The sign-off's layout extraction reads via cuts through the kit's input rules for
+its extractor, which grow each cut of Via1 to Via4 by 0.005 um and close gaps of
+up to 0.21 um between them (TopVia1: 0.1 um and 0.22 um), so that a via array
+becomes one contact. Two cuts of different nets at the kit's minimum spacing,
+0.22 um (TopVia1 0.42 um), are joined by this although the layout is legal. In
+signoff_full_5 the one short that lvs found was such a pair of Via1 cuts, on
+the B and C pins of a ``nor3_1`` that the router had reached 0.035 um off their
+centres, towards each other; it was the only such pair among 1.27 million cuts.
+Every detailed route therefore keeps cuts of Via1 to Via4 0.23 um apart and
+those of TopVia1 0.43 um. The spacing is raised in the routing session only,
+and the kit's values are put back before the database is written.
+``flow/cut_repair.tcl``, a stage between the repair and the final database,
+finds any pair left and routes both nets again, and ``flow/final.tcl`` stops
+the flow if one remains.
+
 Sizing
 ------
 

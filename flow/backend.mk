@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report clock-check global-route route eco timing-routed gds route-picture backend signoff-full FORCE
+.PHONY: cts clock-report clock-check global-route route eco cut-repair timing-routed gds route-picture backend signoff-full FORCE
 FORCE:
 
 # clock trees and functional repair, shift-mode hold, both modes timed again, then the trees'
@@ -94,12 +94,22 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/eco.sha
 
 eco: $(BUILD)/6_3_eco.odb
 
+# cuts of different nets that the sign-off's extraction would join are routed again; with none the
+# database passes through
+$(BUILD)/cuts.sha: $(BUILD)/6_3_eco.odb flow/cut_repair.tcl $(BACKEND_COMMON) FORCE
+	$(backend_stamp)
+
+$(BUILD)/6_4_cuts.odb: $(BUILD)/cuts.sha
+	$(call backend_tool,cut_repair,openroad,timeout 3600 $(BACKEND_OPENROAD) flow/cut_repair.tcl)
+
+cut-repair: $(BUILD)/6_4_cuts.odb
+
 # extraction, the route's figures and the final database
-$(BUILD)/final.sha: $(BUILD)/6_3_eco.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+$(BUILD)/final.sha: $(BUILD)/6_4_cuts.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	$(call backend_tool,final,openroad,ROUTED=6_3_eco OUT=final DRC_REPORT=eco_drc.rpt timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
+	$(call backend_tool,final,openroad,ROUTED=6_4_cuts OUT=final DRC_REPORT=cuts_drc.rpt timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
 	@cat $(BUILD)/reports/final.txt $(BUILD)/reports/timing_final.txt
 
 route: $(BUILD)/final.odb

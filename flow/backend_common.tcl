@@ -149,3 +149,93 @@ proc buffer_sram_inputs {} {
   }
   return $count
 }
+
+# The sign-off's layout extraction reads via cuts through the kit's own input rules, which grow each
+# Via1 to Via4 cut by 0.005 um and close gaps of up to 0.21 um, and each TopVia1 cut by 0.1 um with
+# gaps of up to 0.22 um, so that a via array becomes one contact. Two cuts of different nets at the
+# kit's minimum spacing (0.22 and 0.42 um) are then joined: in signoff_full_5 one such pair of
+# Via1 cuts, on the B and C pins of a nor3_1 reached off their centres, was the only short that lvs
+# found. The router therefore keeps cuts of Via1 to Via4 0.23 um apart and of TopVia1 0.43 um while
+# it routes; the kit's own rules are put back before a database is written.
+set merged_cut_reach {Via1 220 Via2 220 Via3 220 Via4 220 TopVia1 420}
+proc extraction_cut_spacing {on} {
+  set tech [ord::get_db_tech]
+  foreach {name reach} $::merged_cut_reach {
+    set layer [$tech findLayer $name]
+    set to [expr {$on ? $reach + 10 : $reach}]
+    set changed 0
+    if {[$layer getSpacing] in [list $reach [expr {$reach + 10}]]} { $layer setSpacing $to; incr changed }
+    foreach rule [$layer getV54SpacingRules] {
+      if {[$rule getSpacing] in [list $reach [expr {$reach + 10}]]} { $rule setSpacing $to; incr changed }
+    }
+    if {$changed == 0} { error "extraction_cut_spacing: $name has no cut spacing of $reach nm" }
+  }
+}
+
+# pairs of cuts of different nets that the extraction would join: on one cut layer, at most the
+# closing gap apart in x and in y; each as {layer net net x_um y_um}
+proc merged_cut_pairs {} {
+  set block [ord::get_db_block]
+  array set reach $::merged_cut_reach
+  array set cuts {}
+  set add {{via x y net} {
+    upvar cuts cuts
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+      lappend cuts([$layer getName]) [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] $net]
+    }
+  }}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_TECH_VIA} { apply $add [$decoder getTechVia] {*}[$decoder getPoint] $name }
+        if {$op == $odb::dbWireDecoder_VIA} { apply $add [$decoder getVia] {*}[$decoder getPoint] $name }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        apply $add $via {*}[$sbox getViaXY] $name
+      }
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set pairs {}
+  foreach layer [array names cuts] {
+    if {![info exists reach($layer)]} continue
+    set limit [expr {$reach($layer) * $units / 1000}]
+    set cell [expr {2 * $units}]
+    array unset grid
+    foreach cut $cuts($layer) { lappend grid([expr {[lindex $cut 0] / $cell}],[expr {[lindex $cut 1] / $cell}]) $cut }
+    foreach key [array names grid] {
+      lassign [split $key ,] gx gy
+      foreach a $grid($key) {
+        lassign $a ax0 ay0 ax1 ay1 anet
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            set near "[expr {$gx + $dx}],[expr {$gy + $dy}]"
+            if {![info exists grid($near)]} continue
+            foreach b $grid($near) {
+              lassign $b bx0 by0 bx1 by1 bnet
+              if {$bnet eq $anet || [string compare "$ax0 $ay0 $anet" "$bx0 $by0 $bnet"] >= 0} continue
+              if {max($bx0 - $ax1, $ax0 - $bx1) <= $limit && max($by0 - $ay1, $ay0 - $by1) <= $limit} {
+                lappend pairs [list $layer $anet $bnet [expr {$ax0 / double($units)}] [expr {$ay0 / double($units)}]]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return $pairs
+}

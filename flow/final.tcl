@@ -18,6 +18,8 @@ foreach line [split [read $handle] \n] { if {[string match "violation type:*" [s
 close $handle
 puts $summary "drc_markers $markers"
 puts $summary "antenna_nets [check_antennas -report_file $build/reports/antennas.txt]"
+set cut_pairs [merged_cut_pairs]
+puts $summary "cut_pairs [llength $cut_pairs]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$out.spef
@@ -35,3 +37,5 @@ foreach inst [$block getInsts] {
 }
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 close $summary
+# the final database must hold no cuts that the sign-off's extraction would join (flow/cut_repair.tcl)
+if {$out eq "final" && [llength $cut_pairs] > 0} { error "final: [llength $cut_pairs] cut pairs that the extraction would join: $cut_pairs" }
