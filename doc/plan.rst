@@ -463,12 +463,12 @@ becomes one contact. Two cuts of different nets at the kit's minimum spacing,
 signoff_full_5 the one short that lvs found was such a pair of Via1 cuts, on
 the B and C pins of a ``nor3_1`` that the router had reached 0.035 um off their
 centres, towards each other; it was the only such pair among 1.27 million cuts.
-Every detailed route therefore keeps cuts of Via1 to Via4 0.23 um apart and
-those of TopVia1 0.43 um. The spacing is raised in the routing session only,
-and the kit's values are put back before the database is written.
 ``flow/cut_repair.tcl``, a stage between the repair and the final database,
-finds any pair left and routes both nets again, and ``flow/final.tcl`` stops
-the flow if one remains.
+finds every such pair and routes both nets again; a pair that comes back is
+routed once more with a blockage on the cut layer over one net's cut, removed
+afterwards, and ``flow/final.tcl`` stops the flow if a pair remains. Raising
+the router's cut spacing to 0.23 um (0.43 um) in the session was tried first
+and showed no effect on the route.
 
 Sizing
 ------

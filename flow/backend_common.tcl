@@ -155,25 +155,14 @@ proc buffer_sram_inputs {} {
 # gaps of up to 0.22 um, so that a via array becomes one contact. Two cuts of different nets at the
 # kit's minimum spacing (0.22 and 0.42 um) are then joined: in signoff_full_5 one such pair of
 # Via1 cuts, on the B and C pins of a nor3_1 reached off their centres, was the only short that lvs
-# found. The router therefore keeps cuts of Via1 to Via4 0.23 um apart and of TopVia1 0.43 um while
-# it routes; the kit's own rules are put back before a database is written.
+# found. flow/cut_repair.tcl routes such pairs again. Raising the cut spacing of the router's tech
+# in the session (dbTechLayer setSpacing and the layer's spacing rules, to 0.23 and 0.43 um) was
+# tried and showed no effect: the first two iterations of a detailed route with it had the same
+# marker counts as without (33,183 and 7,825), and a new route of the pair's nets came out the same.
 set merged_cut_reach {Via1 220 Via2 220 Via3 220 Via4 220 TopVia1 420}
-proc extraction_cut_spacing {on} {
-  set tech [ord::get_db_tech]
-  foreach {name reach} $::merged_cut_reach {
-    set layer [$tech findLayer $name]
-    set to [expr {$on ? $reach + 10 : $reach}]
-    set changed 0
-    if {[$layer getSpacing] in [list $reach [expr {$reach + 10}]]} { $layer setSpacing $to; incr changed }
-    foreach rule [$layer getV54SpacingRules] {
-      if {[$rule getSpacing] in [list $reach [expr {$reach + 10}]]} { $rule setSpacing $to; incr changed }
-    }
-    if {$changed == 0} { error "extraction_cut_spacing: $name has no cut spacing of $reach nm" }
-  }
-}
 
 # pairs of cuts of different nets that the extraction would join: on one cut layer, at most the
-# closing gap apart in x and in y; each as {layer net net x_um y_um}
+# closing gap apart in x and in y; each as {layer net_a net_b x_um y_um {cut box of net_b in dbu}}
 proc merged_cut_pairs {} {
   set block [ord::get_db_block]
   array set reach $::merged_cut_reach
@@ -229,7 +218,8 @@ proc merged_cut_pairs {} {
               lassign $b bx0 by0 bx1 by1 bnet
               if {$bnet eq $anet || [string compare "$ax0 $ay0 $anet" "$bx0 $by0 $bnet"] >= 0} continue
               if {max($bx0 - $ax1, $ax0 - $bx1) <= $limit && max($by0 - $ay1, $ay0 - $by1) <= $limit} {
-                lappend pairs [list $layer $anet $bnet [expr {$ax0 / double($units)}] [expr {$ay0 / double($units)}]]
+                lappend pairs [list $layer $anet $bnet [expr {$ax0 / double($units)}] [expr {$ay0 / double($units)}] \
+                  [list $bx0 $by0 $bx1 $by1]]
               }
             }
           }

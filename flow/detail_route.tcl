@@ -6,8 +6,6 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set summary [open $build/reports/detail_route.txt w]
 
-# cuts kept apart as the sign-off's extraction needs (backend_common.tcl, extraction_cut_spacing)
-extraction_cut_spacing 1
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 40 \
@@ -33,7 +31,6 @@ for {set round 1} {$round <= 3} {incr round} {
     -verbose 1
 }
 if {$violations > 0} { puts $summary "antenna nets after the last route: [check_antennas]" }
-extraction_cut_spacing 0
 check_placement -verbose
 close $summary
 write_db $build/6_2_route.odb

@@ -84,12 +84,10 @@ foreach bterm [$block getBTerms] {
 set changed [lsort -unique $changed]
 if {$repaired > 0} { puts $summary "nets routed again [llength $changed]" }
 proc route_again {} {
-  extraction_cut_spacing 1
   detailed_route \
     -output_drc $::build/reports/eco_drc.rpt \
     -droute_end_iter 40 \
     -verbose 1
-  extraction_cut_spacing 0
 }
 file delete $build/reports/eco_drc.rpt
 if {$repaired == 0} { file copy $build/reports/route_drc.rpt $build/reports/eco_drc.rpt }
