@@ -464,11 +464,11 @@ signoff_full_5 the one short that lvs found was such a pair of Via1 cuts, on
 the B and C pins of a ``nor3_1`` that the router had reached 0.035 um off their
 centres, towards each other; it was the only such pair among 1.27 million cuts.
 ``flow/cut_repair.tcl``, a stage between the repair and the final database,
-finds every such pair and routes both nets again; a pair that comes back is
-routed once more with a blockage on the cut layer over one net's cut, removed
-afterwards, and ``flow/final.tcl`` stops the flow if a pair remains. Raising
-the router's cut spacing to 0.23 um (0.43 um) in the session was tried first
-and showed no effect on the route.
+finds every such pair and routes both nets again, and the stage and
+``flow/final.tcl`` stop the flow if a pair remains. Raising the router's cut
+spacing to 0.23 um (0.43 um) in the session was tried first and showed no
+effect on the route, and a second round around a blockage on the cut layer
+left markers against the blockage; neither is in the flow.
 
 Sizing
 ------
