@@ -375,21 +375,22 @@ rules, so one SPEF file serves every corner.
 Not checked
 -----------
 
-The run of record, signoff_full_4, ended ``SIGNOFF FAIL`` with 26 checks
-passing. These items are open on its database:
+The run of record, signoff_full_5, ended ``SIGNOFF FAIL`` with 28 checks
+passing. This item is open on its database:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - hold, first flop of scan chain 3
-     - ``scan_in[3]``, -0.028 ns (``func``) and -0.031 ns (``shift``), fast
-   * - slew at SRAM address pins
-     - 4 pins, worst 0.6875 ns (limit 0.5952), slow, both modes
+   * - lvs, shorts
+     - ``_04364_`` with ``_04352_``: two Via1 cuts of these nets 0.22 um apart
+       on pins B and C of ``g_port[0].u_rx.u_align._392_``, which the
+       extraction's input rules join into one contact
 
-A route with the flow's fixes for both (route_9) met them in a partial sign-off
-run, which no complete run has confirmed yet.
+No metal of the two nets touches. The flow's cut repair routed both nets again
+on the same database, and lvs then passed in a partial run (signoff_cuts_1,
+runs/signoff_full_5.rst), which no complete run has confirmed yet.
 
 The following were not run for this block:
 

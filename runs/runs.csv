@@ -13,7 +13,7 @@ route_1,6_1_global_route,,,,,44049,,,FastRoute after 2 rounds at 0.1 adjustment;
 cts_2,5_cts,,0.256,0.00,0.076,,,,trees from place_8; insertion up to 3.17 ns and skew up to 1.33 ns at slow; repaired at both corners
 route_2,6_route,,-1.203,-11.16,-0.162,1230,98790,,CUGR global route; detailed route stopped after its first pass (shorts on Metal4 48449); no final database
 signoff_full_1,signoff,,,,,,,,SIGNOFF FAIL: lock design size bench coverage mutants goals pass; every check on the layout fails for want of final.odb
-lanes_1,4_place,,-0.055,-0.19,-0.450,0.0993,,2900649,receive lanes held by placement regions; tree: rx insertion 1.76-2.59 ns met, rx skew 0.76-0.82 slow (sram write clocks early), core_clk 3.31/1.10 ns
+lanes_1,4_place,,-0.055,-0.19,-0.450,0.0993,,2900649,"receive lanes held by placement regions; tree: rx insertion 1.76-2.59 ns met, rx skew 0.76-0.82 slow (sram write clocks early), core_clk 3.31/1.10 ns"
 cts_3,5_cts,,0.103,0.00,0.059,,,,trees from the lane placement; sram clock pins and mux legs kept off the tree builder and early branches delayed; insertion up to 2.57 ns and skew up to 0.58 ns at slow; B_CLK of P0 and P1 late at fast by 41 and 21 ps
 route_3,6_1_global_route,,-0.199,-1.20,-0.148,2480,,,CUGR on cts_3; stopped before detailed route for overflow; in scratch routability-driven placement left 673 and a wider core column 736
 signoff_cts_1,signoff,,,,,,,,-D stage=5_cts on cts_3: placement macros grid structure crossings equiv gatesim size pass; only their pending rows fail
@@ -23,15 +23,15 @@ route_5,6_1_global_route,88078,-0.063,-0.15,-0.326,0,,,Metal5 straps off the rai
 signoff_rtl_1,signoff,88078,,,,,,,rtl check: 2562 registers unproved after Yosys recoded line_state one-hot; synth -nofsm passes it on the synthesized netlist (88074 cells)
 place_10,4_place,88074,0.352,0.00,-0.591,,,2250552,grid without walls and synth -nofsm; core 2944.32 x 1840.86 um at 51.99%; every clock met at placement
 route_6,6_1_global_route,88074,0.055,0.00,0.030,0,,,place_10 with spine trees; FastRoute 0 overflow before and after repair; core_clk 2.713 ns / 1.134 ns at global route (spines early)
-cts_4,5_cts,88074,0.070,0.00,0.077,,,,reader gates at the middle of their flops, capture spines trimmed at the root, buf_16 after each gate; core_clk 2.641 ns / 0.566 ns on global-route parasitics (slow)
+cts_4,5_cts,88074,0.070,0.00,0.077,,,,"reader gates at the middle of their flops, capture spines trimmed at the root, buf_16 after each gate; core_clk 2.641 ns / 0.566 ns on global-route parasitics (slow)"
 route_7,6_1_global_route,88074,0.030,0.00,0.039,0,,,cts_4 trees: FastRoute 0 overflow; after repair setup +0.030 ns and hold +0.039 ns on global-route parasitics
 route_7,6_2_route,88074,0.035,0.00,-0.330,0,0,1794991,detailed route in 5 passes and 26 min on 14 threads; signoff slack on it; clocks within 2.7/0.6 ns at both corners; 42 antenna nets
 signoff_full_2,signoff,88074,0.035,0.00,-0.330,0,,,first routed sign-off: 23 checks pass; antenna electrical slack clocks routing fail; stopped in drc (patches dropped by extraction)
 signoff_route_1,signoff,88074,,,,,0,,routing and drc pass on the database and GDS with patches (drc 10852 s)
-eco_1,6_3_eco,88074,,,,0,,,hold ECO: 146 hold buffers, full reroute 32428 to 0, antenna rounds 48 then 4 nets; stopped by its 2-hour time-out in the last reroute
-signoff_goals_1,signoff,88074,,,,,,,goals met (drain 371 cycles, latency 107.2 ns); no [[fault]] listed
+eco_1,6_3_eco,88074,,,,0,,,"hold ECO: 146 hold buffers, full reroute 32428 to 0, antenna rounds 48 then 4 nets; stopped by its 2-hour time-out in the last reroute"
+signoff_goals_1,signoff,88074,,,,,,,"goals met (drain 371 cycles, latency 107.2 ns); no [[fault]] listed"
 eco_2,6_3_eco,88074,0.281,0.00,0.038,0,0,1804011,hold ECO to its end (2 h 52 min on 6 threads): 5 leaves and 146 hold buffers; reroute 32428 to 0; antenna rounds 48 and 4 nets; 0 antenna nets after
-signoff_eco_1,signoff,88074,0.108,0.00,-0.004,,,,partial run on 6_3_eco (no gds checks): slack antenna clocks routing pass except one 4 ps shift hold; electrical 12 items (leaf fanout 12, 349 fF)
+signoff_eco_1,signoff,88074,0.108,0.00,-0.004,,,,"partial run on 6_3_eco (no gds checks): slack antenna clocks routing pass except one 4 ps shift hold; electrical 12 items (leaf fanout 12, 349 fF)"
 signoff_full_3,signoff,88074,0.035,0.00,-0.330,0,0,1794991,make signoff from a clean checkout; complete run in both modes: 25 pass; antenna electrical slack clocks open; record written; drc 12216 s
 eco_fix_1,6_4_eco_fix,88074,-0.168,-1.01,0.021,0,0,1806043,second ECO round on 6_3_eco: leaves split and scan-in delay cells; repair_design with margins added 159 buffers and lost 0.45 ns of setup; not used
 cts_5,5_cts,88074,0.109,0.00,0.060,,,,capture flops and their lockup latches on spines of leaves of 8; fanout split; A_CLK buffered at the pin; shift hold repaired (77 buffers); checks pass at slow typ fast
@@ -44,3 +44,8 @@ route_9,6_2_route,88074,0.344,0.00,0.005,0,0,1807957,from signoff_full_4's trees
 signoff_route_9,signoff,88074,0.173,0.00,0.019,,0,,partial run on route_9: slack electrical antenna met (only stale pending rows fail); clocks routing crossings pass
 eco_4,6_3_eco,88074,0.342,0.00,0.061,,0,1808079,repair on extracted parasitics on route_9: no pin buffer needed; 10 fanout buffers and 1 hold buffer; 3334 nets routed again; 4 antenna nets then 0; figures on the flow's extraction
 signoff_eco_4,signoff,88074,0.170,0.00,0.048,,0,,partial run on eco_4: slack electrical antenna met (only stale pending rows fail); clocks routing crossings pass
+signoff_full_5,signoff,88074,0.165,0.00,0.047,0,0,1808037,make signoff from a clean checkout of ccc42f8 (flow 2 h 47 min; sign-off run by hand since --record and --release cannot be combined): 28 pass and lvs fails; lvs 1 short: two Via1 cuts of different nets at 0.22 um that the extraction joins; own checks pass; record written
+cuts_1,6_4_cuts,88074,0.366,0.00,0.064,,0,1808037,cut repair on signoff_full_5's 6_3_eco: 1 Via1 pair then 0; 2 nets routed again; 0 markers; 0 antenna nets; figures on the flow's extraction
+signoff_cuts_1,signoff,88074,0.165,0.00,0.047,,,,partial run on cuts_1: lvs routing antenna slack electrical clocks pass
+route_10,6_2_route,,,,,,,,detailed route from signoff_full_5's global routes with the router's cut spacing raised to 0.23 um: same markers as signoff_full_5 in iterations 0 and 1 (33183 and 7825); stopped; the setting showed no effect and was taken out
+around_1,6_4_cuts,,,,,,2,,second cut repair round on signoff_full_5's 6_3_eco: a cut-layer blockage over one net's cut; no pair left but 2 router markers against the blockage; dropped

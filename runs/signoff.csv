@@ -1,16 +1,16 @@
 name,figure,value
 mmr_frontend,bench_drain_cycles,371
 mmr_frontend,bench_express_latency_ns,107.2
-mmr_frontend,cell_area_um2,1.8066e+06
+mmr_frontend,cell_area_um2,1.80804e+06
 mmr_frontend,core_area_um2,5.42008e+06
 mmr_frontend,die_area_um2,5.52443e+06
 mmr_frontend,excepted_endpoints,16493
 mmr_frontend,exceptions,14
-mmr_frontend,hold_slack_ns,-0.030803
+mmr_frontend,hold_slack_ns,0.046932
 mmr_frontend,max_delays_ns,8
 mmr_frontend,period_ns,8
-mmr_frontend,power_mw,120.199
-mmr_frontend,setup_slack_ns,0.166679
+mmr_frontend,power_mw,120.242
+mmr_frontend,setup_slack_ns,0.164831
 mmr_frontend,synth_cells,96653
 mmr_frontend,timed_endpoints,58141
-mmr_frontend,wire_length_um,7.08349e+06
+mmr_frontend,wire_length_um,7.08708e+06
