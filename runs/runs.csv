@@ -49,3 +49,4 @@ cuts_1,6_4_cuts,88074,0.366,0.00,0.064,,0,1808037,cut repair on signoff_full_5's
 signoff_cuts_1,signoff,88074,0.165,0.00,0.047,,,,partial run on cuts_1: lvs routing antenna slack electrical clocks pass
 route_10,6_2_route,,,,,,,,detailed route from signoff_full_5's global routes with the router's cut spacing raised to 0.23 um: same markers as signoff_full_5 in iterations 0 and 1 (33183 and 7825); stopped; the setting showed no effect and was taken out
 around_1,6_4_cuts,,,,,,2,,second cut repair round on signoff_full_5's 6_3_eco: a cut-layer blockage over one net's cut; no pair left but 2 router markers against the blockage; dropped
+handoff_3,handoff,,,,,,,,make handoff on signoff_full_5's database in 19.1 min: every view written and read back; sdc checks 0 misses; doc/integration_figures.rst written from its reports
