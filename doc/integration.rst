@@ -375,22 +375,10 @@ rules, so one SPEF file serves every corner.
 Not checked
 -----------
 
-The run of record, signoff_full_5, ended ``SIGNOFF FAIL`` with 28 checks
-passing. This item is open on its database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - lvs, shorts
-     - ``_04364_`` with ``_04352_``: two Via1 cuts of these nets 0.22 um apart
-       on pins B and C of ``g_port[0].u_rx.u_align._392_``, which the
-       extraction's input rules join into one contact
-
-No metal of the two nets touches. The flow's cut repair routed both nets again
-on the same database, and lvs then passed in a partial run (signoff_cuts_1,
-runs/signoff_full_5.rst), which no complete run has confirmed yet.
+The sign-off command with the release bars passed every check on
+signoff_full_6's database (release_1), lvs among them. Those bars leave out the kit's extra
+DRC rules on a design of this size, and they run in the run of record's own
+sign-off (signoff_full_6).
 
 The following were not run for this block:
 

@@ -50,3 +50,5 @@ signoff_cuts_1,signoff,88074,0.165,0.00,0.047,,,,partial run on cuts_1: lvs rout
 route_10,6_2_route,,,,,,,,detailed route from signoff_full_5's global routes with the router's cut spacing raised to 0.23 um: same markers as signoff_full_5 in iterations 0 and 1 (33183 and 7825); stopped; the setting showed no effect and was taken out
 around_1,6_4_cuts,,,,,,2,,second cut repair round on signoff_full_5's 6_3_eco: a cut-layer blockage over one net's cut; no pair left but 2 router markers against the blockage; dropped
 handoff_3,handoff,,,,,,,,make handoff on signoff_full_5's database in 19.1 min: every view written and read back; sdc checks 0 misses; doc/integration_figures.rst written from its reports
+release_1,signoff,88074,0.165,0.00,0.047,0,0,1808037,signoff run --release on the build of signoff_full_6 (clean checkout of 5e1d3a4) in a clean clone of the same commit; beside the record run at 6 threads; SIGNOFF PASS 30 passed in 41 min; lvs passes; the kit's extra drc rules are not run at release
+handoff_4,handoff,,,,,,,,make handoff on signoff_full_6's database with release_1's reports in 17.5 min: every view written and read back; sdc checks 0 misses
