@@ -316,6 +316,17 @@ whole: nothing of it is written, it gets no descriptor, and it is counted as
 refused. Continuations of a refused preemptable frame are counted as SMD-C
 without a frame.
 
+A ``/S/`` that cuts a frame closes it before the mPacket that the ``/S/``
+starts begins. In a run of mPackets of one class, each cut by the next, every
+cut frame therefore takes an entry, and once one of them waits, every later
+frame of the run is refused until an entry frees. A waiting frame keeps its own
+header vector.
+
+An entry frees when the descriptor that held it transfers on the descriptor
+bus. The receive side learns of it through a synchronizer, so a frame whose SMD
+is sampled within four receive cycles after that transfer may be accepted or
+refused. A frame whose SMD is sampled later is accepted.
+
 Descriptor status
 -----------------
 
