@@ -8,7 +8,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-STOP_CASE = Path("tests/cases/stop")
+# a patched copy of the sources (SOURCE, with its DESIGN_JSON) is judged on its own bench run
+SOURCE = Path(os.environ.get("SOURCE", "."))
+DESIGN_JSON = Path(os.environ.get("DESIGN_JSON", "design.json"))
+STOP_CASE = SOURCE / "tests/cases/stop"
 
 # targets, and the tolerances derived in doc/checks.rst
 ASPECT = 1.6
@@ -87,14 +90,16 @@ def pins(core, build, database, work):
 
 
 def bench_inputs():
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(DESIGN_JSON.read_text())
     files = [Path(name) for name in design["files"]]
-    files += sorted(Path("tb").glob("*.sv")) + sorted(Path("tb/models").glob("*.sv"))
+    files += sorted((SOURCE / "tb").glob("*.sv")) + sorted(Path("tb/models").glob("*.sv"))
     return files + sorted(STOP_CASE.iterdir())
 
 
 # the newest bench log of the stop run that is younger than everything it depends on, else a run of our own
 def stop_log(work):
+    if SOURCE != Path("."):
+        return run_bench(work)
     newest_input = max(path.stat().st_mtime for path in bench_inputs())
     logs = list(Path("build").glob("signoff/*/bench/run.case=stop.log"))
     logs += list(Path("build").glob("*/signoff*/bench/run.case=stop.log"))
@@ -106,19 +111,19 @@ def run_bench(work):
     bench = work / "bench"
     binary = bench / "obj/mmr_frontend_tb"
     if not binary.is_file() or binary.stat().st_mtime < max(path.stat().st_mtime for path in bench_inputs()):
-        design = json.loads(Path("design.json").read_text())
+        design = json.loads(DESIGN_JSON.read_text())
         command = ["verilator", "--binary", "--timing", "-j", "3", "--threads", "1", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "--timescale", "1ns/1ps", "-Itb", "--top-module", "mmr_frontend_tb",
+                   "-Wno-style", "--timescale", "1ns/1ps", "-I" + str(SOURCE / "tb"), "--top-module", "mmr_frontend_tb",
                    "-Mdir", str(bench / "obj"), "-o", "mmr_frontend_tb"]
         command += [str(path) for path in sorted(Path("tb/models").glob("*.sv"))] + design["files"]
-        command += ["tb/mmr_frontend_tb.sv"]
+        command += [str(SOURCE / "tb/mmr_frontend_tb.sv")]
         bench.mkdir(parents=True, exist_ok=True)
         with open(bench / "verilator.log", "w") as log:
             if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=600).returncode != 0:
                 raise ValueError("bench build failed, see %s" % (bench / "verilator.log"))
     log = bench / "run.case=stop.log"
     with open(log, "w") as output:
-        subprocess.run([str(binary), "+case=stop", "+period_ns=8.0"], stdout=output, stderr=subprocess.STDOUT,
+        subprocess.run([str(binary), "+case=./" + STOP_CASE.as_posix(), "+period_ns=8.0"], stdout=output, stderr=subprocess.STDOUT,
                        timeout=300)
     return log
 

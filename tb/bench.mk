@@ -1,18 +1,19 @@
 BUILD ?= build/tb
+BENCH_TB ?= tb
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 BENCH_MODELS ?= $(wildcard tb/models/*.sv)
-BENCH_SOURCES := $(wildcard tb/*.sv)
+BENCH_SOURCES := $(wildcard $(BENCH_TB)/*.sv)
 BENCH_CASES ?= $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/config.txt)))))
 BENCH_BINARY := $(BENCH_DIR)/obj/mmr_frontend_tb
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps -Itb --top-module mmr_frontend_tb \
+	  --timescale 1ns/1ps -I$(BENCH_TB) --top-module mmr_frontend_tb \
 	  -Mdir $(BENCH_DIR)/obj -o mmr_frontend_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) tb/mmr_frontend_tb.sv tb/mmr_frontend_checks.sv > $(BENCH_DIR)/verilator.log 2>&1 \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)/mmr_frontend_tb.sv $(BENCH_TB)/mmr_frontend_checks.sv > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/verilator.log; exit 1; }
 
 # every case folder is one run, passing only on a last line of BENCH PASS
