@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/mmr_frontend.toml
 BUILD ?= build/mmr_frontend
+ECO ?= build/eco
 THREADS ?= 8
 export TMPDIR := /tmp
 

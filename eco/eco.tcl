@@ -22,7 +22,7 @@ set wanted {u_express.snap_valid u_express.writing u_preempt.snap_valid u_preemp
   u_crc.preempt_mcrc_match}
 set outputs {}
 foreach inst [$block getInsts] {
-  if {![regexp {^g_port\[(\d)\]\.u_rx\.(u_\w+\.\w+)\$} [$inst getName] -> port register]} continue
+  if {![regexp {^g_port\\\[(\d)\\\]\.u_rx\.(u_\w+\.\w+)\$} [$inst getName] -> port register]} continue
   if {$register ni $wanted} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} { dict set outputs $port,$register [$iterm getNet] }
@@ -77,8 +77,9 @@ set changed_nets {}
 set new_cells {}
 foreach port $ports {
   foreach class {express preempt} {
-    set unit g_port\[$port\].u_rx.u_$class
-    set refuse [$block findNet g_port\[$port\].u_rx.${class}_refuse]
+    # the database keeps the synthesized names, brackets escaped
+    set unit g_port\\\[$port\\\].u_rx.u_$class
+    set refuse [$block findNet g_port\\\[$port\\\].u_rx.${class}_refuse]
     if {$refuse eq "NULL"} { error "no net g_port\[$port\].u_rx.${class}_refuse" }
     set loads {}
     foreach iterm [$refuse getITerms] {

@@ -1,20 +1,22 @@
 .PHONY: handoff
 
-# views for chip integration from the routed database, with the timing and ir reports of its sign-off run
+# views for chip integration from the routed database of release 1.1 (the 1.0 database with its ECO),
+# with the timing and ir reports of its sign-off run; HANDOFF_BUILD=$(BUILD) gives the 1.0 views
 HANDOFF ?= build/handoff
-SIGNOFF_OUT ?= build/signoff-full
+HANDOFF_BUILD ?= $(ECO)
+SIGNOFF_OUT ?= build/signoff-eco
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)
-HANDOFF_ENV = $(BACKEND_ENV) HANDOFF=$(HANDOFF) COMMIT=$(HANDOFF_COMMIT)
+HANDOFF_ENV = $(BACKEND_ENV) BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) COMMIT=$(HANDOFF_COMMIT)
 HANDOFF_LOGS = $(HANDOFF)/logs
 
 handoff_session = $(HANDOFF_ENV) $(1) timeout 3600 $(BACKEND_OPENROAD) $(2) > $(HANDOFF_LOGS)/$(3).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(3).log; exit 1; }
 
-handoff: $(BUILD)/final.gds
+handoff: $(HANDOFF_BUILD)/final.gds
 	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no commit to name"; exit 1; }
 	@test -f $(SIGNOFF_OUT)/report.json || { echo "handoff: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
 	@rm -rf $(HANDOFF_LOGS) $(HANDOFF)/reports $(HANDOFF)/mmr_frontend.* $(HANDOFF)/README.txt
 	@mkdir -p $(HANDOFF_LOGS)
-	python3 flow/handoff_reports.py --signoff $(SIGNOFF_OUT) --database $(BUILD)/final.odb --sources signoff/power_sources.toml \
+	python3 flow/handoff_reports.py --signoff $(SIGNOFF_OUT) --database $(HANDOFF_BUILD)/final.odb --sources signoff/power_sources.toml \
 	  --out $(HANDOFF)/reports
 
 	@# liberty per corner, each corner on its own extraction; netlists, abstract and pin order with the slow one
@@ -43,10 +45,10 @@ handoff: $(BUILD)/final.gds
 	  grep '^sdc check:' $(HANDOFF_LOGS)/sdc_check.$$mode.$$corner.log; \
 	done; done
 
-	cp $(BUILD)/final.gds $(HANDOFF)/mmr_frontend.gds
+	cp $(HANDOFF_BUILD)/final.gds $(HANDOFF)/mmr_frontend.gds
 
 	@# the abstract and every timing view read back
 	@$(call handoff_session,,flow/handoff_check.tcl,check)
 	@grep '^read-back:' $(HANDOFF_LOGS)/check.log
-	python3 flow/handoff_views.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --database $(BUILD)/final.odb \
+	python3 flow/handoff_views.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --database $(HANDOFF_BUILD)/final.odb \
 	  --run $(RUN) --commit $(HANDOFF_COMMIT)
