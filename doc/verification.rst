@@ -12,9 +12,19 @@ seeds, so the folders are reproduced byte for byte by::
     python3 model/gen_cases.py            # rewrites tests/cases/
     python3 model/gen_cases.py --check    # compares a fresh copy with tests/cases/
 
-Both use the Python 3.11 standard library only and take about 8 s. The case
+Both use the Python 3.11 standard library only and take about 15 s. The case
 files are never edited by hand, and each one starts with a comment line that
 says so.
+
+Release 1.1 is release 1.0 with one RTL correction (Corrected defects). Its RTL,
+model and generator are those of release 1.0 with the patches in eco/, which
+``make eco-source`` applies to a copy under build/eco/src before it writes that
+copy's runs. tests/cases/ keeps the eight runs of release 1.0. The corrected
+copy has nine, with the new run ``cut_chain`` and more chains at the end of
+``stop_cases``, and the model evaluates a third variant (Freed entries). This
+document describes the corrected bench. ``make eco-bench`` runs it with the
+bound assertions, and the sign-off of signoff/mmr_frontend_eco.toml runs it on
+the corrected RTL and netlists.
 
 Reference model
 ---------------
@@ -172,6 +182,24 @@ optional. An overflowed frame is a prefix of the upper variant's bytes. A
 status that differs between the variants is an error of the generator, which
 must then change the run.
 
+Freed entries
+~~~~~~~~~~~~~
+
+Every run is also evaluated with a late lower variant, in which the receive
+side sees each entry freed by a descriptor transfer four receive cycles after
+the transfer, the end of the window that the specification allows. A frame
+that one of the two lower variants accepts and the other refuses is optional.
+A run without backpressure therefore expects the refusals of ``DESC_DEPTH`` 2,
+one entry per class, exactly.
+
+The transfer itself is taken from the model's core side, which has no
+arbitration between ports and commits a descriptor that waited three core
+cycles after its entry frees. The design transfers later under contention and
+after a wait, which the specification allows. Where a frame of a chain starts
+or closes after a descriptor written in that chain could have transferred, the
+model's outcome is therefore not the only one allowed, and ``cut_chain`` and
+``stop_cases`` are built so that no frame depends on such a transfer.
+
 Counters and registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -259,7 +287,7 @@ other frame's vector is compared whole.
 Runs
 ----
 
-The eight runs take about 264,000 core cycles of traffic together. The cycle
+The nine runs take about 330,000 core cycles of traffic together. The cycle
 counts below are the model's, up to the last descriptor; the final register
 reads add about 2,500 cycles to each.
 
@@ -302,7 +330,7 @@ reads add about 2,500 cycles to each.
        period.
      - Stop/restart target within 50,000 cycles, including the final reads
    * - ``stop_cases``
-     - 40,000
+     - 49,500
      - Stops of special kinds, one every 290 receive cycles, with the other
        ports at full load. Port 0 is reset at every receive cycle from T to
        T+8 after an express terminate, with a preempted frame open. Ports 0
@@ -319,8 +347,16 @@ reads add about 2,500 cycles to each.
        cycles after the release, and then sends one express frame. Port 2
        sends 63 bytes and an mCRC, then a continuation of 62 bytes and the
        FCS, and port 3 a 65-byte express frame, each reset at T+4 and at T+5
-       with ``/T/`` in every lane.
-     - R6, R1, model counterexamples 1, 3, 4, 6 and 7
+       with ``/T/`` in every lane. The counters are then read and cleared, and
+       each port is stopped 13 times in a chain of four mPackets of two or
+       three words, each cut by the next (express on ports 0 and 2,
+       preemptable on ports 1 and 3, ``/S/`` in lane p): ``rx_rst_n`` is first
+       low one to four slots after the word that closes the first frame, or
+       one to three after the word that closes the second, which waits. After
+       each restart the port sends three mPackets of the class, two of one
+       word, each cut by the next, and a good frame, then full load.
+     - R6, R1, model counterexamples 1, 3, 4, 6 and 7, a waiting frame at a
+       port stop
    * - ``resets``
      - 17,300
      - At full load on every port: ``core_rst_n`` for 10 cycles and later for
@@ -402,6 +438,33 @@ reads add about 2,500 cycles to each.
        aborted frames of each class, so that no two ports count alike.
      - R1, R8, size limits, short mPackets, closes in quick succession,
        register map, model counterexample 5
+   * - ``cut_chain``
+     - 57,000
+     - First the stimulus of ``model/probe_cut_chain.py``: on every port,
+       express mPackets of one word (two with the ``/S/`` in lane 3), 2 to 6
+       in a row, each cut by the ``/S/`` of the next in lanes 0 to 3, the
+       last ending in ``/T/`` or ``/E/``, then a 64-byte frame. Then express
+       and preemptable chains of mPackets of 1, 2, 3 and 5 words on ports 0
+       to 3, two to four in a row on ports 0 and 1 and two or three on ports
+       2 and 3, with every ``/S/`` of a chain in one lane, each lane in turn,
+       or a lane further each time, and the last mPacket ending in a few
+       bytes and ``/T/``, in ``/E/``, as a good frame, or for preemptable
+       chains in an mCRC with its continuation after a pause.
+       Then preemptable frames of a first fragment and a continuation cut by
+       the SMD-S of the next frame, an SMD-S whole or cut followed by
+       continuations each cut by the next, express chains while a
+       preemptable frame waits between its fragments (the last express
+       mPacket ended, or cut by the continuation), chains that change class
+       (ES, SE, ESES, SESE, ESESES, EESS, SSEE, ESSE, SEES), and chains of
+       three mPackets of 4 to 12 words, in which the first entry frees. Last,
+       4,000 receive cycles at full load on every port with a chain of one
+       class in place of about one frame in three, that class kept off the
+       line for 60 slots before and after the chain while the other class
+       fills it. The counters are read and cleared after each of the first
+       three parts.
+     - cut frames in a run of mPackets: each takes an entry, a waiting frame
+       keeps its own vector, later frames are refused until an entry frees,
+       and continuations of a refused frame count as SMD-C without a frame
 
 Marks and unchecked reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,11 +482,12 @@ Marks and unchecked reads
      - 80
      - the frames cut by the 80 stops
    * - ``stop_cases``
-     - 8
-     - 52
+     - 142
+     - 134
      - stopped frames cut in mid-mPacket or closed at T+4 or earlier, and
        frames reset three or four cycles after their SMD-S, which may have
-       published a word or not
+       published a word or not; in the chains cut by a stop, the frames that
+       only the upper variant accepts
    * - ``resets``
      - 36
      - 2
@@ -436,6 +500,11 @@ Marks and unchecked reads
        three overflowed frames, and the 112 mCRC frames that one variant
        keeps whole and the other closes as overflow, each listed twice
        (whole, and as an overflow prefix of its whole words)
+   * - ``cut_chain``
+     - 90
+     - 0
+     - frames whose SMD is sampled within the four receive cycles after an
+       entry frees, 15 in the probe's chains and 75 in the third part
 
 In ``backpressure`` the good and refused counters of the classes that refuse
 frames (port 0 both classes, port 1 preemptable, port 2 express) are not
@@ -444,19 +513,25 @@ counters and the express overflow counter of port 3, because their values
 depend on ``DESC_DEPTH``. The reads before that run's ``CLEAR`` do not compare
 the express crc_error and overflow counters, which count the mCRC frames of
 either kind. In ``stop_cases`` the stopped counter of port 0 is
-not compared, because of its optional frames. Every other register read of every
-run is compared.
+not compared, because of its optional frames, and the final reads after the
+chains cut by a stop do not compare the good, stopped and refused counters of
+each port's chain class. In ``cut_chain`` the reads after the
+probe's chains and after the third part do not compare the counters that
+optional frames reach (12 and 24 reads), while the reads after the second part
+and at the end are all compared. Every other register read of every run is
+compared.
 
 Self-checks
 -----------
 
-``python3 -m unittest model/test_model.py`` runs in about 14 s. It checks the
+``python3 -m unittest model/test_model.py`` runs in about 28 s. It checks the
 CRC and mCRC against the specification's example, the header vector with
 fields reached in part, and short
 stimuli for each group of receive rules: express statuses, fragments ending
 mid-word, sequence errors and events, the 0x55 preamble rule, size limits,
 mCRC fields near 2,000 bytes, mPackets that end in the word of their SMD, an
-empty frame, aborts, the reset at T+4 against T+5, a reset before a frame's
+empty frame, aborts, a chain of cut mPackets in each class, the reset at T+4
+against T+5, a reset before a frame's
 first word, the restart window, and overflow under backpressure, also by a
 frame's last word. It then derives every run's frames again from the case files
 alone and compares them with ``frames.txt``, regenerates all runs into a
@@ -477,6 +552,16 @@ same cycle cannot be placed from the case files, so those two rows of the
 specification are not targeted. The exact point of overflow and the number of
 refused frames depend on the reader's read-ahead and on ``DESC_DEPTH``, and are
 checked only within the bounds above.
+
+Two weaknesses of the model were found while the chains were written. A
+waiting frame of fewer than four bytes that a port stop ends leaves its partial
+word in the model's reader, and the model then stops with "core side does not
+drain", so no run stops a port while such a frame waits. The specification does
+not say whether that partial word counts as published. In runs evaluated with
+the upper variant, a frame that only the upper variant accepts can be listed
+ahead of a waiting frame of the lower one, so a build at ``DESC_DEPTH`` 8 could
+fail the order check; ``stop_cases`` ends each restart chain with a long frame
+to keep clear of it.
 
 ``scan_out`` is not checked in functional mode. The RTL ties it to 0, but once
 the flow stitches the chains it follows the last flop of each chain, so an
@@ -508,20 +593,36 @@ reach together. These points are not reached:
      - both need two closes of one class within the two or three cycles
        before the first one commits, which no run produces yet
 
-Open defects
-~~~~~~~~~~~~
+Corrected defects
+~~~~~~~~~~~~~~~~~
 
 Three or more express mPackets in consecutive words, each cut by the ``/S/``
-of the next, are handled wrongly by the RTL. The descriptor of a middle frame
-carries the header vector of the frame after it, although its beats are
-correct, and the last frame is accepted where the model refuses it. The header
-vector rule of doc/interface.rst is broken, so this is a defect of the RTL, not
-of the model. ``model/probe_cut_chain.py`` writes the stimulus, and ``make
-probe-cut-chain`` runs it and ends in ``BENCH FAIL`` (for example, port 2
-class 1 frame 25 gets status 2, length 2 where the model expects status 1,
-length 5). The run is kept out of the bench runs under tests/cases/ until the
-RTL is corrected, since the RTL is frozen and a correction restarts the flow
-from synthesis.
+of the next, were handled wrongly by the RTL of release 1.0. The descriptor of
+a middle frame carried the header vector of the frame after it, although its
+beats were correct, and the last frame was accepted where the specification
+refuses it. The RTL now refuses a start that brings a second close of its
+class while one entry is left. ``model/probe_cut_chain.py`` writes the first
+stimulus, and ``make probe-cut-chain`` ends in ``BENCH PASS``.
+
+``cut_chain`` and the chains cut by a stop in ``stop_cases`` hold the case.
+With the bench built against the 1.0 RTL (``BENCH_RTL`` set to its files), both
+runs fail and the seven others pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - First error on the 1.0 RTL
+   * - ``cut_chain``
+     - cycle 1,484, in the probe's chains: ``port 0 class 1 frame 25: got
+       status 2 length 2 vector 0966...``, where the waiting frame has its own
+       vector ``6ddb...``; the frame after it is then accepted (``got status 1
+       length 5``) where the model refuses it
+   * - ``stop_cases``
+     - cycle 41,540, in the first chain after a restart: ``port 0 class 1
+       frame 53: got status 2 length 2 vector 0eac...``, the vector of the
+       following frame, where the waiting frame's own is ``0121...``
 
 Mutants not caught
 ~~~~~~~~~~~~~~~~~~
@@ -643,5 +744,5 @@ of the middle frame then carries the header vector of the frame after it,
 while its beats are right, and the third frame is accepted where the model
 refuses it, because it starts at the close that finds the descriptor FIFO
 full. The first disagrees with the header vector rule of the interface
-specification. It is an RTL finding that no run holds yet, because the bench
-would fail.
+specification. The RTL has since been corrected, and ``cut_chain`` holds the
+case (Corrected defects).

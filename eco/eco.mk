@@ -1,4 +1,4 @@
-.PHONY: eco-source eco-synth eco-bench eco-route eco-gds eco-checks eco-signoff
+.PHONY: eco-source eco-synth eco-bench eco-bench-frozen eco-route eco-gds eco-checks eco-signoff
 
 # Release 1.1: the 1.0 database with the correction of the cut-chain refusal. rtl/, flow/ and
 # constraints/ stay as frozen for 1.0; the corrected sources are a patched copy under ECO.
@@ -34,6 +34,11 @@ eco-synth: $(ECO)/design.json
 eco-bench: $(ECO)/design.json
 	@$(MAKE) --no-print-directory BUILD=$(ECO)/tb BENCH_TB=$(ECO_SOURCE)/tb \
 	  BENCH_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/design.json)" \
+	  BENCH_CASES="$$(echo $$(ls -d ./$(ECO_SOURCE)/tests/cases/*/ | sed 's:/$$::'))" bench
+
+# the corrected bench on the frozen 1.0 RTL, where cut_chain and stop_cases fail
+eco-bench-frozen: $(ECO)/design.json
+	@$(MAKE) --no-print-directory BUILD=$(ECO)/tb_frozen BENCH_TB=$(ECO_SOURCE)/tb \
 	  BENCH_CASES="$$(echo $$(ls -d ./$(ECO_SOURCE)/tests/cases/*/ | sed 's:/$$::'))" bench
 
 # the correction on the routed 1.0 database, then the cut repair, extraction and gds of the flow

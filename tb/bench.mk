@@ -55,8 +55,8 @@ formal:
 	done; \
 	exit $$failed
 
-# express mPackets each cut by the next one's start: a known miss (doc/verification.rst, Open defects),
-# kept out of the bench runs until the RTL is corrected
+# express mPackets each cut by the next one's start: the defect of the 1.0 RTL, which fails here
+# (doc/verification.rst, Corrected defects); the corrected bench opens its run cut_chain with it
 .PHONY: probe-cut-chain
 probe-cut-chain: $(BENCH_BINARY)
 	python3 model/probe_cut_chain.py $(BENCH_DIR)/probe_cut_chain
