@@ -214,13 +214,45 @@ foreach inst [$block getInsts] {
 }
 puts $summary "placement status changed: $moved"
 
+# Nets whose wires the detailed router cannot read back: a segment that changes x and y at once,
+# which its own access to off-grid pins left at SRAM pins and at the north edge (DRT-1010, flow/eco.tcl).
+# They are routed again with the changed nets.
+proc skewed_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+          lappend found $net
+          break
+        }
+        set last $point
+      } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set last {}
+      }
+    }
+  }
+  return $found
+}
+
 # new routes for the nets whose pins changed, on the global routes updated for them alone
 global_route -end_incremental
-foreach net $changed_nets {
+set skewed [skewed_nets]
+puts $summary "nets with a skewed segment, routed again too: [llength $skewed]"
+set routed_again [lsort -unique [concat $changed_nets $skewed]]
+foreach net $routed_again {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set handle [open $build/reports/eco_nets.txt w]
-foreach net $changed_nets { puts $handle [$net getName] }
+foreach net $routed_again { puts $handle [$net getName] }
 close $handle
 proc route_again {} {
   detailed_route -output_drc $::build/reports/eco_drc.rpt -droute_end_iter 40 -verbose 1
