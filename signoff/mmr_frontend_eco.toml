@@ -21,16 +21,16 @@ start = "build/mmr_frontend/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the correction adds 16 gates to the refusal logic of the write controllers, in rows freed of fill cells, and routes their nets again"
 
-# the size of the correction, set before the eco run: 16 gates and the fill cells that make room for them
-# (at most three removed and two new ones a gate); the nets whose pins change (12 a port) and as many
-# again of neighbours that the router may take up
+# the size of the correction, set before the eco run of record: 16 gates, none removed or moved
+# (fill cells are not counted), the 48 nets whose pins change and about twice as many again of
+# neighbours that the router may take up (26 in a rehearsal on the 1.0 detailed route)
 [[goal]]
 figure = "cells_added"
-max = 48
+max = 16
 
 [[goal]]
 figure = "cells_removed"
-max = 48
+max = 0
 
 [[goal]]
 figure = "cells_moved"
