@@ -600,13 +600,18 @@ Three or more express mPackets in consecutive words, each cut by the ``/S/``
 of the next, were handled wrongly by the RTL of release 1.0. The descriptor of
 a middle frame carried the header vector of the frame after it, although its
 beats were correct, and the last frame was accepted where the specification
-refuses it. The RTL now refuses a start that brings a second close of its
-class while one entry is left. ``model/probe_cut_chain.py`` writes the first
-stimulus, and ``make probe-cut-chain`` ends in ``BENCH PASS``.
+refuses it. Release 1.0 keeps this defect: ``make probe-cut-chain``, which runs
+the stimulus of ``model/probe_cut_chain.py`` on the frozen RTL, ends in
+``BENCH FAIL``. Release 1.1 refuses a start that brings a second close of its
+class while one entry is left (eco/rtl.patch), and the ECO eco_4 puts that
+correction into the routed 1.0 database (runs/eco_4.rst). The corrected bench
+opens its run ``cut_chain`` with the probe's stimulus.
 
-``cut_chain`` and the chains cut by a stop in ``stop_cases`` hold the case.
-With the bench built against the 1.0 RTL (``BENCH_RTL`` set to its files), both
-runs fail and the seven others pass:
+``cut_chain`` and the chains cut by a stop in ``stop_cases`` hold the case. Both
+pass on the corrected RTL, in ``make eco-bench`` and in the bench and gate-level
+checks of the corrected configuration's sign-off. With the corrected bench built
+against the 1.0 RTL (``make eco-bench-frozen``), both runs fail and the seven
+others pass:
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +631,17 @@ runs fail and the seven others pass:
 
 Mutants not caught
 ~~~~~~~~~~~~~~~~~~
+
+On the corrected RTL and bench, the checks of ``make test`` (lock, design, bench,
+coverage, mutants of signoff/mmr_frontend_eco.toml, 4.6 min beside those of
+release 1.0) caught 29 of the 30 mutants drawn over all modules and 19 of the
+20 drawn in control logic, with lines at 99.05% and branches at 98.61%. The
+draw holds the same points as that of release 1.0 below. Survivors 30 and 100
+remain, for the reasons given in the table. Mutant 99 (``close_now`` stuck at 0
+in the ``waiting_valid`` term at a commit, in the express write controller of
+port 2) is proved equivalent by the mutant check on the corrected RTL: with the
+new refusal no frame of the class is open while a descriptor waits, so no close
+can meet that commit. The release 1.0 figures follow.
 
 Run signoff_mutants_1 (``signoff run signoff/mmr_frontend.toml --only
 bench,mutants -j 4``, 6.5 min) judged the runs above. The bench passed, and
