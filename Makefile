@@ -37,6 +37,7 @@ signoff: $(BUILD)/final.gds
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory clock-report DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report-shift DB=$(BUILD)/final.odb || status=1; \
 	DB=$(BUILD)/final.odb $(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets-check || status=1; \

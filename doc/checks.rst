@@ -31,6 +31,9 @@ check with ``FAIL``.
    * - ``make clock-report``
      - ``scripts/clock_report.tcl``
      - ``5_cts.odb`` or the database given as ``DB``, extracted where it is routed
+   * - ``make clock-report-shift``
+     - ``scripts/clock_report_shift.tcl``
+     - ``final.odb`` or the database given as ``DB``, extracted where it is routed
    * - ``make checks``
      - scan shift, four-state and target checks
      -
@@ -197,6 +200,10 @@ Bad-input results
    * - ``targets-check``
      - stop run of 50,001 cycles
      - stop and restart run fails
+   * - ``clock-report-shift``
+     - skew limit of 0.1 ns (``SKEW_LIMIT``)
+     - ``rx_clk0``, ``rx_clk2``, ``rx_clk3`` and ``core_clk`` fail at slow and
+       ``core_clk`` at fast; ``rx_clk1`` (0.099 ns) and ``axi_clk`` pass
 
 Clock report
 ------------
@@ -212,3 +219,26 @@ skew. A domain fails above 2.7 ns or 0.6 ns, and an SRAM fails where its
 ``make clock-report`` runs the slow and the fast corner and fails if either
 does. ``LATENCY_LIMIT=1.0 make clock-report`` shows it failing on a limit that
 the tree misses.
+
+Shift-mode clock report
+-----------------------
+
+``scripts/clock_report_shift.tcl`` reads the shift constraints, one corner a
+session, and takes its parasitics as ``scripts/clock_report.tcl`` does. Under
+``scan_clk`` every tree hangs from the ``core_clk`` pin, so the clocks that the
+timer gives cannot tell the domains apart. The script therefore follows the net
+at each flop or latch clock pin up through buffers, reader clock gates and the
+functional leg (``A0``) of a root mux to a clock port, which names the domain.
+For each domain it reports the latest ``scan_clk`` arrival as the insertion
+delay, counted from the ``core_clk`` pin through the root mux, the earliest
+arrival, their spread as the skew, and the arrival at the root mux output. A
+domain fails above 2.7 ns or 0.6 ns. The spread over all domains is reported
+and not judged, because chains cross domains only through lockup latches
+(doc/plan.rst, Clocks).
+
+A register on any other tree, a clock pin that ``scan_clk`` does not reach
+alone, a domain without registers or a missing report fails the target.
+``make clock-report-shift`` runs the slow and the fast corner on ``final.odb``
+unless ``DB`` names another database, and fails if either does.
+``make clock-report-shift-bad`` runs it with a skew limit of 0.1 ns and passes
+only when ``rx_clk0`` fails.

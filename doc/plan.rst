@@ -266,6 +266,102 @@ flop on its SRAM's spine, no tree net with more than 8 loads, clock slew at most
 later than its earliest capture flop, and insertion and skew within 2.7 and
 0.6 ns in every domain.
 
+In shift mode ``scan_clk`` enters at the ``core_clk`` pin and reaches the
+receive and AXI trees through the test leg of their root muxes, so every tree
+hangs from that one pin. The limits of 2.7 ns and 0.6 ns then apply to each
+functional domain on its own: the ``scan_clk`` arrival at every flop and latch
+of a domain, counted from the ``core_clk`` pin through the root mux, is at most
+2.7 ns, and the arrivals within the domain spread by at most 0.6 ns. Within a
+domain a chain shifts from flop to flop with no latch between, so this skew
+counts against the hold of each shift step as it does in functional mode.
+
+The spread between domains is not held to 0.6 ns. A chain leaves a domain only
+through a lockup latch (``sg13g2_dllrq_1``) that is placed at the last flop of
+the domain and clocked from that flop's clock net. The latch is transparent
+while its clock is low, so a bit launched at a rising edge passes it at the
+following falling edge and is held there until the next one. The first flop of
+the next domain therefore keeps its hold while its clock arrives up to half a
+shift period (20 ns), less the latch delay, after the launching clock, and its
+setup while it arrives up to half a period, less the latch delay and the setup
+time, before it. Functional paths between domains need no balance either,
+because ``scan_en`` holds every scan flop on its scan input and the shift
+constraints remove their hold checks to the functional inputs.
+
+``make clock-report-shift`` (``scripts/clock_report_shift.tcl``) measures both
+figures per domain on extracted parasitics at the slow and fast corners and
+fails on a miss. On ``final.odb`` of release 1.0, rebuilt by make from commit
+2d6f946, every domain is within both limits. The last column is the functional
+insertion of the same database (``scripts/clock_report.tcl``, slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops and latches
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - Insertion, fast (ns)
+     - Skew, fast (ns)
+     - Functional insertion, slow (ns)
+   * - ``rx_clk0``
+     - 1,620
+     - 2.149
+     - 0.178
+     - 0.957
+     - 0.086
+     - 1.775
+   * - ``rx_clk1``
+     - 1,620
+     - 2.053
+     - 0.099
+     - 0.942
+     - 0.076
+     - 1.635
+   * - ``rx_clk2``
+     - 1,620
+     - 2.116
+     - 0.179
+     - 0.954
+     - 0.088
+     - 1.692
+   * - ``rx_clk3``
+     - 1,620
+     - 2.166
+     - 0.190
+     - 0.978
+     - 0.079
+     - 1.959
+   * - ``core_clk``
+     - 6,823
+     - 2.216
+     - 0.488
+     - 1.134
+     - 0.361
+     - 2.216
+   * - ``axi_clk``
+     - 98
+     - 2.578
+     - 0.013
+     - 1.122
+     - 0.010
+     - 1.982
+   * - all domains
+     - 13,401
+     - 2.578
+     - 0.850
+     - 1.134
+     - 0.361
+     - 2.216
+
+The skew of each domain is the same in both modes, since only the leg into the
+root mux changes. In shift mode that leg is the buffered wire from the
+``core_clk`` pin, and ``scan_clk`` leaves the muxes 0.89 to 0.94 ns after the
+pin at slow, which adds 0.21 to 0.60 ns to the functional insertion. ``axi_clk``
+gains most. The buffers after its mux bring its functional arrival to the mean
+of ``core_clk``, so under ``scan_clk`` it ends 0.36 ns after the latest
+``core_clk`` flop, and the 0.85 ns across all domains lies between the earliest
+``core_clk`` flops and the AXI flops.
+
 Paths between domains are timed only where the domains are synchronous
 (``core_clk`` and ``axi_clk``). Each asynchronous crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` to 8.0 ns, the shorter of its two

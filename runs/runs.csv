@@ -53,3 +53,4 @@ handoff_3,handoff,,,,,,,,make handoff on signoff_full_5's database in 19.1 min: 
 release_1,signoff,88074,0.165,0.00,0.047,0,0,1808037,signoff run --release on the build of signoff_full_6 (clean checkout of 5e1d3a4) in a clean clone of the same commit; beside the record run at 6 threads; SIGNOFF PASS 30 passed in 41 min; lvs passes; the kit's extra drc rules are not run at release
 handoff_4,handoff,,,,,,,,make handoff on signoff_full_6's database with release_1's reports in 17.5 min: every view written and read back; sdc checks 0 misses
 signoff_full_6,signoff,88074,0.165,0.00,0.047,0,0,1808037,make signoff SIGNOFF_ARGS=--record from a clean checkout of 5e1d3a4 in 5 h 26 min (flow 2 h 35 min; sign-off run 2 h 43 min; own checks 8 min): SIGNOFF PASS 29 passed; cut repair cleared the one Via1 pair; lvs 0 shorts; drc 9765 s; own checks pass; record figures equal signoff_full_5's
+clock_report_shift_1,check,,,,,,,,make clock-report-shift on final.odb of 2d6f946 rebuilt by make: every domain within 2.7 and 0.6 ns under scan_clk (axi_clk 2.578 ns and core_clk 0.488 ns worst at slow); 0.850 ns across domains reported and not judged; fails with SKEW_LIMIT=0.1

@@ -1,6 +1,6 @@
 CHECKS_DIR = build/checks
 
-.PHONY: checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad
+.PHONY: checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad clock-report-shift clock-report-shift-bad
 
 checks: scan-sim xcheck targets-check
 
@@ -33,3 +33,23 @@ targets-check:
 
 targets-check-bad:
 	@BUILD=$(BUILD) scripts/targets.py --bad
+
+# insertion and skew of each functional domain under scan_clk at slow and fast; DB, LATENCY_LIMIT and
+# SKEW_LIMIT may be given
+clock-report-shift: DB ?= $(BUILD)/final.odb
+clock-report-shift:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@status=0; for corner in slow fast; do \
+	  report=$(BUILD)/reports/clock_report_shift.$$corner.txt; log=$(BUILD)/logs/clock_report_shift.$$corner.log; rm -f $$report; \
+	  $(BACKEND_ENV) DB=$(DB) CORNER=$$corner $(if $(LATENCY_LIMIT),LATENCY_LIMIT=$(LATENCY_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
+	    timeout 3600 $(BACKEND_OPENROAD) scripts/clock_report_shift.tcl > $$log 2>&1 || status=1; \
+	  if [ -s $$report ]; then cat $$report; grep '^clock report shift:' $$log; else tail -20 $$log; echo "clock-report-shift: no report at the $$corner corner"; status=1; fi; \
+	done; exit $$status
+
+clock-report-shift-bad: DB ?= $(BUILD)/final.odb
+clock-report-shift-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; if $(MAKE) --no-print-directory clock-report-shift DB=$(DB) SKEW_LIMIT=0.1 | tee $(CHECKS_DIR)/clock_report_shift_bad.log; then \
+	  echo "clock-report-shift-bad: a skew limit of 0.1 ns passed"; exit 1; fi
+	@grep -q '^rx_clk0 .* FAIL$$' $(CHECKS_DIR)/clock_report_shift_bad.log
+	@echo "clock-report-shift-bad: the domains failed, as they must"
