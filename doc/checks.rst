@@ -34,6 +34,9 @@ check with ``FAIL``.
    * - ``make clock-report-shift``
      - ``scripts/clock_report_shift.tcl``
      - ``final.odb`` or the database given as ``DB``, extracted where it is routed
+   * - ``make worst-paths``
+     - ``scripts/worst_paths.py``
+     - the timing reports of the sign-off run in ``SIGNOFF_OUT``
    * - ``make checks``
      - scan shift, four-state and target checks
      -
@@ -242,3 +245,18 @@ alone, a domain without registers or a missing report fails the target.
 unless ``DB`` names another database, and fails if either does.
 ``make clock-report-shift-bad`` runs it with a skew limit of 0.1 ns and passes
 only when ``rx_clk0`` fails.
+
+Worst paths
+-----------
+
+``scripts/worst_paths.py`` names the worst setup and the worst hold path of each
+mode at the slow and the fast corner, with its check, slack, startpoint and
+endpoint and their clocks. It reads them from the sign-off run's path reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` under ``SIGNOFF_OUT``). As in
+the sign-off's own slack figures, the setup side includes recovery and the hold
+side removal. The reports keep the worst five paths of each path group, so the
+script takes the worst endpoint of each side from the run's endpoint list
+(``sta.tsv``) and fails unless the report holds a path to it with the same slack
+and startpoint. A missing mode, corner or report, or one that does not parse,
+fails it too. ``make handoff`` writes the same table for all three corners into
+``reports/worst_paths.csv``.

@@ -356,7 +356,8 @@ Views
        west to east
    * - reports
      - worst paths per mode and corner (setup and recovery, hold and
-       removal), port budgets, insertion and skew per domain, and the worst
+       removal), a table of the worst setup and hold path of each with its
+       clocks, port budgets, insertion and skew per domain, and the worst
        static drop per rail with its feed points, all from the sign-off run
    * - README.txt
      - the run and commit of the views, and their notes

@@ -10,6 +10,9 @@ import sys
 import tomllib
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
+import worst_paths  # noqa: E402
+
 MODES = ("func", "shift")
 CORNERS = ("slow", "typ", "fast")
 CHECKS = {"setup": "max", "recovery": "max", "hold": "min", "removal": "min"}
@@ -141,6 +144,11 @@ def timing(signoff, judged, out):
 
     write(os.path.join(out, "timing_summary.csv"),
           ["mode", "corner", "check", "worst_slack_ns", "failing_endpoints", "endpoints", "startpoint", "endpoint"], summary)
+    try:
+        paths = worst_paths.worst_paths(signoff, CORNERS)
+    except worst_paths.Missing as error:
+        fail(str(error))
+    write(os.path.join(out, "worst_paths.csv"), worst_paths.HEADER, paths)
     write(os.path.join(out, "port_budgets.csv"),
           ["mode", "corner", "port", "bits", "direction", "clock", "delay_max_ns", "delay_min_ns", "counted_from",
            "reference_arrival_ns", "worst_setup_slack_ns", "worst_hold_slack_ns"], budgets)

@@ -27,6 +27,7 @@ VIEWS = [
     for mode in MODES for corner in CORNERS for report, paths in (("setup", "setup and recovery"), ("hold", "hold and removal"))
 ] + [
     ("reports/timing_summary.csv", "worst setup, hold, recovery and removal slack per mode and corner"),
+    ("reports/worst_paths.csv", "worst setup and hold path per mode and corner, with its clocks"),
     ("reports/port_budgets.csv", "port delays per bus and the worst slack against them"),
     ("reports/clock_trees.csv", "clock insertion delay and skew per domain, mode and corner"),
     ("reports/ir_drop.csv", "worst static drop per rail"),
@@ -102,6 +103,9 @@ def main():
             "The reports are the sign-off run's, on its own parasitics at each corner. The setup reports include "
             "the recovery paths and the hold reports the removal paths. Shift mode times no removal, because its "
             "constraints take the hold checks from the resets away.",
+            "worst_paths.csv names the worst path of each mode and corner on the setup side and on the hold side, "
+            "with its check, its launch and capture clocks and its slack as the reports give it (0.1 ps). Each is "
+            "the run's own worst slack on that side.",
             "In port_budgets.csv, counted_from names the register whose clock arrival (reference_arrival_ns) the "
             "delays count from, or the clock port. Output slacks are exact. Input slacks come from the paths that "
             "are the worst at their endpoint, so an input whose paths are nowhere the worst has no figure. Clock "

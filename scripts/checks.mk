@@ -1,6 +1,6 @@
 CHECKS_DIR = build/checks
 
-.PHONY: checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad clock-report-shift clock-report-shift-bad
+.PHONY: checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad clock-report-shift clock-report-shift-bad worst-paths
 
 checks: scan-sim xcheck targets-check
 
@@ -53,3 +53,7 @@ clock-report-shift-bad:
 	  echo "clock-report-shift-bad: a skew limit of 0.1 ns passed"; exit 1; fi
 	@grep -q '^rx_clk0 .* FAIL$$' $(CHECKS_DIR)/clock_report_shift_bad.log
 	@echo "clock-report-shift-bad: the domains failed, as they must"
+
+# worst setup and hold path of each mode at slow and fast, from a sign-off run's timing reports
+worst-paths:
+	@python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT)
