@@ -367,6 +367,11 @@ arrival inside the block, which differs by corner, so each mode has one SDC per
 corner. ``make handoff`` reads every SDC back on the routed design and compares
 its slack with the project's constraints at every port.
 
+In shift mode ``scan_en`` holds every scan flop on its scan input, so the hold
+checks from registers to the functional D inputs of the scan flops are removed.
+The shift SDC selects those pins by a query that a flat netlist answers, the D
+pins of every ``sg13g2_sdfrbpq*`` cell, and names none of them.
+
 Each Liberty view is written in a session with only its corner loaded, and
 without the port drivers of the SDC, so that the chip's own drivers are not
 counted twice. It models the clock trees as built, so the insertion delay at

@@ -93,6 +93,10 @@ def main():
             "the files need no helper command. make handoff reads each file back on the routed database with "
             "these parasitics and checks that the design and every port have the same setup and hold slack as "
             "under the project's constraints.",
+            "In the shift files the hold exception to the functional D inputs of the scan flops is the query of "
+            "the project's constraints, the D pins of every sg13g2_sdfrbpq* cell, so that the integration tool "
+            "selects the same pins in the flat netlist. It is written so only where the query gives exactly the "
+            "registers and pins that the timer held.",
         ]),
         ("Pin order", [
             f"{TOP}.pins.csv lists every pin shape from west to east with the offset of its centre from the west "
