@@ -27,6 +27,7 @@ VIEWS = [
     for mode in MODES for corner in CORNERS for report, paths in (("setup", "setup and recovery"), ("hold", "hold and removal"))
 ] + [
     ("reports/timing_summary.csv", "worst setup, hold, recovery and removal slack per mode and corner"),
+    ("reports/worst_paths.csv", "worst setup and hold path per mode and corner, with its clocks"),
     ("reports/port_budgets.csv", "port delays per bus and the worst slack against them"),
     ("reports/clock_trees.csv", "clock insertion delay and skew per domain, mode and corner"),
     ("reports/ir_drop.csv", "worst static drop per rail"),
@@ -92,6 +93,10 @@ def main():
             "the files need no helper command. make handoff reads each file back on the routed database with "
             "these parasitics and checks that the design and every port have the same setup and hold slack as "
             "under the project's constraints.",
+            "In the shift files the hold exception to the functional D inputs of the scan flops is the query of "
+            "the project's constraints, the D pins of every sg13g2_sdfrbpq* cell, so that the integration tool "
+            "selects the same pins in the flat netlist. It is written so only where the query gives exactly the "
+            "registers and pins that the timer held.",
         ]),
         ("Pin order", [
             f"{TOP}.pins.csv lists every pin shape from west to east with the offset of its centre from the west "
@@ -102,6 +107,9 @@ def main():
             "The reports are the sign-off run's, on its own parasitics at each corner. The setup reports include "
             "the recovery paths and the hold reports the removal paths. Shift mode times no removal, because its "
             "constraints take the hold checks from the resets away.",
+            "worst_paths.csv names the worst path of each mode and corner on the setup side and on the hold side, "
+            "with its check, its launch and capture clocks and its slack as the reports give it (0.1 ps). Each is "
+            "the run's own worst slack on that side.",
             "In port_budgets.csv, counted_from names the register whose clock arrival (reference_arrival_ns) the "
             "delays count from, or the clock port. Output slacks are exact. Input slacks come from the paths that "
             "are the worst at their endpoint, so an input whose paths are nowhere the worst has no figure. Clock "
