@@ -45,6 +45,8 @@ eco-bench-frozen: $(ECO)/design.json
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_ENV = BUILD=$(ECO) THREADS=$(ECO_THREADS) START=$(ECO_START) RUN=$(RUN)
 
+# a make called with BUILD=$(ECO), for a check of the corrected database, takes no stage of it
+ifneq ($(ECO),$(BUILD))
 define eco_tool
 	@echo "eco $(1): $(2)"
 	@$(ECO_ENV) $(3) > $(ECO)/logs/$(1).log 2>&1 || { tail -40 $(ECO)/logs/$(1).log; exit 1; }
@@ -73,6 +75,8 @@ $(ECO)/final.odb: $(ECO)/final.sha
 $(ECO)/final.gds: $(ECO)/final.odb flow/stream_gds.py
 	$(call eco_tool,gds,klayout,timeout 3600 $(PYTHON_EXE) flow/stream_gds.py $(ECO)/final.def $@)
 
+endif
+
 eco-route: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds eco-synth
 
@@ -81,7 +85,7 @@ eco-checks: $(ECO)/final.odb $(ECO)/design.json
 	@status=0; \
 	$(MAKE) --no-print-directory clock-check DB=$(ECO)/final.odb BUILD=$(ECO) || status=1; \
 	$(MAKE) --no-print-directory clock-report-shift DB=$(ECO)/final.odb BUILD=$(ECO) || status=1; \
-	cp $(BUILD)/reports/scan_chains.txt $(ECO)/reports/ && DB=$(ECO)/final.odb $(MAKE) --no-print-directory scan-sim BUILD=$(ECO) || status=1; \
+	cp -p $(BUILD)/reports/scan_chains.txt $(ECO)/reports/ && DB=$(ECO)/final.odb $(MAKE) --no-print-directory scan-sim BUILD=$(ECO) || status=1; \
 	DESIGN_JSON=$(ECO)/design.json WORK=build/checks/xcheck_eco $(MAKE) --no-print-directory xcheck || status=1; \
 	DESIGN_JSON=$(ECO)/design.json SOURCE=$(ECO_SOURCE) WORK=build/checks/targets_eco BUILD=$(BUILD) $(MAKE) --no-print-directory targets-check || status=1; \
 	exit $$status
