@@ -221,9 +221,13 @@ def main():
     judged = {item["name"] for item in report.get("checks", {}).get("slack", {}).get("items", [])}
     if not judged:
         fail(f"{arguments.signoff}/report.json has no slack items")
-    checked = [digest for path, digest in inputs.items() if path.endswith("/final.odb")]
+    # a run of the ECO's configuration also names the frozen 1.0 database: take the one given
+    checked = [digest for path, digest in inputs.items()
+               if os.path.normpath(path) == os.path.normpath(arguments.database)]
+    if not checked:
+        checked = [digest for path, digest in inputs.items() if path.endswith("/final.odb")]
     if len(checked) != 1:
-        fail(f"{arguments.signoff}/report.json names no final.odb among its inputs")
+        fail(f"{arguments.signoff}/report.json names no single {arguments.database} among its inputs")
     if checked[0] != sha256(arguments.database):
         fail(f"the sign-off run in {arguments.signoff} checked another database than {arguments.database}")
 
