@@ -221,13 +221,16 @@ def main():
     judged = {item["name"] for item in report.get("checks", {}).get("slack", {}).get("items", [])}
     if not judged:
         fail(f"{arguments.signoff}/report.json has no slack items")
-    # a run of the ECO's configuration also names the frozen 1.0 database: take the one given
-    checked = [digest for path, digest in inputs.items()
-               if os.path.normpath(path) == os.path.normpath(arguments.database)]
-    if not checked:
-        checked = [digest for path, digest in inputs.items() if path.endswith("/final.odb")]
-    if len(checked) != 1:
-        fail(f"{arguments.signoff}/report.json names no single {arguments.database} among its inputs")
+    # the database that the run timed is its configuration's files.odb; a run of the ECO's
+    # configuration also names the frozen 1.0 database among its inputs, which it did not time
+    config_path = os.path.join("signoff", f"{report.get('name', '')}.toml")
+    with open(need(config_path), "rb") as handle:
+        timed = tomllib.load(handle).get("files", {}).get("odb")
+    if not timed or timed not in inputs:
+        fail(f"{arguments.signoff}/report.json names no {timed or 'files.odb of ' + config_path} among its inputs")
+    if os.path.normpath(timed) != os.path.normpath(arguments.database):
+        fail(f"the sign-off run in {arguments.signoff} timed {timed}, not {arguments.database}")
+    checked = [inputs[timed]]
     if checked[0] != sha256(arguments.database):
         fail(f"the sign-off run in {arguments.signoff} checked another database than {arguments.database}")
 
