@@ -226,6 +226,8 @@ def main():
     config_path = os.path.join("signoff", f"{report.get('name', '')}.toml")
     with open(need(config_path), "rb") as handle:
         timed = tomllib.load(handle).get("files", {}).get("odb")
+    if timed:
+        timed = timed.replace("$stage", "final")  # a configuration of several stages is signed off at final
     if not timed or timed not in inputs:
         fail(f"{arguments.signoff}/report.json names no {timed or 'files.odb of ' + config_path} among its inputs")
     if os.path.normpath(timed) != os.path.normpath(arguments.database):
