@@ -289,8 +289,9 @@ constraints remove their hold checks to the functional inputs.
 
 ``make clock-report-shift`` (``scripts/clock_report_shift.tcl``) measures both
 figures per domain on extracted parasitics at the slow and fast corners and
-fails on a miss. On ``final.odb`` of release 1.0, rebuilt by make from commit
-2d6f946, every domain is within both limits. The last column is the functional
+fails on a miss. On ``final.odb`` of release 1.1 (signoff_full_7, the ECO's
+database; the 1.0 database of the same run differs by at most 1 ps), every
+domain is within both limits. The last column is the functional
 insertion of the same database (``scripts/clock_report.tcl``, slow corner).
 
 .. list-table::
@@ -305,61 +306,61 @@ insertion of the same database (``scripts/clock_report.tcl``, slow corner).
      - Functional insertion, slow (ns)
    * - ``rx_clk0``
      - 1,620
-     - 2.149
-     - 0.178
-     - 0.957
+     - 2.195
+     - 0.173
+     - 0.980
      - 0.086
-     - 1.775
+     - 1.781
    * - ``rx_clk1``
      - 1,620
-     - 2.053
-     - 0.099
-     - 0.942
-     - 0.076
-     - 1.635
+     - 2.107
+     - 0.100
+     - 0.966
+     - 0.075
+     - 1.641
    * - ``rx_clk2``
      - 1,620
-     - 2.116
-     - 0.179
-     - 0.954
+     - 2.166
+     - 0.180
+     - 0.978
      - 0.088
-     - 1.692
+     - 1.687
    * - ``rx_clk3``
      - 1,620
-     - 2.166
-     - 0.190
-     - 0.978
-     - 0.079
-     - 1.959
+     - 2.210
+     - 0.186
+     - 0.999
+     - 0.076
+     - 1.955
    * - ``core_clk``
      - 6,823
-     - 2.216
-     - 0.488
-     - 1.134
-     - 0.361
-     - 2.216
+     - 2.239
+     - 0.487
+     - 1.142
+     - 0.359
+     - 2.239
    * - ``axi_clk``
      - 98
-     - 2.578
+     - 2.618
      - 0.013
-     - 1.122
-     - 0.010
-     - 1.982
+     - 1.138
+     - 0.011
+     - 1.984
    * - all domains
      - 13,401
-     - 2.578
-     - 0.850
-     - 1.134
-     - 0.361
-     - 2.216
+     - 2.618
+     - 0.866
+     - 1.142
+     - 0.359
+     - 2.239
 
 The skew of each domain is the same in both modes, since only the leg into the
 root mux changes. In shift mode that leg is the buffered wire from the
-``core_clk`` pin, and ``scan_clk`` leaves the muxes 0.89 to 0.94 ns after the
-pin at slow, which adds 0.21 to 0.60 ns to the functional insertion. ``axi_clk``
+``core_clk`` pin, and ``scan_clk`` leaves the muxes 0.92 to 0.99 ns after the
+pin at slow, which adds 0.26 to 0.63 ns to the functional insertion. ``axi_clk``
 gains most. The buffers after its mux bring its functional arrival to the mean
-of ``core_clk``, so under ``scan_clk`` it ends 0.36 ns after the latest
-``core_clk`` flop, and the 0.85 ns across all domains lies between the earliest
+of ``core_clk``, so under ``scan_clk`` it ends 0.37 ns after the latest
+``core_clk`` flop, and the 0.87 ns across all domains lies between the earliest
 ``core_clk`` flops and the AXI flops.
 
 Paths between domains are timed only where the domains are synchronous

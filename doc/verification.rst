@@ -603,8 +603,8 @@ beats were correct, and the last frame was accepted where the specification
 refuses it. Release 1.0 keeps this defect: ``make probe-cut-chain``, which runs
 the stimulus of ``model/probe_cut_chain.py`` on the frozen RTL, ends in
 ``BENCH FAIL``. Release 1.1 refuses a start that brings a second close of its
-class while one entry is left (eco/rtl.patch), and the ECO eco_4 puts that
-correction into the routed 1.0 database (runs/eco_4.rst). The corrected bench
+class while one entry is left (eco/rtl.patch), and the ECO eco_cut_1 puts that
+correction into the routed 1.0 database (runs/eco_cut_1.rst). The corrected bench
 opens its run ``cut_chain`` with the probe's stimulus.
 
 ``cut_chain`` and the chains cut by a stop in ``stop_cases`` hold the case. Both

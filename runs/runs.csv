@@ -55,3 +55,5 @@ handoff_4,handoff,,,,,,,,make handoff on signoff_full_6's database with release_
 signoff_full_6,signoff,88074,0.165,0.00,0.047,0,0,1808037,make signoff SIGNOFF_ARGS=--record from a clean checkout of 5e1d3a4 in 5 h 26 min (flow 2 h 35 min; sign-off run 2 h 43 min; own checks 8 min): SIGNOFF PASS 29 passed; cut repair cleared the one Via1 pair; lvs 0 shorts; drc 9765 s; own checks pass; record figures equal signoff_full_5's
 clock_report_shift_1,check,,,,,,,,make clock-report-shift on final.odb of 2d6f946 rebuilt by make: every domain within 2.7 and 0.6 ns under scan_clk (axi_clk 2.578 ns and core_clk 0.488 ns worst at slow); 0.850 ns across domains reported and not judged; fails with SKEW_LIMIT=0.1
 handoff_sdc_1,signoff,88074,0.070,0.00,0.045,,,1808035,signoff run --only timing on the same database in 7 min (SIGNOFF PARTIAL 8 passed; func slow setup +0.070 where signoff_full_6 had +0.165); worst paths table from its reports; hand-off shift SDC 171477 bytes for 2190711 with the scan flops' D pins by query; sdc checks 0 misses
+eco_cut_1,eco,88090,0.365,0.00,0.064,,0,1808204,"cut-chain correction of release 1.1 on signoff_full_7's 1.0 final.odb (equal to signoff_full_6's) in 11 min 22 s: 16 gates derived by hand in place of 18 fill cells, 19 new fill cells, no cell moved or removed, 48 nets with new pins, 82 nets rerouted by sign-off's count, drc 0, antenna 0, cut pairs 0; sign-off slack unchanged but shift fast hold +0.047 to +0.045 ns"
+signoff_full_7,signoff,88074,0.165,0.00,0.047,0,0,1808037,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 27cf0ff: 1.0 flow 71 min to a final.odb equal to signoff_full_6's, ECO 11 min, SIGNOFF PASS mmr_frontend 28 passed (lock N/A: no lock beside the clone) in 80 min; the 1.1 run killed for memory beside a release run and run again alone; own checks pass on both databases"
