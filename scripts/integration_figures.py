@@ -83,7 +83,7 @@ def handoff_origin(handoff):
     found = re.search(r"run\s+(\S+)\s+at commit\s+([0-9a-f]{7,40})", text)
     if not found:
         raise Missing(f"{path}: no 'run NAME at commit SHA' line")
-    verdict = re.search(r"The verdict of that run is (\w+)", text)
+    verdict = re.search(r"The\s+verdict\s+of\s+that\s+run\s+is\s+(\w+)", text)
     if not verdict:
         raise Missing(f"{path}: no verdict line")
     return found.group(1), found.group(2), verdict.group(1)
@@ -307,9 +307,9 @@ def build(handoff, run, signoff):
         "",
     ]
     out += part("source", [
-        f"Every figure in the tables below is from {run}, the ``make signoff`` run of commit {commit}",
-        f"from a clean checkout (verdict {verdict}), as written into the hand-off reports by",
-        f"{handoff_run} (``make handoff`` on the same database).",
+        f"Every figure in the tables below is from {run}, a ``make signoff`` run from a clean",
+        f"checkout (verdict {verdict}), as written into the hand-off reports by {handoff_run}",
+        f"(``make handoff`` at commit {commit} on the same database).",
         "",
     ])
     power = power_mw(signoff)
