@@ -384,7 +384,7 @@ Not checked
 The views are of release 1.1, the 1.0 database with the cut-chain ECO
 (runs/eco_cut_1.rst). Its run of record, signoff_full_7, ended ``SIGNOFF PASS``
 for both the 1.0 and the 1.1 configuration with the project's own checks
-passing on both databases, and the release bars were run on the 1.1 database
+passing on both databases, and the release bars passed on the 1.1 database
 (release_2, runs/release_2.rst). The hand-off reports name the worst setup and
 hold path of each mode and corner (reports/worst_paths.csv).
 

@@ -58,3 +58,4 @@ handoff_sdc_1,signoff,88074,0.070,0.00,0.045,,,1808035,signoff run --only timing
 eco_cut_1,eco,88090,0.365,0.00,0.064,,0,1808204,"cut-chain correction of release 1.1 on signoff_full_7's 1.0 final.odb (equal to signoff_full_6's) in 11 min 22 s: 16 gates derived by hand in place of 18 fill cells, 19 new fill cells, no cell moved or removed, 48 nets with new pins, 82 nets rerouted by sign-off's count, drc 0, antenna 0, cut pairs 0; sign-off slack unchanged but shift fast hold +0.047 to +0.045 ns"
 signoff_full_7,signoff,88074,0.165,0.00,0.047,0,0,1808037,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 27cf0ff: 1.0 flow 71 min to a final.odb equal to signoff_full_6's, ECO 11 min, SIGNOFF PASS mmr_frontend 28 passed (lock N/A: no lock beside the clone) in 80 min; the 1.1 run killed for memory beside a release run and run again alone; own checks pass on both databases"
 handoff_5,handoff,,,,,,,,"make handoff at ed93485 on signoff_full_7's 1.1 database with its ECO run's reports in 14.3 min: every view written and read back; sdc checks 0 misses in both modes at three corners; shift SDC 171480 bytes; worst paths in reports/worst_paths.csv; doc/integration_figures.rst written from its reports"
+release_2,signoff,88090,0.165,0.00,0.045,,0,1808204,"signoff run of mmr_frontend_eco.toml --release on signoff_full_7's build in a clean clone of ed93485, beside make handoff and CI, in 24 min: SIGNOFF PASS 31 passed; record 17 of 17 equal; lock passes; lvs passes; the kit's extra drc rules are not run at release (they passed in signoff_full_7)"
