@@ -609,7 +609,8 @@ opens its run ``cut_chain`` with the probe's stimulus.
 
 ``cut_chain`` and the chains cut by a stop in ``stop_cases`` hold the case. Both
 pass on the corrected RTL, in ``make eco-bench`` and in the bench and gate-level
-checks of the corrected configuration's sign-off. With the corrected bench built
+checks of the corrected configuration's sign-off (signoff_full_7 and release_2:
+bench 17 of 17 items, gatesim 18 of 18). With the corrected bench built
 against the 1.0 RTL (``make eco-bench-frozen``), both runs fail and the seven
 others pass:
 
