@@ -1,7 +1,6 @@
 SHELL := /bin/bash
 CONFIG := signoff/mmr_frontend.toml
 BUILD ?= build/mmr_frontend
-ECO ?= build/eco
 THREADS ?= 8
 export TMPDIR := /tmp
 
@@ -15,7 +14,6 @@ include $(wildcard flow/handoff.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard tb/bench.mk)
 include $(wildcard murphi/model.mk)
-include $(wildcard eco/eco.mk)
 
 # reference model and generated cases
 cases:
@@ -24,46 +22,31 @@ cases:
 model-check:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# the test command named in the README: the function checks of release 1.0 and of the corrected
-# sources of release 1.1, side by side
+# the test command named in the README
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-test: $(ECO)/design.json
+test:
 	@mkdir -p build
-	@status=0; \
-	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff-test > build/test.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff-eco-test > build/test-eco.log 2>&1 & corrected=$$!; \
-	wait $$release || status=1; \
-	wait $$corrected || status=1; \
-	echo "== $(CONFIG)"; tail -n 40 build/test.log; \
-	echo "== $(ECO_CONFIG)"; tail -n 40 build/test-eco.log; \
-	exit $$status
+	@signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff-test > build/test.log 2>&1; \
+	status=$$?; tail -n 40 build/test.log; exit $$status
 
 signoff-early: place
 	signoff run $(CONFIG) --early $(BUILD)/4_place.odb --out build/signoff-early
 
-# From a clean checkout: the 1.0 flow to gds, the correction of release 1.1 on its database, the
-# sign-off of both side by side, then the project's own checks on both. Every step runs, and the
-# target fails if any of them failed. SIGNOFF_ARGS=--record writes the runs' figures to
-# runs/signoff.csv (runs of record, not in CI).
+# From a clean checkout: the flow to gds, every check of signoff run, then the project's own
+# checks. Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv (runs of record, not in CI).
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= 7
-signoff: $(BUILD)/final.gds $(ECO)/final.gds eco-synth
+SIGNOFF_THREADS ?= 8
+signoff: $(BUILD)/final.gds
 	@status=0; \
-	echo "signoff: $(CONFIG) and $(ECO_CONFIG) side by side"; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full > build/signoff-full.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff-eco > build/signoff-eco.log 2>&1 & corrected=$$!; \
-	wait $$release || status=1; \
-	wait $$corrected || status=1; \
-	echo "== $(CONFIG)"; tail -n 60 build/signoff-full.log; \
-	echo "== $(ECO_CONFIG)"; tail -n 60 build/signoff-eco.log; \
-	echo "== own checks, release 1.0"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full > build/signoff-full.log 2>&1 || status=1; \
+	tail -n 60 build/signoff-full.log; \
+	echo "== own checks"; \
 	$(MAKE) --no-print-directory clock-report DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-report-shift DB=$(BUILD)/final.odb || status=1; \
 	DB=$(BUILD)/final.odb $(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets-check || status=1; \
-	echo "== own checks, release 1.1"; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # feed points of the IR check where the chip grid crosses the block's straps
@@ -74,7 +57,7 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/mmr_frontend build/signoff build/eco
+	rm -rf build/mmr_frontend build/signoff build/signoff-full
 
 # the committed cases equal what the generator writes
 cases-check:

@@ -108,7 +108,8 @@
       "+case=resets",
       "+case=conformance",
       "+case=backpressure",
-      "+case=errors"
+      "+case=errors",
+      "+case=cut_chain"
     ]
   },
   "spec": "doc/interface.rst",

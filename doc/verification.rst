@@ -16,15 +16,10 @@ Both use the Python 3.11 standard library only and take about 15 s. The case
 files are never edited by hand, and each one starts with a comment line that
 says so.
 
-Release 1.1 is release 1.0 with one RTL correction (Corrected defects). Its RTL,
-model and generator are those of release 1.0 with the patches in eco/, which
-``make eco-source`` applies to a copy under build/eco/src before it writes that
-copy's runs. tests/cases/ keeps the eight runs of release 1.0. The corrected
-copy has nine, with the new run ``cut_chain`` and more chains at the end of
-``stop_cases``, and the model evaluates a third variant (Freed entries). This
-document describes the corrected bench. ``make eco-bench`` runs it with the
-bound assertions, and the sign-off of signoff/mmr_frontend_eco.toml runs it on
-the corrected RTL and netlists.
+The RTL, model and generator carry the correction of release 1.1 (Corrected
+defects), and tests/cases/ holds nine runs, among them ``cut_chain``. Release
+1.0 and 1.1, in which that correction was a patch on a copy, are built from
+their release commit ed93485.
 
 Reference model
 ---------------
@@ -600,18 +595,16 @@ Three or more express mPackets in consecutive words, each cut by the ``/S/``
 of the next, were handled wrongly by the RTL of release 1.0. The descriptor of
 a middle frame carried the header vector of the frame after it, although its
 beats were correct, and the last frame was accepted where the specification
-refuses it. Release 1.0 keeps this defect: ``make probe-cut-chain``, which runs
-the stimulus of ``model/probe_cut_chain.py`` on the frozen RTL, ends in
-``BENCH FAIL``. Release 1.1 refuses a start that brings a second close of its
-class while one entry is left (eco/rtl.patch), and the ECO eco_cut_1 puts that
-correction into the routed 1.0 database (runs/eco_cut_1.rst). The corrected bench
-opens its run ``cut_chain`` with the probe's stimulus.
+refuses it. Release 1.1 refuses a start that brings a second close of its class while one
+entry is left, and the ECO eco_cut_1 put that correction into the routed 1.0
+database (runs/eco_cut_1.rst). The run ``cut_chain`` opens with the stimulus
+that showed the defect.
 
 ``cut_chain`` and the chains cut by a stop in ``stop_cases`` hold the case. Both
-pass on the corrected RTL, in ``make eco-bench`` and in the bench and gate-level
-checks of the corrected configuration's sign-off (signoff_full_7 and release_2:
-bench 17 of 17 items, gatesim 18 of 18). With the corrected bench built
-against the 1.0 RTL (``make eco-bench-frozen``), both runs fail and the seven
+pass on the corrected RTL, in ``make bench`` and in the bench and gate-level
+checks of the 1.1 configuration's sign-off (signoff_full_7 and release_2:
+bench 17 of 17 items, gatesim 18 of 18). With this bench built against the
+1.0 RTL (at ed93485, ``make eco-bench-frozen``), both runs fail and the seven
 others pass:
 
 .. list-table::

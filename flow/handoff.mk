@@ -1,10 +1,9 @@
 .PHONY: handoff
 
-# views for chip integration from the routed database of release 1.1 (the 1.0 database with its ECO),
-# with the timing and ir reports of its sign-off run; HANDOFF_BUILD=$(BUILD) gives the 1.0 views
+# views for chip integration from the routed database, with the timing and ir reports of its sign-off run
 HANDOFF ?= build/handoff
-HANDOFF_BUILD ?= $(ECO)
-SIGNOFF_OUT ?= build/signoff-eco
+HANDOFF_BUILD ?= $(BUILD)
+SIGNOFF_OUT ?= build/signoff-full
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)
 HANDOFF_ENV = $(BACKEND_ENV) BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) COMMIT=$(HANDOFF_COMMIT)
 HANDOFF_LOGS = $(HANDOFF)/logs

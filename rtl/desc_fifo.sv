@@ -12,7 +12,8 @@ module desc_fifo #(
   output logic [WIDTH-1:0] read_data,
   output logic [3:0]       write_gray,
   output logic             store_space,
-  output logic             full
+  output logic             full,
+  output logic             last
 );
 
   localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -67,6 +68,7 @@ module desc_fifo #(
 
   assign used = written - read_count;
   assign full = (int'(used) >= DEPTH);
+  assign last = (int'(used) + 1 >= DEPTH);
   assign store_space = commit ? (int'(used) + 1 < DEPTH) : (int'(used) < DEPTH);
   assign read_data = (int'(read_index) < DEPTH) ? storage[INDEX_BITS'(read_index)] : storage[0];
 

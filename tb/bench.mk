@@ -54,10 +54,3 @@ formal:
 	  done; \
 	done; \
 	exit $$failed
-
-# express mPackets each cut by the next one's start: the defect of the 1.0 RTL, which fails here
-# (doc/verification.rst, Corrected defects); the corrected bench opens its run cut_chain with it
-.PHONY: probe-cut-chain
-probe-cut-chain: $(BENCH_BINARY)
-	python3 model/probe_cut_chain.py $(BENCH_DIR)/probe_cut_chain
-	set -o pipefail; timeout 300 $(BENCH_BINARY) +case=./$(BENCH_DIR)/probe_cut_chain +period_ns=8.0 | tail -20
