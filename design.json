@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/rx_input.sv",
     "rtl/rx_lane_align.sv",

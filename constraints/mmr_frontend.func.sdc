@@ -22,7 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # functional mode: the root muxes select rx_clk<p> and axi_clk, and the synchronized resets act
 set_case_analysis 0 [get_ports test_mode]
 
-# functional mode: every scan flop takes its D input and the reader clock gates follow their enables
+# functional mode: every scan flop takes its D input and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
 
 # the test leg of each root clock mux is cut as well, because with case analysis alone check_setup

@@ -1,6 +1,7 @@
 module core_out_arb (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              scan_enable,
   input  logic [3:0]        beat_valid,
   output logic [3:0]        beat_ready,
   input  logic [3:0][127:0] beat_data,
@@ -137,46 +138,57 @@ module core_out_arb (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      out_port <= 2'd0;
-      out_class <= 1'b0;
-      out_first <= 1'b0;
-      out_last <= 1'b0;
-      out_bytes <= 4'd0;
-      out_error <= 1'b0;
-    end else if (beat_free && beat_skid_valid) begin
-      out_port <= beat_skid_port;
-      out_class <= beat_skid_class;
-      out_first <= beat_skid_first;
-      out_last <= beat_skid_last;
-      out_bytes <= beat_skid_bytes;
-      out_error <= beat_skid_error;
-    end else if (beat_free && beat_fire) begin
-      out_port <= beat_index;
-      out_class <= beat_class[beat_index];
-      out_first <= beat_first[beat_index];
-      out_last <= beat_last[beat_index];
-      out_bytes <= beat_bytes[beat_index];
-      out_error <= beat_error[beat_index];
-    end
-  end
+  // output and skid registers. the output takes the skid beat when one waits, else the granted one
+  logic       out_load;
+  logic [9:0] beat_tag;
 
-  always_ff @(posedge clock) begin
-    if (beat_free && beat_skid_valid)
-      out_data <= beat_skid_data;
-    else if (beat_free && beat_fire)
-      out_data <= beat_selected;
-    if (beat_fire) begin
-      beat_skid_data <= beat_selected;
-      beat_skid_port <= beat_index;
-      beat_skid_class <= beat_class[beat_index];
-      beat_skid_first <= beat_first[beat_index];
-      beat_skid_last <= beat_last[beat_index];
-      beat_skid_bytes <= beat_bytes[beat_index];
-      beat_skid_error <= beat_error[beat_index];
-    end
-  end
+  assign out_load = beat_free && (beat_skid_valid || beat_fire);
+  assign beat_tag = {beat_index, beat_class[beat_index], beat_first[beat_index], beat_last[beat_index], beat_bytes[beat_index], beat_error[beat_index]};
+
+  gated_register #(
+    .WIDTH (10),
+    .RESET (1'b1)
+  ) u_out_tag (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .enable      (out_load),
+    .test_enable (scan_enable),
+    .data        (beat_skid_valid ? {beat_skid_port, beat_skid_class, beat_skid_first, beat_skid_last, beat_skid_bytes, beat_skid_error} : beat_tag),
+    .value       ({out_port, out_class, out_first, out_last, out_bytes, out_error})
+  );
+
+  gated_register #(
+    .WIDTH (128)
+  ) u_out_data (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (out_load),
+    .test_enable (scan_enable),
+    .data        (beat_skid_valid ? beat_skid_data : beat_selected),
+    .value       (out_data)
+  );
+
+  gated_register #(
+    .WIDTH (10)
+  ) u_skid_tag (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (beat_fire),
+    .test_enable (scan_enable),
+    .data        (beat_tag),
+    .value       ({beat_skid_port, beat_skid_class, beat_skid_first, beat_skid_last, beat_skid_bytes, beat_skid_error})
+  );
+
+  gated_register #(
+    .WIDTH (128)
+  ) u_skid_data (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (beat_fire),
+    .test_enable (scan_enable),
+    .data        (beat_selected),
+    .value       (beat_skid_data)
+  );
 
   // descriptor arbitration. a reader keeps its descriptor until it has left on
   // desc_*, so its count of untransferred descriptors is exact. desc_ready to
@@ -226,23 +238,27 @@ module core_out_arb (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      desc_port <= 2'd0;
-      desc_class <= 1'b0;
-      desc_length <= 11'd0;
-      desc_status <= 4'd0;
-    end else if (desc_load) begin
-      desc_port <= desc_index;
-      desc_class <= reader_desc_class[desc_index];
-      desc_length <= reader_desc_length[desc_index];
-      desc_status <= reader_desc_status[desc_index];
-    end
-  end
+  gated_register #(
+    .WIDTH (18),
+    .RESET (1'b1)
+  ) u_desc_tag (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .enable      (desc_load),
+    .test_enable (scan_enable),
+    .data        ({desc_index, reader_desc_class[desc_index], reader_desc_length[desc_index], reader_desc_status[desc_index]}),
+    .value       ({desc_port, desc_class, desc_length, desc_status})
+  );
 
-  always_ff @(posedge clock) begin
-    if (desc_load)
-      desc_vector <= reader_desc_vector[desc_index];
-  end
+  gated_register #(
+    .WIDTH (128)
+  ) u_desc_vector (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (desc_load),
+    .test_enable (scan_enable),
+    .data        (reader_desc_vector[desc_index]),
+    .value       (desc_vector)
+  );
 
 endmodule

@@ -332,24 +332,22 @@ module core_reader #(
       end
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        current_stopped <= 1'b0;
-        current_length <= 11'd0;
-        current_status <= 4'd0;
-        current_bytes <= 4'd0;
-      end else if (capture_desc) begin
-        current_stopped <= 1'b0;
-        current_length <= class_desc_data[c][142:132];
-        current_status <= class_desc_data[c][131:128];
-        current_bytes <= class_desc_data[c][135:132] - 4'd1;
-      end else if (stop_frame) begin
-        current_stopped <= 1'b1;
-        current_length <= {frame_words, 2'b00};
-        current_status <= STATUS_STOPPED;
-        current_bytes <= {frame_words[1:0] - 2'd1, 2'b11};
-      end
-    end
+    logic [19:0] current_next;
+
+    assign current_next = capture_desc ? {1'b0, class_desc_data[c][142:132], class_desc_data[c][131:128], class_desc_data[c][135:132] - 4'd1}
+                                       : {1'b1, frame_words, 2'b00, STATUS_STOPPED, frame_words[1:0] - 2'd1, 2'b11};
+
+    gated_register #(
+      .WIDTH (20),
+      .RESET (1'b1)
+    ) u_current (
+      .clock       (clock),
+      .reset_n     (reset_n),
+      .enable      (capture_desc || stop_frame),
+      .test_enable (scan_enable),
+      .data        (current_next),
+      .value       ({current_stopped, current_length, current_status, current_bytes})
+    );
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n)
@@ -405,16 +403,30 @@ module core_reader #(
     end
     assign merged[127:96] = capture_data;
 
-    always_ff @(posedge read_clock) begin
-      if (capture_valid && (pack_count == 2'd0))
-        pack_data[31:0] <= capture_data;
-      if (capture_valid && (pack_count == 2'd1))
-        pack_data[63:32] <= capture_data;
-      if (capture_valid && (pack_count == 2'd2))
-        pack_data[95:64] <= capture_data;
-      if (form)
-        ready_data <= merged;
+    // pack slices and the ready beat, below the port-stop gate
+    for (genvar w = 0; w < 3; w++) begin : pack_word
+      gated_register #(
+        .WIDTH (32)
+      ) u_pack (
+        .clock       (read_clock),
+        .reset_n     (1'b1),
+        .enable      (capture_valid && (pack_count == 2'(w))),
+        .test_enable (scan_enable),
+        .data        (capture_data),
+        .value       (pack_data[32 * w +: 32])
+      );
     end
+
+    gated_register #(
+      .WIDTH (128)
+    ) u_ready (
+      .clock       (read_clock),
+      .reset_n     (1'b1),
+      .enable      (form),
+      .test_enable (scan_enable),
+      .data        (merged),
+      .value       (ready_data)
+    );
 
     assign pack_count_next = form ? 2'd0 : pack_count + {1'b0, capture_valid};
     assign ready_full_next = form || (ready_full && !class_pop[c]);
@@ -558,14 +570,33 @@ module core_reader #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (queue_offer && (queue_count == 2'd0))
-      queue_head <= push_entry;
-    else if (queue_pop)
-      queue_head <= (queue_count == 2'd1) ? push_entry : queue_next;
-    if (queue_offer && queue_space)
-      queue_next <= push_entry;
-  end
+  logic         head_load;
+  logic [143:0] head_next;
+
+  assign head_load = (queue_offer && (queue_count == 2'd0)) || queue_pop;
+  assign head_next = ((queue_count == 2'd0) || (queue_count == 2'd1)) ? push_entry : queue_next;
+
+  gated_register #(
+    .WIDTH (144)
+  ) u_queue_head (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (head_load),
+    .test_enable (scan_enable),
+    .data        (head_next),
+    .value       (queue_head)
+  );
+
+  gated_register #(
+    .WIDTH (144)
+  ) u_queue_next (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (queue_offer && queue_space),
+    .test_enable (scan_enable),
+    .data        (push_entry),
+    .value       (queue_next)
+  );
 
   assign desc_vector = queue_head[143:16];
   assign desc_class = queue_head[15];

@@ -1,6 +1,7 @@
 module core_regs (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            scan_enable,
   input  logic            desc_valid,
   input  logic            desc_ready,
   input  logic [1:0]      desc_port,
@@ -120,7 +121,7 @@ module core_regs (
 
   for (genvar port = 0; port < 4; port++) begin : port_counters
     for (genvar index = 0; index < COUNTERS; index++) begin : counter
-      logic [31:0] count;
+      wire  [31:0] count;
       logic [31:0] ones_below;
       logic [8:0]  groups_below;
 
@@ -133,14 +134,19 @@ module core_regs (
         assign ones_below[4 * group + 3] = groups_below[group] && (&count[4 * group +: 3]);
       end
 
-      always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
-          count <= 32'd0;
-        else if (clear_port[port])
-          count <= 32'd0;
-        else
-          count <= count ^ (ones_below & {32{increment[port][index]}});
-      end
+      // the gate opens for an increment, and for a clear written to this port. clear_select
+      // stands for the clear here, because write_now comes from reg_write on axi_clk.
+      gated_register #(
+        .WIDTH (32),
+        .RESET (1'b1)
+      ) u_count (
+        .clock       (clock),
+        .reset_n     (reset_n),
+        .enable      (increment[port][index] || clear_select[port]),
+        .test_enable (scan_enable),
+        .data        (clear_port[port] ? 32'd0 : count ^ (ones_below & {32{increment[port][index]}})),
+        .value       (count)
+      );
 
       assign count_value[port][index] = count;
     end

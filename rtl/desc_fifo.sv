@@ -3,6 +3,7 @@ module desc_fifo #(
   parameter int WIDTH = 155
 ) (
   input  logic             clock,
+  input  logic             scan_enable,
   input  logic             clear,
   input  logic             store,
   input  logic [WIDTH-1:0] store_data,
@@ -44,10 +45,17 @@ module desc_fifo #(
 
   // an entry is stored no later than its pointer step, and the core reads it two
   // synchronizer stages after the step
-  always_ff @(posedge clock) begin
-    if (store) begin
-      storage[INDEX_BITS'(write_index)] <= store_data;
-    end
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    gated_register #(
+      .WIDTH (WIDTH)
+    ) u_entry (
+      .clock       (clock),
+      .reset_n     (1'b1),
+      .enable      (store && (INDEX_BITS'(write_index) == INDEX_BITS'(entry))),
+      .test_enable (scan_enable),
+      .data        (store_data),
+      .value       (storage[entry])
+    );
   end
 
   always_ff @(posedge clock) begin

@@ -194,6 +194,7 @@ module mmr_frontend #(
     ) u_rx (
       .clock                   (rx_clock[port]),
       .reset_n                 (rx_reset_n[port]),
+      .scan_enable             (scan_en),
       .rx_data                 (rx_data_pin[port]),
       .rx_ctrl                 (rx_ctrl_pin[port]),
       .rx_verify               (rx_verify_pin[port]),
@@ -297,6 +298,7 @@ module mmr_frontend #(
   core_out_arb u_arbiter (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .scan_enable        (scan_en),
     .beat_valid         (beat_valid),
     .beat_ready         (beat_ready),
     .beat_data          (beat_data),
@@ -340,6 +342,7 @@ module mmr_frontend #(
   core_regs u_regs (
     .clock             (core_clk),
     .reset_n           (core_reset_n),
+    .scan_enable       (scan_en),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc_port         (desc_port),

@@ -1,5 +1,6 @@
 module rx_crc (
   input  logic        clock,
+  input  logic        scan_enable,
   input  logic [31:0] data,
   input  logic [3:0]  ctrl,
   input  logic [31:0] word,
@@ -88,14 +89,28 @@ module rx_crc (
     endcase
   end
 
-  always_ff @(posedge clock) begin
-    if (tail_update_express) begin
-      state_express <= fold_result;
-    end
-    if (tail_update_preempt) begin
-      state_preempt <= fold_result;
-    end
-  end
+  // running state of each class
+  gated_register #(
+    .WIDTH (32)
+  ) u_state_express (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (tail_update_express),
+    .test_enable (scan_enable),
+    .data        (fold_result),
+    .value       (state_express)
+  );
+
+  gated_register #(
+    .WIDTH (32)
+  ) u_state_preempt (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (tail_update_preempt),
+    .test_enable (scan_enable),
+    .data        (fold_result),
+    .value       (state_preempt)
+  );
 
   // crc field, the four bytes before the control character
   assign pair = {data, word};

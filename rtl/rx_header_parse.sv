@@ -1,5 +1,6 @@
 module rx_header_parse (
   input  logic         clock,
+  input  logic         scan_enable,
   input  logic         update_valid,
   input  logic [2:0]   update_index,
   input  logic [31:0]  update_data,
@@ -34,10 +35,29 @@ module rx_header_parse (
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int index = 0; index < 18; index++) begin
-      context_byte[index] <= context_next[index];
+  // each word of the bank loads only when the write register or the skid updates it
+  for (genvar slot = 0; slot < 5; slot++) begin : g_word
+    localparam int FIRST = 4 * slot;
+    localparam int BYTES = (slot == 4) ? 2 : 4;
+
+    logic [8 * BYTES - 1:0] word_next;
+    logic [8 * BYTES - 1:0] word_value;
+
+    for (genvar lane = 0; lane < BYTES; lane++) begin : g_lane
+      assign word_next[8 * lane +: 8] = context_next[FIRST + lane];
+      assign context_byte[FIRST + lane] = word_value[8 * lane +: 8];
     end
+
+    gated_register #(
+      .WIDTH (8 * BYTES)
+    ) u_word (
+      .clock       (clock),
+      .reset_n     (1'b1),
+      .enable      ((update_valid && (update_index == 3'(slot))) || (skid_valid && (skid_index == 3'(slot)))),
+      .test_enable (scan_enable),
+      .data        (word_next),
+      .value       (word_value)
+    );
   end
 
   // bytes the frame did not reach read 0; the word in the write register at the

@@ -3,6 +3,7 @@ module rx_port #(
 ) (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_enable,
   input  logic [31:0]  rx_data,
   input  logic [3:0]   rx_ctrl,
   output logic         rx_verify,
@@ -188,6 +189,7 @@ module rx_port #(
 
   rx_crc u_crc (
     .clock               (clock),
+    .scan_enable         (scan_enable),
     .data                (input_data),
     .ctrl                (input_ctrl),
     .word                (word),
@@ -234,6 +236,7 @@ module rx_port #(
   ) u_express (
     .clock           (clock),
     .reset_n         (reset_n),
+    .scan_enable     (scan_enable),
     .enable          (running),
     .clear           (clear),
     .word            (word),
@@ -267,6 +270,7 @@ module rx_port #(
   ) u_preempt (
     .clock           (clock),
     .reset_n         (reset_n),
+    .scan_enable     (scan_enable),
     .enable          (running),
     .clear           (clear),
     .word            (word),

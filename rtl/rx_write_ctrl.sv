@@ -4,6 +4,7 @@ module rx_write_ctrl #(
 ) (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_enable,
   input  logic         enable,
   input  logic         clear,
   input  logic [31:0]  word,
@@ -509,43 +510,51 @@ module rx_write_ctrl #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (packet_ends) begin
-      snap_terminate <= end_terminate;
-      snap_count <= count_after;
-      snap_pointer <= pointer_after;
-      snap_start <= start_pointer;
-      terminal <= merge_after;
-      snap_fits <= terminal_free;
-    end
-  end
+  gated_register #(
+    .WIDTH (65)
+  ) u_snap (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (packet_ends),
+    .test_enable (scan_enable),
+    .data        ({end_terminate, count_after, pointer_after, start_pointer, merge_after, terminal_free}),
+    .value       ({snap_terminate, snap_count, snap_pointer, snap_start, terminal, snap_fits})
+  );
 
   // closed frame records
-  always_ff @(posedge clock) begin
-    if (commit && waiting_valid) begin
-      closing_end <= waiting_end;
-      closing_length <= waiting_length;
-      closing_status <= waiting_status;
-    end else if (closing_load) begin
-      closing_end <= close_end;
-      closing_length <= close_length;
-      closing_status <= close_status;
-    end
-    if (close_now) begin
-      waiting_end <= close_end;
-      waiting_length <= close_length;
-      waiting_status <= close_status;
-    end
-  end
+  gated_register #(
+    .WIDTH (24)
+  ) u_closing (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      ((commit && waiting_valid) || closing_load),
+    .test_enable (scan_enable),
+    .data        ((commit && waiting_valid) ? {waiting_end, waiting_length, waiting_status} : {close_end, close_length, close_status}),
+    .value       ({closing_end, closing_length, closing_status})
+  );
+
+  gated_register #(
+    .WIDTH (24)
+  ) u_waiting (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (close_now),
+    .test_enable (scan_enable),
+    .data        ({close_end, close_length, close_status}),
+    .value       ({waiting_end, waiting_length, waiting_status})
+  );
 
   // skid register
-  always_ff @(posedge clock) begin
-    if (skid_load) begin
-      skid_address <= word_pointer;
-      skid_data <= combined;
-      skid_index <= header_index(word_index);
-    end
-  end
+  gated_register #(
+    .WIDTH (45)
+  ) u_skid (
+    .clock       (clock),
+    .reset_n     (1'b1),
+    .enable      (skid_load),
+    .test_enable (scan_enable),
+    .data        ({word_pointer, combined, header_index(word_index)}),
+    .value       ({skid_address, skid_data, skid_index})
+  );
 
   // sram write registers, never reset
   always_ff @(posedge clock) begin
@@ -595,6 +604,7 @@ module rx_write_ctrl #(
 
   rx_header_parse u_header (
     .clock        (clock),
+    .scan_enable  (scan_enable),
     .update_valid (header_update),
     .update_index (header_slot),
     .update_data  (write_data),
@@ -614,6 +624,7 @@ module rx_write_ctrl #(
     .WIDTH (155)
   ) u_fifo (
     .clock       (clock),
+    .scan_enable (scan_enable),
     .clear       (clear),
     .store       (store_pending),
     .store_data  (entry),

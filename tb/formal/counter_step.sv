@@ -1,6 +1,7 @@
 module counter_step (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            scan_enable,
   input  logic            desc_valid,
   input  logic            desc_ready,
   input  logic [1:0]      desc_port,
