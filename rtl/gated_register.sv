@@ -11,12 +11,13 @@ module gated_register #(
 );
 
   // The kit's gate has one drive strength and the tools may not clone it, so each gate is a
-  // leaf of the tree and clocks a slice of at most eight flops.
+  // leaf of the tree and clocks a slice of at most eight flops. The slices share the width
+  // evenly, so that no gate is left with one or two flops.
   localparam int SLICES = (WIDTH + 7) / 8;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    localparam int LOW = 8 * slice;
-    localparam int SIZE = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
+    localparam int LOW = slice * WIDTH / SLICES;
+    localparam int SIZE = (slice + 1) * WIDTH / SLICES - LOW;
 
     logic              slice_clock;
     logic [SIZE - 1:0] slice_value;
