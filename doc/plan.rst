@@ -372,6 +372,114 @@ removed.
 Every reset asserts asynchronously and is released by ``reset_sync`` in its own
 domain. ``test_mode`` holds every synchronized reset inactive.
 
+Clock gating
+------------
+
+Every register group that loads under one enable sits behind clock gates in
+the RTL (``rtl/gated_register.sv``) in place of the enable mux in front of each
+flop. A gate is a ``clock_gate`` (``sg13g2_slgcp_1``, latch based, test enable
+tied to ``scan_en``) that clocks one slice of at most 8 flops, and a group of W
+flops gets ceil(W / 8) gates that share its width evenly and take the same
+enable. The kit has no other drive strength of the gate and the flow keeps it
+from the tools, so the gate must be a leaf of its tree: driving 8 flops it adds
+about 0.15 ns at the slow corner to a branch, against 0.48 ns for a gate that
+drives a subtree. A gated flop with an asynchronous reset resets while its gate
+is closed. In shift mode ``scan_en`` opens every gate, so the chains shift
+through gated flops as through free ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 10 8 22
+
+   * - Group
+     - Unit
+     - Flops
+     - Gates
+     - Enable
+   * - statistics counters, 56 of 32 bits
+     - ``core_regs``
+     - 1,792
+     - 224
+     - increment, or a clear selected for the port
+   * - pack slices, 3 of 32 bits a class
+     - ``core_reader``, below the port-stop gate
+     - 768
+     - 96
+     - a captured word for that slice
+   * - ready beat, 128 bits a class
+     - ``core_reader``, below the port-stop gate
+     - 1,024
+     - 128
+     - a beat formed
+   * - current-frame record, 20 bits a class
+     - ``core_reader``
+     - 160
+     - 24
+     - descriptor taken, or frame stopped
+   * - descriptor queue, two entries of 144 bits
+     - ``core_reader``
+     - 1,152
+     - 144
+     - head and next load
+   * - output, skid and descriptor registers
+     - ``core_out_arb``
+     - 422
+     - 55
+     - output load, grant, descriptor load
+   * - descriptor entries, 155 bits each
+     - ``desc_fifo``
+     - 1,240
+     - 160
+     - entry stored
+   * - header bank words, 18 bytes a class
+     - ``rx_header_parse``
+     - 1,152
+     - 144
+     - the parser's load of that word, from the write register or the skid
+   * - CRC state, 32 bits a class
+     - ``rx_crc``
+     - 256
+     - 32
+     - update of that class
+   * - mPacket end record, 65 bits a class
+     - ``rx_write_ctrl``
+     - 520
+     - 72
+     - mPacket ends
+   * - closing and waiting records, 24 bits each a class
+     - ``rx_write_ctrl``
+     - 384
+     - 48
+     - record taken
+   * - skid, 45 bits a class
+     - ``rx_write_ctrl``
+     - 360
+     - 48
+     - word lost the write port
+   * - **total**
+     -
+     - **9,230**
+     - **1,175**
+     -
+
+With the four port-stop gates of the readers the block has 1,179 gates. Not
+gated are the synchronizer stages, ``reset_sync``, the Gray pointers and
+counts that cross domains, the SRAM capture flops on their spines, the whole
+AXI domain (98 flops, and the least margin under ``scan_clk``), and groups that
+load in most cycles on the workload, such as the receive pipeline's word and
+write registers. Each enable comes from its own domain. The counter gates take
+the registered decode of a clear write (``clear_select``) rather than the clear
+itself, which comes from ``reg_write`` on ``axi_clk``; the counter's own logic
+still clears only at the write, so a gate that opens for a selected clear and
+no increment loads the same count.
+
+The gate's latch is transparent while its clock is low, so its enable must
+settle before the rising edge at the gate and hold after it, which the timer
+checks as a clock gating setup and hold check at the ``GATE`` pin. A leaf gate
+sees its edge about 0.3 ns ahead of its flops, and its enable no longer passes
+a mux or meets a flop's setup, so the enable has about as much time as the data
+had. No exception applies to these checks.
+
 Floorplan
 ---------
 

@@ -128,22 +128,22 @@ savings are estimates.
      - **36.9**
      -
      - **30.4**
-   * - clock tree: the leaves serve 5,340 sinks (4,141 free flops, 1,199
-       gates) instead of 13,385
+   * - clock tree: the leaves serve 5,334 sinks (4,155 free flops and
+       latches, 1,179 gates) instead of 13,385
      -
      - 39.65
      -
      - 8
-   * - the gates' own clock pins and outputs, 1,199 at about 2.5 uW
+   * - the gates' own clock pins and outputs, 1,179 at about 2.5 uW
      -
      -
      -
-     - -3.0
+     - -2.9
    * - **total**
      -
      -
      -
-     - **35.4**
+     - **35.5**
 
 The sum brings 120.24 mW to about 85 mW, 17 mW under the goal of 102.0 mW, so
 no measure beyond the gated groups is planned: the receive pipeline between
