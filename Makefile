@@ -4,7 +4,7 @@ BUILD ?= build/mmr_frontend
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all test cases model-check signoff signoff-early ci clean
+.PHONY: all test cases model-check signoff signoff-early digests ci clean
 
 all: place
 
@@ -43,12 +43,19 @@ signoff: $(BUILD)/final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full > build/signoff-full.log 2>&1 || status=1; \
 	tail -n 60 build/signoff-full.log; \
 	echo "== own checks"; \
+	$(MAKE) --no-print-directory digests || status=1; \
 	$(MAKE) --no-print-directory clock-report DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-report-shift DB=$(BUILD)/final.odb || status=1; \
 	DB=$(BUILD)/final.odb $(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets-check || status=1; \
 	exit $$status
+
+# SHA-256 of the netlist and of every stage's database, so that two builds of one commit can be
+# compared stage by stage
+digests: $(BUILD)/final.odb
+	@cd $(BUILD) && sha256sum synth.v $$(ls *.odb) > reports/digests.txt
+	@cat $(BUILD)/reports/digests.txt
 
 # feed points of the IR check where the chip grid crosses the block's straps
 power-sources: $(BUILD)/3_pdn.odb
