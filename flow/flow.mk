@@ -30,8 +30,8 @@ $(BUILD)/synth.sha: flow/synth.tcl flow/synth_report.tcl $(FLOW_SETTINGS) $(DESI
 
 $(BUILD)/synth.v: $(BUILD)/synth.sha
 	$(call run_tool,synth,yosys,TMPDIR=/tmp RTL_FILES="$(FLOW_RTL)" timeout 3600 yosys -c flow/synth.tcl)
+	$(call run_tool,synth_report,openroad,NETLIST=$(BUILD)/synth.v.tmp $(OPENROAD) flow/synth_report.tcl)
 	@mv $(BUILD)/synth.v.tmp $@
-	$(call run_tool,synth_report,openroad,$(OPENROAD) flow/synth_report.tcl)
 	@cat $(BUILD)/reports/synth_units.txt
 
 synth: $(BUILD)/synth.v

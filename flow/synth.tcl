@@ -17,6 +17,13 @@ yosys proc
 setattr -set keep 1 sync_2ff*/t:\$*dff* reset_sync*/t:\$*dff*
 setattr -set keep 1 clock_mux*/t:sg13g2_* clock_gate*/t:sg13g2_*
 
+# every clock gate is kept, whatever copy of its wrapper holds it, and counted in a flat copy
+select -assert-none t:sg13g2_slgcp_1 a:keep %d
+design -save elaborated
+flatten
+set clock_gates [lindex [tee -q -s result.string select -count t:sg13g2_slgcp_1] 0]
+design -load elaborated
+
 # Mapped per module, so that every gate keeps its unit's prefix after flattening. State machines keep
 # the encoding of the RTL: recoded one-hot, the lane aligners' line_state had no partner in the RTL,
 # and the comparison with the RTL left 2,562 registers unproved.
@@ -51,5 +58,6 @@ opt_clean -purge
 
 tee -o $build/reports/synth_check.txt check
 check -assert -mapped
+select -assert-count $clock_gates t:sg13g2_slgcp_1
 tee -o $build/reports/synth_stat.txt stat -liberty $stdcell_lib
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v.tmp

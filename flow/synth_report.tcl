@@ -6,42 +6,82 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_liberty [lindex $slow_libs 0]
 read_liberty [lindex $slow_libs 1]
-read_verilog $build/synth.v
+read_verilog [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synth.v"}]
 link_design $top
 
-# logic cells and area by top-level unit, without buffers and ties
+# logic cells, flops, clock gates, gated flops and area by top-level unit, without buffers and ties
+proc unit_of {name} {
+  # a generate block is no unit of its own: g_port[p].u_rx counts as one
+  return [expr {[regexp {^(g_[^.]+\.[^.]+|[^.]+)\.} $name -> prefix] ? $prefix : "(top)"}]
+}
+
+proc clock_driver {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+  set driver [[$clock getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
 set units {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell [$master getName]
   if {[regexp {^sg13g2_(buf|tiehi|tielo)} $cell] || [$master isBlock]} continue
-  set name [$inst getName]
-  # a generate block is no unit of its own: g_port[p].u_rx counts as one
-  set unit [expr {[regexp {^(g_[^.]+\.[^.]+|[^.]+)\.} $name -> prefix] ? $prefix : "(top)"}]
+  set unit [unit_of [$inst getName]]
   set area_cell [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  set flop [expr {[$master isSequential] ? 1 : 0}]
-  if {![dict exists $units $unit]} { dict set units $unit {cells 0 flops 0 area 0.0} }
+  set is_gate [expr {$cell eq "sg13g2_slgcp_1"}]
+  set is_flop [expr {[$master isSequential] && !$is_gate}]
+  set is_gated 0
+  if {$is_flop} {
+    set driver [clock_driver $inst]
+    set is_gated [expr {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"}]
+  }
+  if {![dict exists $units $unit]} { dict set units $unit {cells 0 flops 0 gates 0 gated 0 area 0.0} }
   dict with units $unit {
     incr cells
-    incr flops $flop
+    incr flops $is_flop
+    incr gates $is_gate
+    incr gated $is_gated
     set area [expr {$area + $area_cell}]
   }
 }
 
 set report [open $build/reports/synth_units.txt w]
-puts $report [format "%-28s %8s %8s %12s" unit cells flops area_um2]
-set total_cells 0
-set total_flops 0
-set total_area 0.0
+set columns {cells flops gates gated}
+puts $report [format "%-28s %8s %8s %8s %8s %12s" unit {*}$columns area_um2]
+set totals {cells 0 flops 0 gates 0 gated 0 area 0.0}
 foreach unit [lsort [dict keys $units]] {
   set entry [dict get $units $unit]
-  puts $report [format "%-28s %8d %8d %12.1f" $unit [dict get $entry cells] [dict get $entry flops] [dict get $entry area]]
-  incr total_cells [dict get $entry cells]
-  incr total_flops [dict get $entry flops]
-  set total_area [expr {$total_area + [dict get $entry area]}]
+  puts $report [format "%-28s %8d %8d %8d %8d %12.1f" $unit {*}[lmap column $columns { dict get $entry $column }] [dict get $entry area]]
+  foreach column $columns { dict incr totals $column [dict get $entry $column] }
+  dict set totals area [expr {[dict get $totals area] + [dict get $entry area]}]
 }
-puts $report [format "%-28s %8d %8d %12.1f" total $total_cells $total_flops $total_area]
+puts $report [format "%-28s %8d %8d %8d %8d %12.1f" total {*}[lmap column $columns { dict get $totals $column }] [dict get $totals area]]
+
+# Each slice gate of a gated register clocks only the flops of its own slice, at most 8. A gate that
+# lost its flops to another clock, or took flops of another slice, is named here and stops synthesis.
+set slices 0
+set faults {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^(.*)\.g_slice\[(\d+)\]\.u_gate\.u_gate$} $name -> register slice]} continue
+  incr slices
+  set members 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set flop [string map {\\ ""} [[$iterm getInst] getName]]
+    incr members
+    if {![regexp {^(.*)\.value\[(\d+)\]} $flop -> owner bit] || $owner ne $register || $bit / 8 != $slice} {
+      lappend faults "$name clocks $flop"
+    }
+  }
+  if {$members < 1 || $members > 8} { lappend faults "$name clocks $members flops" }
+}
+puts $report "slice gates $slices, each on the flops of its own slice: [expr {[llength $faults] ? "FAIL" : "pass"}]"
+foreach fault [lrange $faults 0 9] { puts $report "  $fault" }
 close $report
-puts "logic_cells $total_cells flops $total_flops area_um2 [format %.1f $total_area]"
+puts "logic_cells [dict get $totals cells] flops [dict get $totals flops] clock_gates [dict get $totals gates] gated_flops [dict get $totals gated] area_um2 [format %.1f [dict get $totals area]]"
+if {[llength $faults]} { error "[llength $faults] slice gates clock flops outside their slice" }
 
 write_db $build/1_synth.odb
