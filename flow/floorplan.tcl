@@ -36,18 +36,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The outline was derived at RTL freeze as the synthesized area at 52% and 1.6:1, and stays fixed since
-# the specification's limits hold the die to it. A synthesis that moves the starting utilization out of
-# 50 to 54% stops here rather than changing the outline.
-set core_width 2944.32
-set core_height 1840.86
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
-if {abs($utilization - $core_utilization) > 0.02} {
-  error [format "starting utilization %.2f%% is off the frozen outline's %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-}
+# Height in rows and width in sites at 1.6:1, long side north. The outline may only shrink from
+# the release 1.1 core, so a larger synthesis is held to it and starts above 52%.
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set site_width 0.48
+set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+lassign $core_ceiling_um ceiling_width ceiling_height
+set core_width [expr {min($core_width, $ceiling_width)}]
+set core_height [expr {min($core_height, $ceiling_height)}]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.2f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]

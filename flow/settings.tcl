@@ -26,6 +26,8 @@ set abc_load_ff 6.0
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.6
+# the release 1.1 core, which the die-area goal of the limits holds as the largest outline
+set core_ceiling_um {2944.32 1840.86}
 set core_margin 10.0
 set sram_lane_um 150.0
 set sram_channel_um 100.0

@@ -24,6 +24,13 @@ set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
 lappend notes [format "core %.2f x %.2f um, aspect %.3f, starting utilization %.2f%%" $core_width $core_height $aspect $utilization]
 if {abs($utilization - 100 * $core_utilization) > 1.0} { fail [format "starting utilization %.2f%% is not within 1 point of %.0f%%" $utilization [expr {100 * $core_utilization}]] }
 if {abs($aspect - $core_aspect) > 0.01} { fail [format "aspect %.3f is not %.1f" $aspect $core_aspect] }
+lassign $core_ceiling_um ceiling_width ceiling_height
+if {$core_width > $ceiling_width + 0.001 || $core_height > $ceiling_height + 0.001} {
+  fail [format "core %.2f x %.2f um is larger than the release 1.1 core of %.2f x %.2f um" $core_width $core_height $ceiling_width $ceiling_height]
+}
+if {([$core xMax] - [$core xMin]) % 480 || ([$core yMax] - [$core yMin]) % round($row_height * 1000)} {
+  fail "core is off the site and row grid"
+}
 
 # srams in two columns of four rows, row 0 north, mirrored MX and never rotated
 set srams {}
