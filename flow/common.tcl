@@ -29,6 +29,21 @@ proc sram_instances {} {
   return $found
 }
 
+# Root muxes and clock gates stay as instantiated: dont_touch from the floorplan on, so that no
+# repair sizes or removes them. A dont_touch load pin also stops a repair from buffering the
+# net that drives it (RSZ-3006 on a gated register's enable at global placement), so each repair
+# frees them while it runs.
+proc clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" || ([string match sg13g2_mux2_* $master] && [string match *.u_mux [$inst getName]])} {
+      lappend cells [get_cells [$inst getName]]
+    }
+  }
+  return $cells
+}
+
 proc write_stage {name} {
   write_db $::build/$name.odb
 }

@@ -7,7 +7,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 
 # setup repair on placement parasitics, while hold waits for the clock tree
 estimate_parasitics -placement
+unset_dont_touch [clock_cells]
 repair_timing -setup -repair_tns 20
+set_dont_touch [clock_cells]
 
 detailed_placement
 optimize_mirroring

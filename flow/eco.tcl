@@ -54,8 +54,10 @@ puts $summary "buffers at sram pins [buffer_sram_inputs]"
 # Slew, capacitance and fanout on the routed wires, then functional hold at both corners. The sign-off
 # scales capacitance by 1.12 at the slow corner and 0.88 at the fast one over this extraction, so the
 # electrical margins are 12% and hold keeps 0.05 ns.
+unset_dont_touch [clock_cells]
 repair_design -cap_margin 12 -slew_margin 12
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+set_dont_touch [clock_cells]
 detailed_placement
 set changed {}
 dict for {name pins} [net_shapes] {

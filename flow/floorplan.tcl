@@ -183,13 +183,7 @@ foreach inst [$block getInsts] {
 
 connect_supplies
 
-# clock muxes and clock gates stay as instantiated
-foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
-  if {$cell eq "sg13g2_slgcp_1" || ([string match sg13g2_mux2_* $cell] && [string match *.u_mux [$inst getName]])} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
+set_dont_touch [clock_cells]
 
 # report
 set cell_area 0.0

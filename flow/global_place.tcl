@@ -4,6 +4,8 @@ read_sdc constraints/mmr_frontend.func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+# the timing-driven placement repairs too
+unset_dont_touch [clock_cells]
 
 # a buffer at every switching port, placed by the placer like any cell
 buffer_ports -inputs -outputs
@@ -165,9 +167,10 @@ dict for {name boxes} $areas {
 source flow/scan_stitch.tcl
 global_connect
 
-# scan_en, resets and the class selects fan out far beyond the limit of 8
+# scan_en, resets, the class selects and the gates' enables fan out far beyond the limit of 8
 estimate_parasitics -placement
 repair_design
+set_dont_touch [clock_cells]
 global_connect
 
 write_stage 4_1_global_place

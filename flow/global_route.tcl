@@ -31,6 +31,7 @@ read_sdc constraints/mmr_frontend.func.sdc
 report_stage_timing global_route_before_repair
 
 # repairs on the global routes, each followed by legalisation and an incremental route of what moved
+unset_dont_touch [clock_cells]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
@@ -53,6 +54,7 @@ repair_hold_margins 0
 puts $summary "buffers at sram pins [buffer_sram_inputs]"
 # slew and load again on what the timing repair left
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+set_dont_touch [clock_cells]
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

@@ -23,6 +23,7 @@ report_stage_timing ${stage}_shift_before_repair
 # Setup in shift has 16 ns to spare, and the delay goes on paths that only shift mode
 # times (scan data inputs) or that functional mode times with 7 ns to spare (AXI requests).
 unset_dont_use {sg13g2_dlygate*}
+unset_dont_touch [clock_cells]
 if {$stage eq "cts"} {
   repair_hold_margins 1
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
@@ -49,6 +50,7 @@ if {$stage eq "cts"} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   estimate_parasitics -global_routing
 }
+set_dont_touch [clock_cells]
 check_placement -verbose
 connect_supplies
 report_stage_timing ${stage}_shift
