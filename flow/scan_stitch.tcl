@@ -211,7 +211,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
           set previous [new_net "[$flop getName]_scan"]
           $output connect $previous
         }
+        # A latch after a flop behind a clock gate takes the gate's input clock, because a slice gate
+        # already clocks 8 flops, and shift mode holds every gate open (scan_en).
         set previous_clock [[$flop findITerm CLK] getNet]
+        set gate [$previous_clock getFirstOutput]
+        if {$gate ne "NULL" && [string match sg13g2_slgcp_* [[[$gate getInst] getMaster] getName]]} {
+          set previous_clock [[[$gate getInst] findITerm CLK] getNet]
+        }
         set previous_flop $flop
         set previous_domain $domain
         incr length

@@ -184,7 +184,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set inst [$step getInst]
     if {[[$inst getMaster] getName] eq $lockup_latch} {
-      if {$last eq "" || [[$inst findITerm GATE_N] getNet] ne [[$last findITerm CLK] getNet]} { fail "chain $chain: [$inst getName] is not on the launching clock" }
+      # behind a clock gate, the latch takes the gate's input
+      set launching ""
+      if {$last ne ""} {
+        set launching [[$last findITerm CLK] getNet]
+        set gate [$launching getFirstOutput]
+        if {$gate ne "NULL" && [string match sg13g2_slgcp_* [[[$gate getInst] getMaster] getName]]} { set launching [[[$gate getInst] findITerm CLK] getNet] }
+      }
+      if {$launching eq "" || [[$inst findITerm GATE_N] getNet] ne $launching} { fail "chain $chain: [$inst getName] is not on the launching clock" }
       set tie [[[$inst findITerm RESET_B] getNet] getFirstOutput]
       if {$tie eq "NULL" || [[[$tie getInst] getMaster] getName] ne $tie_high_cell} { fail "chain $chain: [$inst getName] reset is not tied high" }
       set domain ""
