@@ -10,11 +10,13 @@ proc load_corners {odb} {
   read_db $odb
 }
 
-# worst and total slack per capture clock and corner
+# worst and total slack per capture clock and corner, and the worst of the clock gates' checks
 proc report_stage_timing {stage} {
   set report [open $::build/reports/timing_$stage.txt w]
-  puts $report [format "%-10s %-5s %9s %9s %9s %9s" clock corner setup_ns tns_ns hold_ns hold_tns]
+  puts $report [format "%-10s %-5s %9s %9s %9s %9s %12s %12s" clock corner setup_ns tns_ns hold_ns hold_tns gating_setup gating_hold]
   foreach corner {slow fast} {
+    set gating_setup [gating_slacks max -corner $corner]
+    set gating_hold [gating_slacks min -corner $corner]
     set setup {}
     set tns {}
     set hold {}
@@ -34,7 +36,8 @@ proc report_stage_timing {stage} {
       foreach table {setup tns hold hold_tns} {
         lappend row [expr {[dict exists [set $table] $name] ? [format %.3f [dict get [set $table] $name]] : [expr {[string match *tns $table] ? "0.000" : ">0.5"}]}]
       }
-      puts $report [format "%-10s %-5s %9s %9s %9s %9s" {*}$row]
+      lappend row [slack_text $gating_setup $name] [slack_text $gating_hold $name]
+      puts $report [format "%-10s %-5s %9s %9s %9s %9s %12s %12s" {*}$row]
     }
   }
   close $report

@@ -47,3 +47,25 @@ proc clock_cells {} {
 proc write_stage {name} {
   write_db $::build/$name.odb
 }
+
+# Worst slack of the clock gates' enable checks, at their GATE pins, by capturing clock. The Liberty
+# gives each gate a setup and hold check of GATE against CLK, which the timer takes as ordinary setup
+# and hold endpoints, so that every repair sees them as well.
+proc gating_slacks {delay args} {
+  set worst {}
+  set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+  if {[llength $gates] == 0} { return $worst }
+  set enables [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+  foreach path [find_timing_paths -to $enables -path_delay $delay -group_path_count 1 {*}$args] {
+    set clock [get_property $path endpoint_clock]
+    set name [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
+  }
+  return $worst
+}
+
+proc slack_text {slacks name} {
+  if {![dict exists $slacks $name]} { return "-" }
+  return [format %.3f [dict get $slacks $name]]
+}

@@ -15,7 +15,9 @@ set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.$mode.sdc
 
 set summary [open $build/reports/timing_routed.$mode.$corner.txt w]
-puts $summary [format "%-10s %-6s %-5s %9s %9s %9s %9s" clock mode corner setup_ns tns_ns hold_ns hold_tns]
+puts $summary [format "%-10s %-6s %-5s %9s %9s %9s %9s %12s %12s" clock mode corner setup_ns tns_ns hold_ns hold_tns gating_setup gating_hold]
+set gating_setup [gating_slacks max]
+set gating_hold [gating_slacks min]
 foreach clock [all_clocks] {
   set row {}
   foreach delay {max min} {
@@ -28,7 +30,8 @@ foreach clock [all_clocks] {
     }
     lappend row [expr {$worst eq "" ? ">0.5" : [format %.3f $worst]}] [format %.3f $total]
   }
-  puts $summary [format "%-10s %-6s %-5s %9s %9s %9s %9s" [get_name $clock] $mode $corner {*}$row]
+  lappend row [slack_text $gating_setup [get_name $clock]] [slack_text $gating_hold [get_name $clock]]
+  puts $summary [format "%-10s %-6s %-5s %9s %9s %9s %9s %12s %12s" [get_name $clock] $mode $corner {*}$row]
 }
 close $summary
 
