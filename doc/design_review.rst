@@ -169,3 +169,60 @@ Second review
      - A frame is at most 2,000 bytes. The 2,001st byte closes it as oversize
        with its first 2,000 bytes.
      - bench run ``errors`` (frames of 2,001 to 2,112 bytes)
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0 (clock gating for power) was reviewed in the same way,
+from the requirements and the plan's power section alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At about 26 fJ a flop a cycle, gating the counters, descriptor entries,
+       header banks and idle CRC state saves about 10.9 mW even if they never
+       clock, against the 18.24 mW needed; the SRAMs and the logic and data
+       nets were left out of the estimate.
+     - serious
+     - The power of release 1.1 is measured by group and unit first, each
+       gated group is listed with its measured power and expected saving less
+       its gates, and the readers' pack slices and beat registers, the
+       descriptor queues and the arbiter's registers are gated as well.
+     - power_1 (breakdown of 1.1 and plan); ``make power-place`` on the gated
+       design after the clock tree; sign-off's power of 2.0 (not yet run)
+   * - P2
+     - The only gate cell has one drive strength and, driving eight buffers,
+       takes about 0.48 ns more than a buffer, so port 3's descriptor entries
+       on ``rx_clk3`` and the reader branches below the port-stop gates would
+       exceed 2.7 ns of insertion under ``scan_clk``.
+     - serious
+     - Every gate is a leaf that drives at most 8 flops, one wrapper instance
+       for each slice, placed in the RTL so that the tools need not clone it.
+     - clock reports of both modes at slow and fast, which count gated flops
+       and name both branches (``make clock-report``; not yet met, see
+       runs/cts_gating_1.rst)
+   * - P3
+     - A gate at the top of a subtree sees its edge about 0.81 ns before its
+       flops, so its enable loses about 0.4 ns against the data path it
+       replaces, more than the 0.165 ns of core setup slack.
+     - minor
+     - Leaf gates, which see their edge about 0.3 ns early; the gating check
+       is a setup and hold check around the rising edge at the gate.
+     - the flow's gating slack per mode and corner at every stage; sign-off's
+       gating slack in both modes at every corner (not yet run)
+   * - P4
+     - An enable built from the first 16 bytes loses a VLAN-tagged frame's
+       EtherType, which is in bytes 16 and 17.
+     - minor
+     - Each header bank word is gated by the parser's own load of that word.
+     - the bench compares every descriptor's vector with the model; all nine
+       runs carry VLAN-tagged frames (121 of 689 frames in ``workload``, 435
+       of 2,151 in ``backpressure``)
+
