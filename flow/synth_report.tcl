@@ -58,25 +58,45 @@ foreach unit [lsort [dict keys $units]] {
 }
 puts $report [format "%-28s %8d %8d %8d %8d %12.1f" total {*}[lmap column $columns { dict get $totals $column }] [dict get $totals area]]
 
-# Each slice gate of a gated register clocks only the flops of its own slice, at most 8. A gate that
-# lost its flops to another clock, or took flops of another slice, is named here and stops synthesis.
+# Each slice gate of a gated register clocks only the flops of its own slice, at most 8. The wrapper
+# shares a register of W bits evenly over S = ceil(W / 8) gates, so slice k holds bits k * W / S up to
+# (k + 1) * W / S - 1. A gate that lost its flops to another clock, or took flops of another slice, is
+# named here and stops synthesis.
+set gates {}
+set widths {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^(.*)\.g_slice\[(\d+)\]\.u_gate\.u_gate$} $name -> register slice]} {
+      lappend gates $inst $register $slice
+      dict incr widths $register 0
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set flop [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(.*)\.value\[(\d+)\]} $flop -> owner bit] && [dict exists $widths $owner]} {
+    dict set widths $owner [expr {max([dict get $widths $owner], $bit + 1)}]
+  }
+}
 set slices 0
 set faults {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {^(.*)\.g_slice\[(\d+)\]\.u_gate\.u_gate$} $name -> register slice]} continue
+foreach {inst register slice} $gates {
   incr slices
+  set width [dict get $widths $register]
+  set count [expr {($width + 7) / 8}]
+  set low [expr {$slice * $width / $count}]
+  set high [expr {($slice + 1) * $width / $count - 1}]
   set members 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set flop [string map {\\ ""} [[$iterm getInst] getName]]
     incr members
-    if {![regexp {^(.*)\.value\[(\d+)\]} $flop -> owner bit] || $owner ne $register || $bit / 8 != $slice} {
-      lappend faults "$name clocks $flop"
+    if {![regexp {^(.*)\.value\[(\d+)\]} $flop -> owner bit] || $owner ne $register || $bit < $low || $bit > $high} {
+      lappend faults "[$inst getName] clocks $flop"
     }
   }
-  if {$members < 1 || $members > 8} { lappend faults "$name clocks $members flops" }
+  if {$members < 1 || $members > 8} { lappend faults "[$inst getName] clocks $members flops" }
 }
 puts $report "slice gates $slices, each on the flops of its own slice: [expr {[llength $faults] ? "FAIL" : "pass"}]"
 foreach fault [lrange $faults 0 9] { puts $report "  $fault" }
