@@ -626,6 +626,17 @@ others pass:
 Mutants not caught
 ~~~~~~~~~~~~~~~~~~
 
+On the gated RTL of release 2.0 the checks of ``make test`` (in the CI run of
+the commit that added the synthesis report's slice check) caught 29 of the 30
+mutants drawn over all modules and 19 of the 20 in control logic, with lines
+at 99.40% and branches at 98.71%. The survivors are the two of release 1.1
+below, at new numbers: 28 (the carry into bits 24 and up of ``COUNT[3][7]``,
+now inside the counter's gated register) and 100 (``capture_valid`` in
+``class_idle``); the reasons and the checks that stand in for them are
+unchanged. The nine runs took 32 s together in a run alone and 41 s in the CI
+run, beside a clock tree run and a power run: the gated clocks slow the
+simulation by about three times, and the bench is at the limit of 40 s.
+
 On the corrected RTL and bench, the checks of ``make test`` (lock, design, bench,
 coverage, mutants of signoff/mmr_frontend_eco.toml, 4.6 min beside those of
 release 1.0) caught 29 of the 30 mutants drawn over all modules and 19 of the

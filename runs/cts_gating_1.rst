@@ -1,0 +1,72 @@
+cts_gating_1: clock trees with 1,179 gates
+==========================================
+
+The gated RTL was synthesized, placed and given its clock trees by the flow of
+this commit at ``THREADS=8``. Synthesis gives 75,149 cells and 1.245 mm2 (the
+1.1 RTL: 88,074 cells and 1.328 mm2), 13,391 flops, 1,179 gates and 9,470
+flops behind them. The floorplan derives a core of 2,903.04 x 1,814.40 um
+(1.600:1) at 51.93% and a die of 2,923.20 x 1,837.08 um (5.370 mm2, against
+5.524 mm2 for 1.1). Placement met setup with +0.379 ns at slow in ``func``
+before the tree.
+
+Left to the tree builder, each gate became the root of a tree of its own with
+two ``buf_16`` levels over its eight flops, and every domain was delayed to its
+slowest gate (``core_clk`` 3.41 ns at slow on the first trial). The leaf gates
+are therefore kept off the tree builder: each is placed at the centre of its
+flops and drives them through a ``buf_8`` beside it (driving eight flops itself,
+the gate gave 176 ps of clock slew at typical against the limit of 150 ps),
+gates of one tree within 120 um share a ``buf_8``, and these units are hung on
+the builder's trees where their arrival best meets the tree's latest flops
+(90th percentile), in two passes, the second by the delay that the first
+measured. Four trials followed, all on the same placed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Trial
+     - ``core_clk`` insertion / skew, slow (ns)
+     - Readers' gated branches, slow (ns)
+     - ``rx_clk3`` insertion, slow (ns)
+     - Misses of the clock report
+   * - port-stop gates on the tree builder with the reader gates as their
+       sinks
+     - 4.145 / 2.054
+     - 2.83 to 4.15
+     - 2.477
+     - the builder's latency balance put 41 delay buffers at the
+       ``core_clk`` root; ``axi_clk`` 2.945
+   * - port-stop gates hung by their delay, reader gates in clusters on
+       two branches each
+     - 2.914 / 0.800
+     - 2.84 to 2.91
+     - 2.333
+     - core insertion and skew, four reader branches, tree nets of 9 loads,
+       clock slew 203 ps on a synchronizer flop at typical
+   * - reader gates alone on seven branches
+     - 2.792 / 0.678
+     - 2.69 to 2.79
+     - 2.333
+     - core insertion and skew, three reader branches, tree nets of 9 loads
+   * - a ``buf_16`` after each port-stop gate, and a dummy load given up
+       where a tree net has 9 loads
+     - see below
+     - see below
+     - see below
+     - see below
+
+Every receive domain and ``axi_clk`` met 2.7 ns and 0.6 ns from the second
+trial on (``rx_clk0`` to ``rx_clk3`` 2.18 to 2.33 ns with 0.21 to 0.36 ns of
+skew, ``axi_clk`` 2.41 ns), as did port 3's descriptor entries on ``rx_clk3``
+(306 flops behind 40 gates, 2.333 ns). The branch that P2 of the review pointed
+to is the one that misses: each reader's gated datapath below its port-stop
+gate passes two gates and ends 0.1 to 0.2 ns over the limit, and with it the
+core domain's insertion and skew. After the tree of the third trial, setup at
+slow is +0.201 ns in ``func`` and hold +0.21 ns; the worst gating checks are
++0.361 ns of setup and +0.946 ns of hold on ``core_clk`` at slow, and +0.832 ns
+of hold under ``scan_clk``.
+
+Power on the second trial's database is in power_2 (81.22 mW estimated against
+129.97 mW for 1.1 by the same script). The flow was not taken past the tree:
+the global and detailed route, extraction, the sign-off run, the hand-off and
+the release of 2.0 have not been run.
