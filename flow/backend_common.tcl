@@ -58,6 +58,69 @@ proc report_clock_arrivals {} {
   }
 }
 
+# the clock gates between a clock net and its root, nearest first
+proc clock_gates_above {net} {
+  set gates {}
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_slgcp_* { lappend gates $inst; set net [[$inst findITerm CLK] getNet] }
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
+      default { break }
+    }
+  }
+  return $gates
+}
+
+# Clock pins of the branches that the gated trees must watch: port 3's descriptor entries at the
+# far end of lane 3, and each reader's datapath below its port-stop gate. A branch that finds no
+# flop stays in the list, empty, so that the reports fail on it.
+proc watched_branches {} {
+  set branches [dict create "port 3 descriptor entries" {}]
+  foreach port {0 1 2 3} { dict set branches "reader $port below its port-stop gate" {} }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^g_port\[3\]\.u_rx\.u_(express|preempt)\.u_fifo\.g_entry\[\d+\]\.u_entry\.value} $name]} {
+      dict lappend branches "port 3 descriptor entries" $clock
+    }
+    foreach gate [clock_gates_above [$clock getNet]] {
+      if {[regexp {^g_port\[([0-3])\]\.u_reader\.u_clock_gate\.u_gate$} [string map {\\ ""} [$gate getName]] -> port]} {
+        dict lappend branches "reader $port below its port-stop gate" $clock
+      }
+    }
+  }
+  return $branches
+}
+
+# A watched branch's flops, how many of them sit behind leaf gates (any gate but a port-stop
+# gate) and how many such gates, and its latest and earliest clock arrival, with the verdict
+# against the insertion limit. An empty branch fails.
+proc branch_row {name domain clock_pins corner latency_limit} {
+  if {[llength $clock_pins] == 0} {
+    return [list [format "branch %-38s %-9s %-5s no flop found FAIL" $name $domain $corner] 0]
+  }
+  set arrivals {}
+  set gated 0
+  set leaves {}
+  foreach iterm $clock_pins {
+    lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    set behind 0
+    foreach gate [clock_gates_above [$iterm getNet]] {
+      if {[string match *.u_reader.u_clock_gate.u_gate [$gate getName]]} continue
+      dict set leaves [$gate getName] 1
+      set behind 1
+    }
+    incr gated $behind
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set pass [expr {$latest <= $latency_limit}]
+  set line [format "branch %-38s %-9s %-5s %5d flops, %5d behind %4d gates, insertion %6.3f, earliest %6.3f %s" $name $domain $corner \
+    [llength $clock_pins] $gated [dict size $leaves] $latest [tcl::mathfunc::min {*}$arrivals] [expr {$pass ? "pass" : "FAIL"}]]
+  return [list $line $pass]
+}
+
 # the total overflow of the router's last congestion table
 proc route_overflow {log} {
   set overflow ""

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_dont_use {sg13g2_dlygate*}
 
-# the root muxes and reader gates are dont_touch from synthesis, and the tree and repairs must reach their pins
-set clock_cells [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_clock_mux.u_mux] [get_cells g_port*.u_reader.u_clock_gate.u_gate]]
+# the root muxes and every clock gate are dont_touch from the floorplan, and the tree and repairs must reach their pins
+set clock_cells [clock_cells]
 unset_dont_touch $clock_cells
 
 # scan_en reaches every scan flop, 14,600 loads. Case analysis holds it constant in both modes, so
@@ -31,21 +31,43 @@ foreach net [$block getNets] {
 # Placement puts each reader's clock gate beside the reader at the east end of its lane, but the
 # gate also clocks the capture flops of both SRAMs, up to 2.5 mm west. The clock then ran from the
 # core_clk pin east to the gate and back west, 4.8 mm for port 3 (2.71 ns at slow, route_4). At the
-# centre of its flops the gate leaves the shortest path from the pin to the farthest of them.
-foreach gate [get_cells g_port*.u_reader.u_clock_gate.u_gate] {
-  set inst [sta::sta_to_db_inst $gate]
+# centre of its loads a gate leaves the shortest path from the pin to the farthest of them. Every
+# gate goes there, the deepest first, so that a port-stop gate is centred on the gates below it as
+# they will stand.
+proc centre_on_loads {inst} {
   set sinks {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks [[$iterm getInst] getLocation] }
   }
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  # the row of the flop nearest that x, since the centre itself can fall on an SRAM
+  # the row of the load nearest that x, since the centre itself can fall on an SRAM
   set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks { list [expr {abs([lindex $sink 0] - $x)}] [lindex $sink 1] }]] 0]
   set y [lindex $nearest 1]
   $inst setLocation $x $y
-  puts [format "%s to %.1f %.1f, the centre of %d flops" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $sinks]]
+  return [list $x $y [llength $sinks]]
 }
+
+set gates {}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  set inst [sta::sta_to_db_inst $gate]
+  lappend gates [list [llength [clock_gates_above [[$inst findITerm CLK] getNet]]] $inst]
+}
+set leaf_gates {}
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+  set inst [lindex $entry 1]
+  lassign [centre_on_loads $inst] x y loads
+  set below 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { incr below }
+  }
+  if {$below == 0 && $loads <= 8} {
+    lappend leaf_gates $inst
+    continue
+  }
+  puts [format "%s to %.1f %.1f, the centre of %d loads, %d of them gates" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $loads $below]
+}
+puts "[llength $leaf_gates] leaf gates at the centre of their flops"
 
 # lockup latches back onto their launching flops, whose clock leaf they share
 foreach inst [$block getInsts] {
@@ -113,6 +135,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree builder takes each clock gate for a macro with a tree of its own. Left to it, the leaf
+# gates got two buf_16 levels below each gate, whatever their 8 flops, and the rest of each domain was
+# then delayed to the slowest gate by 145 delay buffers (core_clk 3.41 ns at slow on the first trial).
+# The leaf gates are therefore kept off the tree builder and hung on its trees below.
+set gate_parents {}
+foreach inst $leaf_gates {
+  set clock [$inst findITerm CLK]
+  lappend gate_parents $inst [$clock getNet]
+  $clock disconnect
+}
+
+# The port-stop gates leave it too. Kept on it, their trees over the gates below them were balanced by
+# a chain of 41 delay buffers at the core_clk root (4.1 ns). Each is hung on the core tree below, once
+# the gates under it have their own small tree, by the delay down to their flops.
+set stop_gates {}
+foreach gate [get_cells g_port*.u_reader.u_clock_gate.u_gate] {
+  set inst [sta::sta_to_db_inst $gate]
+  set clock [$inst findITerm CLK]
+  lappend stop_gates $inst [$clock getNet]
+  $clock disconnect
+}
+
 # Clusters of at most 8 sinks keep every leaf within the kit's fanout limit. Long segments between
 # buffers keep the trunks from the north-edge pins to the far lanes short in levels.
 clock_tree_synthesis \
@@ -122,9 +166,249 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 400 \
-  -balance_levels \
   -repair_clock_nets \
+  -delay_buffer_derate 0.01 \
   -apply_ndr none
+
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
+
+# the nets of a tree, through its buffers, and the clock arrivals at its ungated flops
+proc tree_below {net} {
+  set nets {}
+  set arrivals {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      }
+    }
+  }
+  return [list $nets $arrivals]
+}
+
+# the latest flop below a gate or a cluster buffer, from its input, through buffers and gates
+proc unit_pin {inst side} {
+  set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+  return [$inst findITerm [expr {$side eq "input" ? ($gate ? "CLK" : "A") : ($gate ? "GCLK" : "X")}]]
+}
+
+proc unit_delay {inst} {
+  set start [get_property [get_pins [$inst getName]/[[[unit_pin $inst input] getMTerm] getName]] arrival_max_rise]
+  if {![string is double -strict $start] || abs($start) > 1e6} {
+    puts "[$inst getName] carries no clock, taken at 0.35 ns"
+    return 0.35
+  }
+  set latest $start
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [[[unit_pin $current output] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {$master eq "sg13g2_slgcp_1" || [string match sg13g2_buf_* $master]} {
+        lappend queue $load
+      } else {
+        set arrival [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set latest [expr {max($latest, $arrival)}] }
+      }
+    }
+  }
+  return [expr {$latest - $start}]
+}
+
+# Each unit goes on the net of its own tree that has room under the fanout limit and best brings its
+# flops in with the tree's other flops, at the ninth decile of their arrivals, since a few far flops
+# lie well beyond it. A unit that comes late holds back its whole domain, while one that comes early
+# only needs a trim buffer, so 50 ps late weigh as 50 um of wire to the net's driver and 200 ps early
+# as much. Hooks further away gave the gates up to 1.6 ns of clock slew.
+proc hang_units {units delays tree_nets} {
+  set trees {}
+  set far 0
+  foreach {inst parent} $units {
+    set key [$parent getName]
+    if {![dict exists $trees $key]} {
+      set arrivals [lsort -real [lindex [tree_below $parent] 1]]
+      set hooks {}
+      foreach net [dict get $tree_nets $key] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend hooks [list $net $arrival {*}[[$driver getInst] getLocation]]
+      }
+      # below a port-stop gate every flop is gated, so the units only share the branch buffers evenly
+      if {[llength $arrivals]} {
+        set latest [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+      } else {
+        set latest [expr {[tcl::mathfunc::max {*}[lmap hook $hooks { lindex $hook 1 }]] + 0.35}]
+      }
+      dict set trees $key [list $latest $hooks]
+    }
+    lassign [dict get $trees $key] latest hooks
+    set target [expr {$latest - [dict get $delays $inst]}]
+    lassign [$inst getLocation] unit_x unit_y
+    set best ""
+    foreach hook $hooks {
+      lassign $hook net arrival x y
+      if {[clock_loads $net] >= 8} continue
+      set distance [expr {(abs($x - $unit_x) + abs($y - $unit_y)) / 1000.0}]
+      set cost [expr {max($arrival - $target, 0) / 0.05 + max($target - $arrival, 0) / 0.2 + $distance / 50.0}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $distance] }
+    }
+    if {$best eq ""} { error "no net of the tree of $key has room for [$inst getName]" }
+    if {[lindex $best 2] > 200} { incr far }
+    set input [unit_pin $inst input]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [lindex $best 1]
+  }
+  puts "[expr {[llength $units] / 2}] gates and gate clusters hung, $far of them over 200 um from their net's driver"
+}
+
+proc new_clock_buffer {name cell input x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+
+# Each leaf gate drives its flops through a buf_8 beside it. Driving 8 flops itself, the size-1 gate
+# gave them 0.176 ns of clock slew at typical (median of 3,528 gated flops, up to 0.32 ns) against the
+# limit of 0.150 ns, and took 0.35 ns (up to 0.91 ns for the slices of a reader's pack words, whose
+# flops span up to 630 um); the gate and the buffer together are no slower.
+foreach {inst parent} $gate_parents {
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$inst findITerm GCLK] getNet] getName]] \
+    -buffer_name gate_leaf_drive -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 3.78}]]
+}
+
+# Gates of one tree within a square of 120 um share a buf_8, up to 8 of them, which hangs on the tree
+# in their place. Hung one by one, 211 of 480 gates found room only on nets over 200 um away.
+set units {}
+set bins {}
+foreach {inst parent} $gate_parents {
+  lassign [$inst getLocation] x y
+  dict lappend bins [list $parent [expr {$x / 120000}] [expr {$y / 120000}]] [list $x $y $inst]
+}
+set stop_outputs {}
+foreach gate [get_cells g_port*.u_reader.u_clock_gate.u_gate] { dict set stop_outputs [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet] 1 }
+set cluster 0
+dict for {bin members} $bins {
+  set parent [lindex $bin 0]
+  # below a port-stop gate each gate hangs on its own, one buffer stage fewer on the longest branch
+  if {[dict exists $stop_outputs $parent]} {
+    foreach member $members { lappend units [lindex $member 2] $parent }
+    continue
+  }
+  set members [lsort -integer -index 0 $members]
+  for {set first 0} {$first < [llength $members]} {incr first 8} {
+    set group [lrange $members $first [expr {$first + 7}]]
+    if {[llength $group] == 1} {
+      lappend units [lindex $group 0 2] $parent
+      continue
+    }
+    set xs [lmap member $group { lindex $member 0 }]
+    set ys [lmap member $group { lindex $member 1 }]
+    set x [expr {480 * round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 960.0)}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set net [new_clock_buffer gate_cluster_[incr cluster] sg13g2_buf_8 $parent $x $y]
+    foreach member $group { [[lindex $member 2] findITerm CLK] connect $net }
+    lappend units [[ord::get_db_block] findInst gate_cluster_$cluster] $parent
+  }
+}
+puts "[expr {[llength $gate_parents] / 2}] leaf gates in [expr {[llength $units] / 2}] units, $cluster of them clusters on a buf_8"
+
+# the nets that the tree builder made, the only ones that the units may hang on
+set stop_nets {}
+foreach {inst parent} $stop_gates { dict set stop_nets [[[$inst findITerm GCLK] getNet] getName] $inst }
+set tree_nets {}
+foreach {inst parent} $units {
+  if {[dict exists $tree_nets [$parent getName]] || [dict exists $stop_nets [$parent getName]]} continue
+  dict set tree_nets [$parent getName] [lindex [tree_below $parent] 0]
+}
+
+# Below each port-stop gate the units hang on buf_8 branches of their own, at most 8 units each,
+# taken west to east, so that the gate itself keeps room for the capture spine.
+set branch 0
+dict for {name stop} $stop_nets {
+  set parent [[$stop findITerm GCLK] getNet]
+  set members {}
+  foreach {inst unit_parent} $units {
+    if {$unit_parent eq $parent} { lappend members [list {*}[$inst getLocation] $inst] }
+  }
+  set members [lsort -integer -index 0 $members]
+  set count [expr {([llength $members] + 7) / 8}]
+  # the size-1 gate drives one buf_16 beside it, which drives the branches across the reader
+  lassign [$stop getLocation] stop_x stop_y
+  set trunk [new_clock_buffer reader_trunk_[incr branch] sg13g2_buf_16 $parent $stop_x [expr {$stop_y + 3780}]]
+  set parent $trunk
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lrange $members [expr {$index * [llength $members] / $count}] [expr {($index + 1) * [llength $members] / $count - 1}]]
+    set xs [lmap member $group { lindex $member 0 }]
+    set ys [lmap member $group { lindex $member 1 }]
+    set x [expr {480 * round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 960.0)}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lappend nets [new_clock_buffer reader_branch_[incr branch] sg13g2_buf_8 $parent $x $y]
+  }
+  dict set tree_nets $name $nets
+  puts "[$stop getName]: [llength $members] units on $count branches"
+}
+
+# the port-stop gates go back on their root net for now, so that the trees below them carry a clock
+foreach {inst parent} $stop_gates {
+  [$inst findITerm CLK] connect $parent
+}
+
+# The first pass takes a gate and its buffer at 0.35 ns, and a cluster at 0.5 ns. The second hangs
+# every unit again by the delay that the first gave it.
+set ::clock_tree_built 1
+read_sdc constraints/mmr_frontend.func.sdc
+estimate_parasitics -placement
+set delays {}
+foreach {inst parent} $units {
+  dict set delays $inst [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? 0.35 : 0.5}]
+}
+hang_units $units $delays $tree_nets
+estimate_parasitics -placement
+foreach {inst parent} $units {
+  dict set delays $inst [unit_delay $inst]
+  [unit_pin $inst input] disconnect
+}
+estimate_parasitics -placement
+hang_units $units $delays $tree_nets
+estimate_parasitics -placement
+
+# the port-stop gates, each by the delay from its input to the latest flop below it
+set stop_delays {}
+set stop_trees {}
+foreach {inst parent} $stop_gates {
+  # the delay measured here is before legalization and repair, which added 0.2 to 0.3 ns (cts_gating_1)
+  dict set stop_delays $inst [expr {[unit_delay $inst] + 0.3}]
+  [$inst findITerm CLK] disconnect
+  if {![dict exists $stop_trees [$parent getName]]} { dict set stop_trees [$parent getName] [lindex [tree_below $parent] 0] }
+}
+puts "port-stop gate delays: [dict values $stop_delays]"
+estimate_parasitics -placement
+hang_units $stop_gates $stop_delays $stop_trees
+estimate_parasitics -placement
 
 # A tree buffer over the kit's fanout limit of 8 (clkbuf_0_axi_clock drove 16, signoff_full_3) gives
 # each half of its loads, split west and east, a buffer of its own, so that both halves keep one depth.
@@ -157,18 +441,6 @@ foreach inst [$block getInsts] {
       -buffer_name clock_split_[incr index] -net_name clock_split_net -location [list $x $y]
   }
   puts "[$net getName]: [llength $loads] loads split in two"
-}
-
-proc new_clock_buffer {name cell input x y} {
-  set block [ord::get_db_block]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $net
-  return $net
 }
 
 # Each reader's gate clocks its two SRAMs' capture flops through a spine: a buf_16 at the gate, one
@@ -225,12 +497,6 @@ proc most_common {nets} {
   set counts {}
   foreach net $nets { if {$net ne ""} { dict incr counts $net } }
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-}
-
-proc clock_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-  return $loads
 }
 
 proc parent_net {net} {
@@ -366,6 +632,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   set latest {}
   set branch_latest {}
   set branch_clock {}
+  set sinks {}
   foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
@@ -373,6 +640,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set arrival [get_property $pin arrival_max_rise]
     if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
     set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend sinks $pin $arrival $clock [tree_driver $net] }
     set chain {}
     while {[set driver [tree_driver $net]] ne ""} {
       lappend chain $driver
@@ -400,6 +668,18 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     lassign [$inst getLocation] x y
     set load [get_pins [$inst getName]/[[$input getMTerm] getName]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $load] -load_pins $load \
+      -buffer_name clock_trim -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr delayed
+  }
+  # A flop that hangs from a trunk net beside later branches cannot be delayed with a branch, so it
+  # gets a buffer of its own, as does a flop at the end of a long wire over 0.15 ns of clock slew
+  # (0.59 ns at typical on a synchronizer flop 600 um from its trunk buffer).
+  foreach {pin arrival clock driver} $sinks {
+    if {$driver eq "" || [dict exists $early $driver] || [dict exists $on_spine $driver]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {[dict get $latest $clock] - $arrival <= $trim_margin && $slew <= 0.15} continue
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name clock_trim -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr delayed
   }
@@ -474,6 +754,31 @@ report_stage_timing cts_tree
 
 # the port budgets are taken again against the finished tree
 read_sdc constraints/mmr_frontend.func.sdc
+
+# A tree net that the hanging and trimming left with a ninth load gives up a dummy load of the tree
+# builder, or else two of its loads get a buffer of their own, to keep the kit's fanout limit.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  if {[llength $loads] <= 8} continue
+  foreach iterm $loads {
+    if {[llength $loads] <= 8} break
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+      set loads [lsearch -all -inline -not -exact $loads $iterm]
+    }
+  }
+  if {[llength $loads] > 8} {
+    set pins [lmap iterm [lrange $loads 0 1] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+      -buffer_name clock_fanout -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  incr split
+}
+puts "$split clock nets brought back to 8 loads"
 
 # the clock nets' own slew and fanout, and the data nets' with the margins that extraction needs
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin

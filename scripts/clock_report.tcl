@@ -33,16 +33,24 @@ if {$routed} {
   set parasitics placement
 }
 
-# clock pins of every flop and latch, each under the clock that reaches it; the srams' apart
+# clock pins of every flop and latch, each under the clock that reaches it, gated flops with the
+# rest and the gates apart; the srams' apart
 proc clock_of {pin} {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} { error "[get_full_name $pin]: reached by [llength $clocks] clocks" }
   return [get_name [lindex $clocks 0]]
 }
 set arrivals {}
+set gated {}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
-  dict lappend arrivals [clock_of $pin] [get_property $pin arrival_max_rise]
+  set clock [clock_of $pin]
+  dict lappend arrivals $clock [get_property $pin arrival_max_rise]
+  if {[llength [clock_gates_above [[sta::sta_to_db_pin $pin] getNet]]]} { dict incr gated $clock }
+}
+set gates {}
+foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+  dict incr gates [clock_of [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
 }
 set macro_arrivals {}
 foreach sram [get_cells -filter "ref_name == $sram_master" *] {
@@ -56,7 +64,7 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
 # insertion from the clock port through the root mux, and the spread of late arrivals
 set misses 0
 set report [open $build/reports/clock_report.$corner.txt w]
-set line [format "%-9s %-5s %7s %10s %10s %8s %-7s %s" clock corner sinks insertion earliest skew verdict sram_clock_pins]
+set line [format "%-9s %-5s %7s %7s %6s %10s %10s %8s %-7s %s" clock corner sinks gated gates insertion earliest skew verdict sram_clock_pins]
 puts $report $line
 puts $line
 foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk} {
@@ -75,7 +83,18 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk} {
     set macro_values [dict get $macro_arrivals $clock]
     set macros [format "%d at %.3f to %.3f" [llength $macro_values] [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values]]
   }
-  set line [format "%-9s %-5s %7d %10.3f %10.3f %8.3f %-7s %s" $clock $corner [llength $values] $latest $earliest $skew $verdict $macros]
+  set line [format "%-9s %-5s %7d %7d %6d %10.3f %10.3f %8.3f %-7s %s" $clock $corner [llength $values] \
+    [expr {[dict exists $gated $clock] ? [dict get $gated $clock] : 0}] [expr {[dict exists $gates $clock] ? [dict get $gates $clock] : 0}] \
+    $latest $earliest $skew $verdict $macros]
+  puts $report $line
+  puts $line
+}
+
+# the branches that the gated trees must watch, with their insertion
+dict for {branch pins} [watched_branches] {
+  set domain [expr {[llength $pins] ? [clock_of [get_pins [[[lindex $pins 0] getInst] getName]/CLK]] : "-"}]
+  lassign [branch_row $branch $domain $pins $corner $latency_limit] line pass
+  if {!$pass} { incr misses }
   puts $report $line
   puts $line
 }

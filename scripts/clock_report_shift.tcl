@@ -64,23 +64,31 @@ proc domain_of {net} {
   return $domain
 }
 
-# clock pins of every flop and latch under scan_clk, by domain
+# clock pins of every flop and latch under scan_clk, by domain, gated flops with the rest and the
+# gates apart
 set arrivals {}
+set gated {}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "scan_clk"} {
     error "[get_full_name $pin]: reached by [llength $clocks] clocks, not by scan_clk alone"
   }
-  set domain [domain_of [[sta::sta_to_db_pin $pin] getNet]]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set domain [domain_of $net]
   if {$domain ni $domains} { error "[get_full_name $pin] hangs from $domain, not from a clock port" }
   dict lappend arrivals $domain [get_property $pin arrival_max_rise]
+  if {[llength [clock_gates_above $net]]} { dict incr gated $domain }
+}
+set gates {}
+foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+  dict incr gates [domain_of [[[sta::sta_to_db_inst $gate] findITerm CLK] getNet]]
 }
 
 # insertion from core_clk through the root mux, and the spread of late arrivals
 set misses 0
 set rows {}
-lappend rows [format "%-9s %-5s %7s %10s %10s %8s %8s %s" domain corner sinks insertion earliest skew root_mux verdict]
+lappend rows [format "%-9s %-5s %7s %7s %6s %10s %10s %8s %8s %s" domain corner sinks gated gates insertion earliest skew root_mux verdict]
 set every {}
 foreach domain $domains {
   if {![dict exists $arrivals $domain]} { error "no register hangs from the $domain tree" }
@@ -98,13 +106,23 @@ foreach domain $domains {
     set verdict FAIL
     incr misses
   }
-  lappend rows [format "%-9s %-5s %7d %10.3f %10.3f %8.3f %8s %s" $domain $corner [llength $values] $latest $earliest $skew $root $verdict]
+  lappend rows [format "%-9s %-5s %7d %7d %6d %10.3f %10.3f %8.3f %8s %s" $domain $corner [llength $values] \
+    [expr {[dict exists $gated $domain] ? [dict get $gated $domain] : 0}] [expr {[dict exists $gates $domain] ? [dict get $gates $domain] : 0}] \
+    $latest $earliest $skew $root $verdict]
 }
 
 # across domains only the lockup latches of the chains see the spread, so it is not held to the limits
 set latest [tcl::mathfunc::max {*}$every]
 set earliest [tcl::mathfunc::min {*}$every]
-lappend rows [format "%-9s %-5s %7d %10.3f %10.3f %8.3f %8s %s" all $corner [llength $every] $latest $earliest [expr {$latest - $earliest}] - -]
+lappend rows [format "%-9s %-5s %7d %7s %6s %10.3f %10.3f %8.3f %8s %s" all $corner [llength $every] - - $latest $earliest [expr {$latest - $earliest}] - -]
+
+# the branches that the gated trees must watch, with their insertion
+dict for {branch pins} [watched_branches] {
+  set domain [expr {[llength $pins] ? [domain_of [[lindex $pins 0] getNet]] : "-"}]
+  lassign [branch_row $branch $domain $pins $corner $latency_limit] line pass
+  if {!$pass} { incr misses }
+  lappend rows $line
+}
 lappend rows "limits: insertion $latency_limit ns, skew $skew_limit ns per domain under scan_clk, none across domains; parasitics $parasitics; $database"
 
 set report [open $build/reports/clock_report_shift.$corner.txt w]
