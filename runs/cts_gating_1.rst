@@ -50,10 +50,17 @@ measured. Four trials followed, all on the same placed database:
      - core insertion and skew, three reader branches, tree nets of 9 loads
    * - a ``buf_16`` after each port-stop gate, and a dummy load given up
        where a tree net has 9 loads
-     - see below
-     - see below
-     - see below
-     - see below
+     - 2.925 / 0.811
+     - 2.87 to 2.93
+     - 2.333
+     - core insertion and skew, four reader branches, clock slew 203 ps on a
+       synchronizer flop at typical; no tree net over 8 loads
+
+In the fourth trial the port-stop gates measured 1.44 ns to their latest flop
+when they were hung (2.8 ns before the trunk), so they went on later hooks, and
+legalization and repair afterwards added 0.2 to 0.3 ns, which left the branches
+later than in the third. A fifth trial hangs them by the measured delay plus
+0.3 ns; flow/cts.tcl holds it, and its result is not recorded here.
 
 Every receive domain and ``axi_clk`` met 2.7 ns and 0.6 ns from the second
 trial on (``rx_clk0`` to ``rx_clk3`` 2.18 to 2.33 ns with 0.21 to 0.36 ns of
