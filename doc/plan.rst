@@ -402,12 +402,12 @@ through gated flops as through free ones.
      - 224
      - increment, or a clear selected for the port
    * - pack slices, 3 of 32 bits a class
-     - ``core_reader``, below the port-stop gate
+     - ``core_reader``
      - 768
      - 96
      - a captured word for that slice
    * - ready beat, 128 bits a class
-     - ``core_reader``, below the port-stop gate
+     - ``core_reader``
      - 1,024
      - 128
      - a beat formed

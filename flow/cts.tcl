@@ -353,6 +353,7 @@ dict for {name stop} $stop_nets {
   foreach {inst unit_parent} $units {
     if {$unit_parent eq $parent} { lappend members [list {*}[$inst getLocation] $inst] }
   }
+  if {![llength $members]} continue
   set members [lsort -integer -index 0 $members]
   set count [expr {([llength $members] + 7) / 8}]
   # the size-1 gate drives one buf_16 beside it, which drives the branches across the reader

@@ -403,14 +403,16 @@ module core_reader #(
     end
     assign merged[127:96] = capture_data;
 
-    // pack slices and the ready beat, below the port-stop gate
+    // Pack slices and the ready beat. Their gates take the port-stop enable into their own enable
+    // and sit on the free clock, since a gate below the port-stop gate made the longest branch of
+    // the core tree.
     for (genvar w = 0; w < 3; w++) begin : pack_word
       gated_register #(
         .WIDTH (32)
       ) u_pack (
-        .clock       (read_clock),
+        .clock       (clock),
         .reset_n     (1'b1),
-        .enable      (capture_valid && (pack_count == 2'(w))),
+        .enable      (datapath_enable && capture_valid && (pack_count == 2'(w))),
         .test_enable (scan_enable),
         .data        (capture_data),
         .value       (pack_data[32 * w +: 32])
@@ -420,9 +422,9 @@ module core_reader #(
     gated_register #(
       .WIDTH (128)
     ) u_ready (
-      .clock       (read_clock),
+      .clock       (clock),
       .reset_n     (1'b1),
-      .enable      (form),
+      .enable      (datapath_enable && form),
       .test_enable (scan_enable),
       .data        (merged),
       .value       (ready_data)
