@@ -462,7 +462,11 @@ through gated flops as through free ones.
      - **1,175**
      -
 
-With the four port-stop gates of the readers the block has 1,179 gates. Not
+The gates of the pack slices and ready beats take the reader's port-stop enable
+(``datapath_enable``) into their own enable and sit on the free clock, rather
+than below the port-stop gate, which clocks only the SRAM read clocks and the
+capture flops. Below that gate they made the longest branch of the core tree,
+two gates deep (runs/cts_gating_1.rst). With the four port-stop gates of the readers the block has 1,179 gates. Not
 gated are the synchronizer stages, ``reset_sync``, the Gray pointers and
 counts that cross domains, the SRAM capture flops on their spines, the whole
 AXI domain (98 flops, and the least margin under ``scan_clk``), and groups that
