@@ -774,12 +774,14 @@ foreach net [$block getNets] {
   if {[llength $loads] > 8} {
     set pins [lmap iterm [lrange $loads 0 1] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     lassign [[[lindex $loads 0] getInst] getLocation] x y
+    estimate_parasitics -placement
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
       -buffer_name clock_fanout -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
   incr split
 }
 puts "$split clock nets brought back to 8 loads"
+estimate_parasitics -placement
 
 # the clock nets' own slew and fanout, and the data nets' with the margins that extraction needs
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
