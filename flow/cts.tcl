@@ -138,23 +138,28 @@ foreach inst [$block getInsts] {
 # The tree builder takes each clock gate for a macro with a tree of its own. Left to it, the leaf
 # gates got two buf_16 levels below each gate, whatever their 8 flops, and the rest of each domain was
 # then delayed to the slowest gate by 145 delay buffers (core_clk 3.41 ns at slow on the first trial).
-# The leaf gates are therefore kept off the tree builder and hung on its trees below.
+# The leaf gates are therefore kept off the tree builder and hung on its trees below. The flop of each
+# gate nearest to it stands in for the gate meanwhile, so that the trees reach where the gates are:
+# without them the trees had no net near the counters.
 set gate_parents {}
+set stand_ins {}
 foreach inst $leaf_gates {
   set clock [$inst findITerm CLK]
-  lappend gate_parents $inst [$clock getNet]
+  set parent [$clock getNet]
+  lappend gate_parents $inst $parent
   $clock disconnect
-}
-
-# The port-stop gates leave it too. Kept on it, their trees over the gates below them were balanced by
-# a chain of 41 delay buffers at the core_clk root (4.1 ns). Each is hung on the core tree below, once
-# the gates under it have their own small tree, by the delay down to their flops.
-set stop_gates {}
-foreach gate [get_cells g_port*.u_reader.u_clock_gate.u_gate] {
-  set inst [sta::sta_to_db_inst $gate]
-  set clock [$inst findITerm CLK]
-  lappend stop_gates $inst [$clock getNet]
-  $clock disconnect
+  lassign [$inst getLocation] gate_x gate_y
+  set nearest ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $iterm] }
+  }
+  set flop [lindex $nearest 1]
+  lappend stand_ins $flop [$flop getNet]
+  $flop disconnect
+  $flop connect $parent
 }
 
 # Clusters of at most 8 sinks keep every leaf within the kit's fanout limit. Long segments between
@@ -167,7 +172,6 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 400 \
   -repair_clock_nets \
-  -delay_buffer_derate 0.01 \
   -apply_ndr none
 
 proc clock_loads {net} {
@@ -198,46 +202,35 @@ proc tree_below {net} {
   return [list $nets $arrivals]
 }
 
-# the latest flop below a gate or a cluster buffer, from its input, through buffers and gates
-proc unit_pin {inst side} {
-  set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
-  return [$inst findITerm [expr {$side eq "input" ? ($gate ? "CLK" : "A") : ($gate ? "GCLK" : "X")}]]
-}
-
-proc unit_delay {inst} {
-  set start [get_property [get_pins [$inst getName]/[[[unit_pin $inst input] getMTerm] getName]] arrival_max_rise]
-  if {![string is double -strict $start] || abs($start) > 1e6} {
-    puts "[$inst getName] carries no clock, taken at 0.35 ns"
-    return 0.35
-  }
+# the latest flop below a gate, through its buffer, less the gate's clock arrival
+proc gate_delay {inst} {
+  set start [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   set latest $start
-  set queue [list $inst]
+  set queue [list [[$inst findITerm GCLK] getNet]]
   while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [[[unit_pin $current output] getNet] getITerms] {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {$master eq "sg13g2_slgcp_1" || [string match sg13g2_buf_* $master]} {
-        lappend queue $load
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm X] getNet]
       } else {
-        set arrival [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set latest [expr {max($latest, $arrival)}] }
+        set latest [expr {max($latest, [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise])}]
       }
     }
   }
   return [expr {$latest - $start}]
 }
 
-# Each unit goes on the net of its own tree that has room under the fanout limit and best brings its
+# Each gate goes on the net of its own tree that has room under the fanout limit and best brings its
 # flops in with the tree's other flops, at the ninth decile of their arrivals, since a few far flops
-# lie well beyond it. A unit that comes late holds back its whole domain, while one that comes early
+# lie well beyond it. A gate that comes late holds back its whole domain, while one that comes early
 # only needs a trim buffer, so 50 ps late weigh as 50 um of wire to the net's driver and 200 ps early
 # as much. Hooks further away gave the gates up to 1.6 ns of clock slew.
-proc hang_units {units delays tree_nets} {
+proc hang_gates {gate_parents delays tree_nets} {
   set trees {}
   set far 0
-  foreach {inst parent} $units {
+  foreach {inst parent} $gate_parents {
     set key [$parent getName]
     if {![dict exists $trees $key]} {
       set arrivals [lsort -real [lindex [tree_below $parent] 1]]
@@ -248,32 +241,24 @@ proc hang_units {units delays tree_nets} {
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         lappend hooks [list $net $arrival {*}[[$driver getInst] getLocation]]
       }
-      # below a port-stop gate every flop is gated, so the units only share the branch buffers evenly
-      if {[llength $arrivals]} {
-        set latest [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
-      } else {
-        set latest [expr {[tcl::mathfunc::max {*}[lmap hook $hooks { lindex $hook 1 }]] + 0.35}]
-      }
-      dict set trees $key [list $latest $hooks]
+      dict set trees $key [list [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]] $hooks]
     }
     lassign [dict get $trees $key] latest hooks
     set target [expr {$latest - [dict get $delays $inst]}]
-    lassign [$inst getLocation] unit_x unit_y
+    lassign [$inst getLocation] gate_x gate_y
     set best ""
     foreach hook $hooks {
       lassign $hook net arrival x y
-      if {[clock_loads $net] >= 8} continue
-      set distance [expr {(abs($x - $unit_x) + abs($y - $unit_y)) / 1000.0}]
+      if {[clock_loads $net] >= ($net eq $parent ? 7 : 8)} continue
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
       set cost [expr {max($arrival - $target, 0) / 0.05 + max($target - $arrival, 0) / 0.2 + $distance / 50.0}]
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $distance] }
     }
     if {$best eq ""} { error "no net of the tree of $key has room for [$inst getName]" }
     if {[lindex $best 2] > 200} { incr far }
-    set input [unit_pin $inst input]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect [lindex $best 1]
+    [$inst findITerm CLK] connect [lindex $best 1]
   }
-  puts "[expr {[llength $units] / 2}] gates and gate clusters hung, $far of them over 200 um from their net's driver"
+  puts "[expr {[llength $gate_parents] / 2}] leaf gates hung, $far of them over 200 um from their net's driver"
 }
 
 proc new_clock_buffer {name cell input x y} {
@@ -288,6 +273,17 @@ proc new_clock_buffer {name cell input x y} {
   return $net
 }
 
+# The root net and the nets that the tree builder made below it are the only ones that the gates may
+# hang on. The root net keeps a place for the trunk of a reader's capture spines, which joins it below.
+# The stand-ins go back.
+set tree_nets {}
+foreach {inst parent} $gate_parents {
+  if {![dict exists $tree_nets [$parent getName]]} { dict set tree_nets [$parent getName] [lindex [tree_below $parent] 0] }
+}
+foreach {flop net} $stand_ins {
+  $flop disconnect
+  $flop connect $net
+}
 
 # Each leaf gate drives its flops through a buf_8 beside it. Driving 8 flops itself, the size-1 gate
 # gave them 0.176 ns of clock slew at typical (median of 3,528 gated flops, up to 0.32 ns) against the
@@ -299,116 +295,38 @@ foreach {inst parent} $gate_parents {
     -buffer_name gate_leaf_drive -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 3.78}]]
 }
 
-# Gates of one tree within a square of 120 um share a buf_8, up to 8 of them, which hangs on the tree
-# in their place. Hung one by one, 211 of 480 gates found room only on nets over 200 um away.
-set units {}
-set bins {}
-foreach {inst parent} $gate_parents {
-  lassign [$inst getLocation] x y
-  dict lappend bins [list $parent [expr {$x / 120000}] [expr {$y / 120000}]] [list $x $y $inst]
-}
-set stop_outputs {}
-foreach gate [get_cells g_port*.u_reader.u_clock_gate.u_gate] { dict set stop_outputs [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet] 1 }
-set cluster 0
-dict for {bin members} $bins {
-  set parent [lindex $bin 0]
-  # below a port-stop gate each gate hangs on its own, one buffer stage fewer on the longest branch
-  if {[dict exists $stop_outputs $parent]} {
-    foreach member $members { lappend units [lindex $member 2] $parent }
-    continue
-  }
-  set members [lsort -integer -index 0 $members]
-  for {set first 0} {$first < [llength $members]} {incr first 8} {
-    set group [lrange $members $first [expr {$first + 7}]]
-    if {[llength $group] == 1} {
-      lappend units [lindex $group 0 2] $parent
-      continue
-    }
-    set xs [lmap member $group { lindex $member 0 }]
-    set ys [lmap member $group { lindex $member 1 }]
-    set x [expr {480 * round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 960.0)}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set net [new_clock_buffer gate_cluster_[incr cluster] sg13g2_buf_8 $parent $x $y]
-    foreach member $group { [[lindex $member 2] findITerm CLK] connect $net }
-    lappend units [[ord::get_db_block] findInst gate_cluster_$cluster] $parent
-  }
-}
-puts "[expr {[llength $gate_parents] / 2}] leaf gates in [expr {[llength $units] / 2}] units, $cluster of them clusters on a buf_8"
-
-# the nets that the tree builder made, the only ones that the units may hang on
-set stop_nets {}
-foreach {inst parent} $stop_gates { dict set stop_nets [[[$inst findITerm GCLK] getNet] getName] $inst }
-set tree_nets {}
-foreach {inst parent} $units {
-  if {[dict exists $tree_nets [$parent getName]] || [dict exists $stop_nets [$parent getName]]} continue
-  dict set tree_nets [$parent getName] [lindex [tree_below $parent] 0]
-}
-
-# Below each port-stop gate the units hang on buf_8 branches of their own, at most 8 units each,
-# taken west to east, so that the gate itself keeps room for the capture spine.
-set branch 0
-dict for {name stop} $stop_nets {
-  set parent [[$stop findITerm GCLK] getNet]
-  set members {}
-  foreach {inst unit_parent} $units {
-    if {$unit_parent eq $parent} { lappend members [list {*}[$inst getLocation] $inst] }
-  }
-  if {![llength $members]} continue
-  set members [lsort -integer -index 0 $members]
-  set count [expr {([llength $members] + 7) / 8}]
-  # the size-1 gate drives one buf_16 beside it, which drives the branches across the reader
-  lassign [$stop getLocation] stop_x stop_y
-  set trunk [new_clock_buffer reader_trunk_[incr branch] sg13g2_buf_16 $parent $stop_x [expr {$stop_y + 3780}]]
-  set parent $trunk
-  set nets {}
-  for {set index 0} {$index < $count} {incr index} {
-    set group [lrange $members [expr {$index * [llength $members] / $count}] [expr {($index + 1) * [llength $members] / $count - 1}]]
-    set xs [lmap member $group { lindex $member 0 }]
-    set ys [lmap member $group { lindex $member 1 }]
-    set x [expr {480 * round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 960.0)}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lappend nets [new_clock_buffer reader_branch_[incr branch] sg13g2_buf_8 $parent $x $y]
-  }
-  dict set tree_nets $name $nets
-  puts "[$stop getName]: [llength $members] units on $count branches"
-}
-
-# the port-stop gates go back on their root net for now, so that the trees below them carry a clock
-foreach {inst parent} $stop_gates {
-  [$inst findITerm CLK] connect $parent
-}
-
-# The first pass takes a gate and its buffer at 0.35 ns, and a cluster at 0.5 ns. The second hangs
-# every unit again by the delay that the first gave it.
+# The first pass takes a gate and its buffer at 0.35 ns, and the second hangs every gate again by the
+# delay that the first gave it.
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.func.sdc
 estimate_parasitics -placement
 set delays {}
-foreach {inst parent} $units {
-  dict set delays $inst [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? 0.35 : 0.5}]
-}
-hang_units $units $delays $tree_nets
+foreach {inst parent} $gate_parents { dict set delays $inst 0.35 }
+hang_gates $gate_parents $delays $tree_nets
 estimate_parasitics -placement
-foreach {inst parent} $units {
-  dict set delays $inst [unit_delay $inst]
-  [unit_pin $inst input] disconnect
-}
-estimate_parasitics -placement
-hang_units $units $delays $tree_nets
-estimate_parasitics -placement
-
-# the port-stop gates, each by the delay from its input to the latest flop below it
-set stop_delays {}
-set stop_trees {}
-foreach {inst parent} $stop_gates {
-  # the delay measured here is before legalization and repair, which added 0.2 to 0.3 ns (cts_gating_1)
-  dict set stop_delays $inst [expr {[unit_delay $inst] + 0.3}]
+foreach {inst parent} $gate_parents {
+  dict set delays $inst [gate_delay $inst]
   [$inst findITerm CLK] disconnect
-  if {![dict exists $stop_trees [$parent getName]]} { dict set stop_trees [$parent getName] [lindex [tree_below $parent] 0] }
 }
-puts "port-stop gate delays: [dict values $stop_delays]"
 estimate_parasitics -placement
-hang_units $stop_gates $stop_delays $stop_trees
+hang_gates $gate_parents $delays $tree_nets
+
+# tree buffers that clocked only stand-ins are left without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [clock_loads $output] > 0} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set found 1
+  }
+}
+puts "$removed tree buffers without loads removed"
 estimate_parasitics -placement
 
 # A tree buffer over the kit's fanout limit of 8 (clkbuf_0_axi_clock drove 16, signoff_full_3) gives
@@ -585,7 +503,6 @@ foreach mux [concat [get_cells g_port*.u_rx_clock_mux.u_mux] [get_cells u_axi_cl
   set name [string map {. _ [ "" ] ""} [get_full_name $mux]]_root
   set root [buffer_after [get_pins -of_objects $mux -filter "direction == output"] sg13g2_buf_16 $name 4.0]
   puts "domain root [get_full_name $mux] through [get_full_name $root]"
-  if {[get_full_name $mux] eq "u_axi_clock_mux.u_mux"} { set axi_root $root }
 }
 
 # In shift mode core_clk reaches every receive and AXI tree through the muxes' A1 legs. Taken from the
@@ -731,22 +648,28 @@ dict for {sram pins} $read_captures {
 estimate_parasitics -placement
 
 # axi_clk is timed with core_clk, but its tree of 98 sinks is far shorter than the core tree. A chain of
-# buffers after its root brings its mean arrival to the core mean, the first stage measuring the step.
+# buffers brings its mean arrival to the core mean, the first stage measuring the step. The chain sits
+# on the functional leg of the root mux, ahead of it, so that shift mode, where the AXI tree already
+# hangs from the test leg, does without it: after the root it put axi_clk at 2.969 ns under scan_clk.
 proc mean_arrival {clock} {
   set total 0.0
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   return [expr {$total / [llength $pins]}]
 }
+proc delay_axi_leg {} {
+  set leg [get_pins u_axi_clock_mux.u_mux/A0]
+  lassign [[sta::sta_to_db_inst [get_cells u_axi_clock_mux.u_mux]] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $leg] -load_pins $leg \
+    -buffer_name axi_clock_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 8.0}]]
+}
 set target [expr {[mean_arrival core_clk] - 0.1}]
 set before [mean_arrival axi_clk]
-set chain [buffer_after $axi_root sg13g2_buf_4 axi_clock_delay 8.0]
+delay_axi_leg
 estimate_parasitics -placement
 set step [expr {[mean_arrival axi_clk] - $before}]
 set stages [expr {max(1, int(ceil(($target - $before) / $step)))}]
-for {set stage 2} {$stage <= $stages} {incr stage} {
-  set chain [buffer_after $chain sg13g2_buf_4 axi_clock_delay 8.0]
-}
+for {set stage 2} {$stage <= $stages} {incr stage} { delay_axi_leg }
 estimate_parasitics -placement
 puts [format "axi_clk mean arrival %.3f ns with %d stages of %.3f ns, core_clk %.3f ns" \
   [mean_arrival axi_clk] $stages $step [expr {$target + 0.1}]]
@@ -755,33 +678,6 @@ report_stage_timing cts_tree
 
 # the port budgets are taken again against the finished tree
 read_sdc constraints/mmr_frontend.func.sdc
-
-# A tree net that the hanging and trimming left with a ninth load gives up a dummy load of the tree
-# builder, or else two of its loads get a buffer of their own, to keep the kit's fanout limit.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-  set loads {}
-  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
-  if {[llength $loads] <= 8} continue
-  foreach iterm $loads {
-    if {[llength $loads] <= 8} break
-    if {[string match clkload* [[$iterm getInst] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
-      set loads [lsearch -all -inline -not -exact $loads $iterm]
-    }
-  }
-  if {[llength $loads] > 8} {
-    set pins [lmap iterm [lrange $loads 0 1] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
-      -buffer_name clock_fanout -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  }
-  incr split
-}
-puts "$split clock nets brought back to 8 loads"
-estimate_parasitics -placement
 
 # the clock nets' own slew and fanout, and the data nets' with the margins that extraction needs
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin

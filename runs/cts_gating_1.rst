@@ -56,11 +56,42 @@ measured. Four trials followed, all on the same placed database:
      - core insertion and skew, four reader branches, clock slew 203 ps on a
        synchronizer flop at typical; no tree net over 8 loads
 
+Two changes then met every limit at the tree stage. The readers' pack and
+ready gates take the port-stop enable into their own enable and hang on the
+free clock (commit c5db2f0), so no branch is two gates deep, and the tree stage
+takes the other way of hanging gates (flow/cts.tcl as now): while the tree is
+built each leaf gate's nearest flop stands in for it, so the tree reaches where
+the gates are, and afterwards each gate with its ``buf_8`` is hung on a tree net
+with room near it whose arrival brings its flops in with the rest of its tree;
+flops left early on a trunk or over 0.15 ns of slew get a trim buffer, and the
+AXI delay chain stands ahead of the root mux's functional leg. On the same RTL
+and placement (``make clock-check`` on ``5_2_cts.odb``, placement parasitics,
+``func``):
+
+.. code-block:: text
+
+   clock     corner   sinks   gated  gates  insertion   earliest     skew verdict
+   rx_clk0   slow     1626     974    126      2.239      1.863    0.377 pass
+   rx_clk1   slow     1626     974    126      2.161      1.887    0.274 pass
+   rx_clk2   slow     1626     974    126      2.218      1.899    0.319 pass
+   rx_clk3   slow     1626     974    126      2.428      2.139    0.289 pass
+   core_clk  slow     6823    5583    675      2.565      2.214    0.351 pass
+   axi_clk   slow       98       0      0      2.379      2.369    0.010 pass
+   branch port 3 descriptor entries   rx_clk3  slow  306 flops, 306 behind 40 gates, insertion 2.428 pass
+   branch reader 0 below its port-stop gate  core_clk slow  64 flops, insertion 2.441 pass
+
+The check passes at slow, typical and fast, with no tree net over 8 loads.
+After the tree, setup at slow is +0.094 ns in ``func`` and hold +0.22 ns, and
+the worst gating checks on ``core_clk`` at slow are +0.410 ns of setup and
++0.952 ns of hold. These are placement estimates: in 1.1 the route added about
+0.4 ns to ``core_clk``, so the routed tree may still miss 2.7 ns. Insertion
+under ``scan_clk`` is measured only on the final database and was not.
+
 In the fourth trial the port-stop gates measured 1.44 ns to their latest flop
 when they were hung (2.8 ns before the trunk), so they went on later hooks, and
 legalization and repair afterwards added 0.2 to 0.3 ns, which left the branches
 later than in the third. A fifth trial hangs them by the measured delay plus
-0.3 ns; flow/cts.tcl holds it, and its result is not recorded here.
+0.3 ns, and stopped on an estimator error before its report.
 
 Every receive domain and ``axi_clk`` met 2.7 ns and 0.6 ns from the second
 trial on (``rx_clk0`` to ``rx_clk3`` 2.18 to 2.33 ns with 0.21 to 0.36 ns of

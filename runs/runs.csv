@@ -61,5 +61,5 @@ handoff_5,handoff,,,,,,,,"make handoff at ed93485 on signoff_full_7's 1.1 databa
 release_2,signoff,88090,0.165,0.00,0.045,,0,1808204,"signoff run of mmr_frontend_eco.toml --release on signoff_full_7's build in a clean clone of ed93485, beside make handoff and CI, in 24 min: SIGNOFF PASS 31 passed; record 17 of 17 equal; lock passes; lvs passes; the kit's extra drc rules are not run at release (they passed in signoff_full_7)"
 power_1,signoff,88090,,,,,,,"signoff run --only power on a rebuild of the 1.1 database (clean checkout of ed93485, make eco-gds): 120.24 mW at typical on the workload, equal to signoff_full_7; registers 54.79, clock 42.64, logic 13.44, macros 9.37 mW; breakdown by group and unit and the plan of the gated groups"
 rebuild_1,6_1_global_route,88074,,,,,,,"two clean rebuilds of ed93485 at THREADS=8: every stage digest equal from synth.v to the global route except 5_1_cts.odb (orientation of AXI delay buffers, legalized in the next step); the rebuilt 1.0 final.odb 96ae87bf differs from signoff_full_6/7's 3acfe34, first detailed-route iteration 33,294 markers against 33,183"
-cts_gating_1,5_cts,75149,0.201,0.00,0.210,,,1245208,"gated RTL to the clock tree at THREADS=8 (third trial): receive and AXI trees within 2.7/0.6 ns; core_clk 2.792 ns insertion and 0.678 ns skew at slow, the readers' gated branches 2.69 to 2.79 ns; the tree stage stops on its clock check"
+cts_gating_1,5_cts,74942,0.094,0.00,0.220,,,1244132,"gated RTL to the clock tree at THREADS=8, six trials: the last (readers' gates on the free clock, gates hung by a stand-in flop) passes the clock check at three corners, core_clk 2.565 ns and 0.351 ns at slow, receive domains up to 2.428 ns, axi_clk 2.379 ns; placement parasitics"
 power_2,5_cts,75149,,,,,,,"make power-place on the second trial's tree database: 81.22 mW estimated at typical on the workload (clock network 28.35, registers 22.77, logic 20.76, macros 9.36) against 129.97 mW for 1.1 by the same script"
