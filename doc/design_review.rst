@@ -206,8 +206,9 @@ from the requirements and the plan's power section alone.
      - Every gate is a leaf that drives at most 8 flops, one wrapper instance
        for each slice, placed in the RTL so that the tools need not clone it.
      - clock reports of both modes at slow and fast, which count gated flops
-       and name both branches (``make clock-report``; not yet met, see
-       runs/cts_gating_1.rst)
+       and name both branches (``make clock-report``); met at the tree stage
+       with placement parasitics, with the readers' gates moved to the free
+       clock (runs/cts_gating_1.rst); not yet measured routed
    * - P3
      - A gate at the top of a subtree sees its edge about 0.81 ns before its
        flops, so its enable loses about 0.4 ns against the data path it
