@@ -40,14 +40,14 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.sha
 cts: $(BUILD)/5_cts.odb
 
 # insertion delay and skew per domain at slow and fast, clock slew at typical, tree fanout and the
-# sram read clocks; DB, LATENCY_LIMIT and SKEW_LIMIT may be given
+# sram read clocks; DB, LATENCY_LIMIT, SKEW_LIMIT and FANOUT_LIMIT may be given
 clock-report: DB ?= $(BUILD)/5_cts.odb
 clock-report: $(BUILD)/5_cts.odb clock-check
 
 clock-check: DB ?= $(BUILD)/5_cts.odb
 clock-check:
 	@status=0; for corner in slow typ fast; do \
-	  $(BACKEND_ENV) DB=$(DB) CORNER=$$corner $(if $(LATENCY_LIMIT),LATENCY_LIMIT=$(LATENCY_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
+	  $(BACKEND_ENV) DB=$(DB) CORNER=$$corner $(if $(LATENCY_LIMIT),LATENCY_LIMIT=$(LATENCY_LIMIT)) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) $(if $(FANOUT_LIMIT),FANOUT_LIMIT=$(FANOUT_LIMIT)) \
 	    timeout 1800 $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.$$corner.log 2>&1 || status=1; \
 	  grep -A30 '^clock ' $(BUILD)/logs/clock_report.$$corner.log || { tail -20 $(BUILD)/logs/clock_report.$$corner.log; status=1; }; \
 	done; exit $$status

@@ -1,6 +1,6 @@
 CHECKS_DIR = build/checks
 
-.PHONY: checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad clock-report-shift clock-report-shift-bad worst-paths
+.PHONY: checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad clock-report-bad clock-report-shift clock-report-shift-bad worst-paths
 
 checks: scan-sim xcheck targets-check
 
@@ -53,6 +53,15 @@ clock-report-shift-bad:
 	  echo "clock-report-shift-bad: a skew limit of 0.1 ns passed"; exit 1; fi
 	@grep -q '^rx_clk0 .* FAIL$$' $(CHECKS_DIR)/clock_report_shift_bad.log
 	@echo "clock-report-shift-bad: the domains failed, as they must"
+
+# the tree fanout check still counts every load but a diode
+clock-report-bad: DB ?= $(BUILD)/final.odb
+clock-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; if $(MAKE) --no-print-directory clock-check DB=$(DB) FANOUT_LIMIT=7 | tee $(CHECKS_DIR)/clock_report_bad.log; then \
+	  echo "clock-report-bad: a fanout limit of 7 passed"; exit 1; fi
+	@grep -q '^tree nets .* FAIL$$' $(CHECKS_DIR)/clock_report_bad.log
+	@echo "clock-report-bad: the tree fanout failed, as it must"
 
 # worst setup and hold path of each mode at slow and fast, from a sign-off run's timing reports
 worst-paths:

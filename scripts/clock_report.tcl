@@ -3,7 +3,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 2.7}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
 set slew_limit 0.150
-set fanout_limit 8
+set fanout_limit [expr {[info exists ::env(FANOUT_LIMIT)] ? $::env(FANOUT_LIMIT) : 8}]
 set database $::env(DB)
 
 # one corner a session, as the timing sign-off reads it
@@ -149,13 +149,16 @@ set line [format "clock slew %.3f ns at %s %s" $worst_slew $worst_pin $verdict]
 puts $report $line
 puts $line
 
-# fanout of every net in the trees, from each register clock pin up to its root
+# fanout of every net in the trees, from each register clock pin up to its root. Antenna diodes
+# are not counted, as in the sign-off's fanout rule, since the router's diodes land on tree nets.
 set tree_nets {}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {$net ne "NULL" && ![dict exists $tree_nets [$net getName]]} {
     set loads 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+    }
     dict set tree_nets [$net getName] $loads
     set driver [tree_driver $net]
     if {$driver eq ""} break

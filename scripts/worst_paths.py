@@ -8,6 +8,8 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 # as in the sign-off's own slack figures, the setup side holds recovery and the hold side removal
 SIDES = {"setup": "max", "hold": "min"}
+# the clock gates' enable checks, reported in the same files as their side
+GATING = {"gating setup": ("max", "clock gating setup", "setup"), "gating hold": ("min", "clock gating hold", "hold")}
 HEADER = ["mode", "corner", "check", "slack_ns", "startpoint", "launch_clock", "endpoint", "capture_clock"]
 
 
@@ -84,18 +86,20 @@ def worst_paths(signoff, corners=CORNERS):
         for corner in corners:
             folder = corner_folder(signoff, mode, corner)
             ends = read_ends(os.path.join(folder, "sta.tsv"))
-            for check, side in SIDES.items():
-                judged = [end for end in ends if end["side"] == side]
+            checks = [(check, side, None, check) for check, side in SIDES.items()]
+            checks += [(check, side, role, report) for check, (side, role, report) in GATING.items()]
+            for check, side, role, report in checks:
+                judged = [end for end in ends if end["side"] == side and role in (None, end["role"])]
                 if not judged:
                     raise Missing(f"{folder}/sta.tsv has no {check} slack")
                 worst = min(judged, key=lambda end: end["slack"])
 
                 # the report keeps the worst five paths of each group, to 0.1 ps
-                found = [entry for entry in read_paths(os.path.join(folder, f"{check}.rpt"))
+                found = [entry for entry in read_paths(os.path.join(folder, f"{report}.rpt"))
                          if entry["side"] == side and abs(entry["slack"] - worst["slack"]) <= 0.0001
                          and named(entry["end"], worst["end"]) and named(entry["start"], worst["start"])]
                 if not found:
-                    raise Missing(f"{folder}/{check}.rpt lacks the worst {check} path, {worst['slack']:.4f} ns to {worst['end']}")
+                    raise Missing(f"{folder}/{report}.rpt lacks the worst {check} path, {worst['slack']:.4f} ns to {worst['end']}")
                 path = found[0]
                 rows.append([mode, corner, worst["role"], f"{worst['slack']:.4f}", path["start"], clock_of(path["start_note"]),
                              path["end"], clock_of(path["end_note"])])

@@ -77,7 +77,7 @@ reason = "Gray word pointers, descriptor counts and event counts, and the port_u
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_port[*].u_rx.u_express.u_fifo.read_data", "g_port[*].u_rx.u_preempt.u_fifo.read_data"]
+from = ["g_port[*].u_rx.u_express.u_fifo.g_entry[*].u_entry.value", "g_port[*].u_rx.u_preempt.u_fifo.g_entry[*].u_entry.value"]
 reason = "the descriptor entry at the reader's index is held still from its write until the reader sees the synchronized Gray write count and takes it"
 
 [[crossing]]
