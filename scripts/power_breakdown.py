@@ -20,12 +20,17 @@ if not rows:
     sys.exit(f"{arguments.instances}: no instance")
 
 
+CLOCK_TREE_PREFIXES = ("clkbuf", "clkload", "clock_", "gate_drive", "gate_leaf_drive", "axi_clock_delay", "read_clock_delay",
+                       "capture_clock", "capture_leaf", "core_clk_test_root", "write_clock")
+
+
 def kind(name, cell):
     if cell.startswith("RM_IHPSG13"):
         return "macro"
     if cell.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
         return "clock gate"
-    if name.startswith(("clkbuf", "clkload", "clock_spine")) or re.search(r"\.u_mux$", name):
+    # the tree builder's cells and those that flow/cts.tcl adds around the gates, spines and roots
+    if name.startswith(CLOCK_TREE_PREFIXES) or re.search(r"\.u_mux$|_u_mux_root\d+$", name):
         return "clock tree"
     if cell.startswith(("sg13g2_sdfrbp", "sg13g2_dfrbp", "sg13g2_dllr", "sg13g2_dlhq", "sg13g2_dllrq")):
         return "register"

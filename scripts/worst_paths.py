@@ -8,8 +8,9 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 # as in the sign-off's own slack figures, the setup side holds recovery and the hold side removal
 SIDES = {"setup": "max", "hold": "min"}
-# the clock gates' enable checks, reported in the same files as their side
-GATING = {"gating setup": ("max", "clock gating setup", "setup"), "gating hold": ("min", "clock gating hold", "hold")}
+# the clock gates' enable checks: the gate cell's own setup and hold at its GATE pin, reported in the
+# same files as their side
+GATING = {"gating setup": ("max", "setup"), "gating hold": ("min", "hold")}
 HEADER = ["mode", "corner", "check", "slack_ns", "startpoint", "launch_clock", "endpoint", "capture_clock"]
 
 
@@ -86,10 +87,10 @@ def worst_paths(signoff, corners=CORNERS):
         for corner in corners:
             folder = corner_folder(signoff, mode, corner)
             ends = read_ends(os.path.join(folder, "sta.tsv"))
-            checks = [(check, side, None, check) for check, side in SIDES.items()]
-            checks += [(check, side, role, report) for check, (side, role, report) in GATING.items()]
-            for check, side, role, report in checks:
-                judged = [end for end in ends if end["side"] == side and role in (None, end["role"])]
+            checks = [(check, side, False, check) for check, side in SIDES.items()]
+            checks += [(check, side, True, report) for check, (side, report) in GATING.items()]
+            for check, side, gating, report in checks:
+                judged = [end for end in ends if end["side"] == side and (not gating or end["end"].endswith("/GATE"))]
                 if not judged:
                     raise Missing(f"{folder}/sta.tsv has no {check} slack")
                 worst = min(judged, key=lambda end: end["slack"])
@@ -98,11 +99,15 @@ def worst_paths(signoff, corners=CORNERS):
                 found = [entry for entry in read_paths(os.path.join(folder, f"{report}.rpt"))
                          if entry["side"] == side and abs(entry["slack"] - worst["slack"]) <= 0.0001
                          and named(entry["end"], worst["end"]) and named(entry["start"], worst["start"])]
-                if not found:
+                if found:
+                    path = found[0]
+                    rows.append([mode, corner, check if gating else worst["role"], f"{worst['slack']:.4f}", path["start"],
+                                 clock_of(path["start_note"]), path["end"], clock_of(path["end_note"])])
+                elif gating:
+                    # a gate's check is seldom among the five paths of its group: the run's list names its ends
+                    rows.append([mode, corner, check, f"{worst['slack']:.4f}", worst["start"], "-", worst["end"], "-"])
+                else:
                     raise Missing(f"{folder}/{report}.rpt lacks the worst {check} path, {worst['slack']:.4f} ns to {worst['end']}")
-                path = found[0]
-                rows.append([mode, corner, worst["role"], f"{worst['slack']:.4f}", path["start"], clock_of(path["start_note"]),
-                             path["end"], clock_of(path["end_note"])])
     return rows
 
 
