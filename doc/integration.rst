@@ -24,9 +24,9 @@ Outline and layers
    * - Quantity
      - Value
    * - die (block outline)
-     - 2,964.48 x 1,863.54 um, 5.524 mm2, origin at the south-west corner
+     - 2,923.20 x 1,837.08 um, 5.370 mm2, origin at the south-west corner
    * - core
-     - 2,944.32 x 1,840.86 um, from (10.08, 11.34) um
+     - 2,903.04 x 1,814.40 um, from (10.08, 11.34) um
    * - macros
      - eight ``RM_IHPSG13_2P_512x32_c2_bm_bist``, in two columns in the west
 

@@ -487,14 +487,16 @@ had. No exception applies to these checks.
 Floorplan
 ---------
 
-The outline was derived from synthesis and is fixed since RTL freeze. With A
-the synthesized cell area including scan flops and M = 8 x 685.49 x 219.77 um2 =
-1.205 mm2 of macros, the core area is (A + M) / 0.52 and the core is 1.6 times as
-wide as it is high. At ``DESC_DEPTH`` = 2 synthesis gives A = 1.613 mm2, so the
-core is 2,944.32 x 1,840.86 um and the die, with a margin of 10.08 um east and
-west and 11.34 um north and south, 2,964.48 x 1,863.54 um (5.524 mm2). The
-floorplan script takes these figures and stops if a synthesis moves the
-starting utilization outside 50 to 54%. The plan's estimate of 0.95 mm2 was low
+The outline is derived from synthesis. With A the synthesized cell area
+including scan flops and M = 8 x 685.49 x 219.77 um2 = 1.205 mm2 of macros, the
+core area is (A + M) / 0.52 and the core is 1.6 times as wide as it is high. At
+``DESC_DEPTH`` = 2 the gated RTL of release 2.0 synthesizes to A = 1.529 mm2, so
+the core is 2,903.04 x 1,814.40 um (51.91%) and the die, with a margin of
+10.08 um east and west and 11.34 um north and south, 2,923.20 x 1,837.08 um
+(5.370 mm2). The outline frozen for release 1.1 (A = 1.613 mm2, a core of
+2,944.32 x 1,840.86 um and a die of 5.524 mm2) is the ceiling: the floorplan
+script can only shrink it, and stops if a synthesis moves the starting
+utilization outside 50 to 54%. The plan's estimate of 0.95 mm2 was low
 because the flop count is 1.7 times the planned 7,800 (runs/sizing.rst).
 
 All signal pins are on the north edge in the order port 0, port 1, port 2,
@@ -504,10 +506,10 @@ port 3, then ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
 
 The SRAMs form two columns of four rows in the west part of the core,
 unrotated and mirrored about the x axis (MX) so that their pins face north into
-a lane above each row. The lanes take the height that the rows leave, 238 um
-each, because one port's receive logic (about 0.22 mm2) does not fit the
+a lane above each row. The lanes take the height that the rows leave, 230.58 um
+each in 2.0, because one port's receive logic (about 0.22 mm2) does not fit the
 150 um of the first plan. Placement holds each port's receive logic in a region
-over its lane that runs from the west edge of the core to x = 2,189 um, and the
+over its lane that runs from the west edge of the core as far east as its cells need at a density of 0.55 (to x = 2,146 um in 2.0), and the
 core units fill the column east of it (runs/lanes_1.rst). The express SRAM is the east one of each pair, nearer
 its reader. Port p's receive pipeline, its SRAM write registers and the capture
 flops of its two SRAMs sit in lane p, its descriptor FIFOs at the lane's east
@@ -522,10 +524,10 @@ Metal4, so only Metal5 and TopMetal1 cross them.
 
    * - Quantity
      - um
-   * - SRAM row pitch (219.77 + lane of 238)
-     - 458
-   * - four rows (core height)
-     - 1,841
+   * - SRAM row pitch (219.77 + lane of 230.58)
+     - 450
+   * - four rows (core height 1,814)
+     - 1,801
    * - SRAM columns (2 x 685.49 + 100)
      - 1,471
    * - array with east channel
