@@ -219,9 +219,14 @@ arrival at any flop, latch or SRAM clock pin as the insertion delay, which
 counts the root mux, and the spread between the earliest and the latest as the
 skew. A domain fails above 2.7 ns or 0.6 ns, and an SRAM fails where its
 ``B_CLK`` arrives after the earliest flop that captures its read data.
-``make clock-report`` runs the slow and the fast corner and fails if either
-does. ``LATENCY_LIMIT=1.0 make clock-report`` shows it failing on a limit that
-the tree misses.
+Every net of the trees, from each register clock pin up to its root, may drive
+at most 8 loads (``FANOUT_LIMIT``). An antenna diode is not counted, as in the
+sign-off's fanout rule, because the router places diodes on tree nets (four on
+one ``rx_clk0`` leaf net in signoff_full_8). ``make clock-report`` runs the
+slow and the fast corner and fails if either does. ``LATENCY_LIMIT=1.0 make
+clock-report`` shows it failing on a limit that the tree misses, and ``make
+clock-report-bad`` runs it with a fanout limit of 7 and passes only when tree
+nets fail.
 
 Shift-mode clock report
 -----------------------
@@ -251,12 +256,16 @@ Worst paths
 
 ``scripts/worst_paths.py`` names the worst setup and the worst hold path of each
 mode at the slow and the fast corner, with its check, slack, startpoint and
-endpoint and their clocks. It reads them from the sign-off run's path reports
+endpoint and their clocks, and the worst clock gating setup and hold, which are
+the gate cells' own checks at their ``GATE`` pins. It reads them from the sign-off run's path reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` under ``SIGNOFF_OUT``). As in
 the sign-off's own slack figures, the setup side includes recovery and the hold
 side removal. The reports keep the worst five paths of each path group, so the
 script takes the worst endpoint of each side from the run's endpoint list
 (``sta.tsv``) and fails unless the report holds a path to it with the same slack
-and startpoint. A missing mode, corner or report, or one that does not parse,
-fails it too. ``make handoff`` writes the same table for all three corners into
+and startpoint. A gate's check is seldom among those five paths, so its row
+takes the ends from the endpoint list and leaves the clocks as ``-``. A mode and
+corner without any gate check fails, as does a missing mode, corner or report,
+or one that does not parse (an endpoint list without the ``GATE`` rows failed
+so). ``make handoff`` writes the same table for all three corners into
 ``reports/worst_paths.csv``.

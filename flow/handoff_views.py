@@ -27,7 +27,7 @@ VIEWS = [
     for mode in MODES for corner in CORNERS for report, paths in (("setup", "setup and recovery"), ("hold", "hold and removal"))
 ] + [
     ("reports/timing_summary.csv", "worst setup, hold, recovery and removal slack per mode and corner"),
-    ("reports/worst_paths.csv", "worst setup and hold path per mode and corner, with its clocks"),
+    ("reports/worst_paths.csv", "worst setup, hold and clock gating path per mode and corner, with its clocks"),
     ("reports/port_budgets.csv", "port delays per bus and the worst slack against them"),
     ("reports/clock_trees.csv", "clock insertion delay and skew per domain, mode and corner"),
     ("reports/ir_drop.csv", "worst static drop per rail"),
@@ -109,7 +109,8 @@ def main():
             "constraints take the hold checks from the resets away.",
             "worst_paths.csv names the worst path of each mode and corner on the setup side and on the hold side, "
             "with its check, its launch and capture clocks and its slack as the reports give it (0.1 ps). Each is "
-            "the run's own worst slack on that side.",
+            "the run's own worst slack on that side. The gating rows give the worst setup and hold of the clock "
+            "gates' enables at their GATE pins, with the clocks as '-' where the path is not among the reported ones.",
             "In port_budgets.csv, counted_from names the register whose clock arrival (reference_arrival_ns) the "
             "delays count from, or the clock port. Output slacks are exact. Input slacks come from the paths that "
             "are the worst at their endpoint, so an input whose paths are nowhere the worst has no figure. Clock "
