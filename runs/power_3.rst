@@ -18,28 +18,35 @@ The goal of the specification is 102.0 mW, so 2.0 is 18.8 mW under it and
 By group
 --------
 
-``scripts/power_breakdown.py`` sums ``power/instances.tsv`` of each run. It now
-counts the cells that flow/cts.tcl adds around the gates and spines (trim,
-leaf-drive, capture and delay buffers) as clock tree, and its 1.1 figures below
-are taken again with that rule, so that the clock network of 1.1 (42.56 mW)
-comes within 0.1 mW of the sign-off's clock group of power_1 (42.64 mW).
+The groups are the sign-off's own figures (``clock_power_mw``,
+``sequential_power_mw``, ``combinational_power_mw``, ``macro_power_mw`` in its
+report), for 1.1 from power_1:
 
 =============================== ========== ========== ==========
 group                            1.1 (mW)   2.0 (mW)   change
 =============================== ========== ========== ==========
-clock network (tree and gates)   42.56      38.59      -3.97
-registers                        54.79      22.90      -31.89
-combinational logic              13.52      12.36      -1.16
+clock network                    42.64      38.68      -3.96
+registers (sequential)           54.79      22.90      -31.89
+combinational logic              13.44      12.27      -1.17
 macros                           9.37       9.37       0.00
 total                            120.24     83.22      -37.02
 =============================== ========== ========== ==========
 
+``scripts/power_breakdown.py`` sums ``power/instances.tsv`` of each run by
+kind of cell and by unit. It now counts the cells that flow/cts.tcl adds around
+the gates and spines (trim, leaf-drive, capture and delay buffers) as clock
+tree; taken again with that rule, its clock network of 1.1 (42.56 mW) comes
+within 0.1 mW of the sign-off's clock group.
+
 In 2.0 the clock network is the tree's buffers (36.32 mW in 6,385 cells) and
 the 1,179 gates (2.27 mW). Of the tree, 14.57 mW is drawn by 3,677
-``clock_trim`` buffers, which delay the free-running flops near the root of
-each tree so that they arrive with the gated flops below the leaf gates. The
-plan expected about 8 mW less in the tree; the gates removed the load of the
-gated flops from the trunk, but the trim buffers took most of it back.
+``clock_trim`` buffers, which the tree stage puts where a branch would arrive
+early, so that its sinks come in with the latest: 397 of them drive a gate, 925
+ungated flops, 4 a lockup latch, and 2,351 drive further buffers, since a long
+delay is a chain of them. The plan expected about 8 mW less in the tree; the
+gates took the gated flops' pins off the tree, but the trim buffers took most
+of that back. A tree that balances the gated and the free branches with fewer
+delay cells is where more power can be found.
 
 By unit
 -------
