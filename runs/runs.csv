@@ -63,3 +63,7 @@ power_1,signoff,88090,,,,,,,"signoff run --only power on a rebuild of the 1.1 da
 rebuild_1,6_1_global_route,88074,,,,,,,"two clean rebuilds of ed93485 at THREADS=8: every stage digest equal from synth.v to the global route except 5_1_cts.odb (orientation of AXI delay buffers, legalized in the next step); the rebuilt 1.0 final.odb 96ae87bf differs from signoff_full_6/7's 3acfe34, first detailed-route iteration 33,294 markers against 33,183"
 cts_gating_1,5_cts,74942,0.094,0.00,0.220,,,1244132,"gated RTL to the clock tree at THREADS=8, six trials: the last (readers' gates on the free clock, gates hung by a stand-in flop) passes the clock check at three corners, core_clk 2.565 ns and 0.351 ns at slow, receive domains up to 2.428 ns, axi_clk 2.379 ns; placement parasitics"
 power_2,5_cts,75149,,,,,,,"make power-place on the second trial's tree database: 81.22 mW estimated at typical on the workload (clock network 28.35, registers 22.77, logic 20.76, macros 9.36) against 129.97 mW for 1.1 by the same script"
+signoff_full_8,signoff,74942,,,,0,0,1756074,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 5bc66b0: flow 70 min, route 0 violations; sign-off stopped after 77 min in the kit's extra DRC: crossings (gated descriptor entries unnamed), electrical (147 pins of constant-driven nets and one SRAM pin over slew) and ir (feed points of the 1.1 die) fail, power 83.21 mW; clock report failed on 4 antenna diodes on a tree net"
+signoff_eco_5,signoff,74942,0.193,0.00,0.049,0,0,1756795,"signoff_full_8's route with the repair of 03d269b at the ECO: 42 buffers on constant nets, 8 SRAM pin buffers; 28 pass, ir fails on the old feed points (passes alone with the new ones, 0.33%) and record on the 1.1 figures; drc 4984 s"
+rebuild_2,final,74942,,,,,,,"two clean builds each of 5bc66b0 and 03d269b at THREADS=8: one final.odb per commit (735bb907, 0075c5b4); only 5_1_cts.odb differed before legalization"
+power_3,signoff,74942,,,,,,,"sign-off power of 2.0 against 1.1: 83.22 against 120.24 mW (clock 38.68 against 42.64, sequential 22.90 against 54.79, combinational 12.27 against 13.44, macros 9.37)"
