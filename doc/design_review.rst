@@ -196,7 +196,9 @@ from the requirements and the plan's power section alone.
        its gates, and the readers' pack slices and beat registers, the
        descriptor queues and the arbiter's registers are gated as well.
      - power_1 (breakdown of 1.1 and plan); ``make power-place`` on the gated
-       design after the clock tree; sign-off's power of 2.0 (not yet run)
+       design after the clock tree (power_2); sign-off's power of 2.0,
+       83.22 mW against 120.24 mW, by group and unit (signoff_full_9,
+       runs/power_3.rst)
    * - P2
      - The only gate cell has one drive strength and, driving eight buffers,
        takes about 0.48 ns more than a buffer, so port 3's descriptor entries
@@ -206,9 +208,10 @@ from the requirements and the plan's power section alone.
      - Every gate is a leaf that drives at most 8 flops, one wrapper instance
        for each slice, placed in the RTL so that the tools need not clone it.
      - clock reports of both modes at slow and fast, which count gated flops
-       and name both branches (``make clock-report``); met at the tree stage
-       with placement parasitics, with the readers' gates moved to the free
-       clock (runs/cts_gating_1.rst); not yet measured routed
+       and name both branches; on the routed database port 3's descriptor
+       entries reach 2.691 ns in ``func`` and 2.438 ns under ``scan_clk``, the
+       readers' port-stop branches 2.33 to 2.38 ns, every domain within 2.7 and
+       0.6 ns (signoff_full_9; the tree stage in runs/cts_gating_1.rst)
    * - P3
      - A gate at the top of a subtree sees its edge about 0.81 ns before its
        flops, so its enable loses about 0.4 ns against the data path it
@@ -217,7 +220,11 @@ from the requirements and the plan's power section alone.
      - Leaf gates, which see their edge about 0.3 ns early; the gating check
        is a setup and hold check around the rising edge at the gate.
      - the flow's gating slack per mode and corner at every stage; sign-off's
-       gating slack in both modes at every corner (not yet run)
+       checks at the ``GATE`` pins of all 1,179 gates in both modes at slow,
+       typical and fast, worst setup +0.533 ns (``func``, slow, an arbiter
+       descriptor gate from ``desc_ready``) and worst hold +0.278 ns (fast);
+       the worst path of 1.1 into ``u_arbiter`` has +0.193 ns
+       (signoff_full_9)
    * - P4
      - An enable built from the first 16 bytes loses a VLAN-tagged frame's
        EtherType, which is in bytes 16 and 17.
