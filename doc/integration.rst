@@ -115,7 +115,7 @@ The ports themselves are specified in Interface specification, section Ports.
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are each 39 TopMetal1 straps, 5.0 um wide, running north to
+``VDD`` has 38 and ``VSS`` 39 TopMetal1 straps, 5.0 um wide, running north to
 south over the core on a pitch of 75.6 um.
 
 .. list-table::
@@ -125,17 +125,17 @@ south over the core on a pitch of 75.6 um.
      - Strap centres, x (um)
      - Strap extent, y (um)
    * - ``VDD``
-     - 66.78 + 75.6 k, k = 0 to 38
-     - 11.12 to 1,852.83
+     - 66.78 + 75.6 k, k = 0 to 37
+     - 11.12 to 1,825.96
    * - ``VSS``
      - 28.98 + 75.6 k, k = 0 to 38
-     - 10.71 to 1,852.42
+     - 10.71 to 1,826.37
 
 The chip's TopMetal2 grid must run east to west over the block with a ``VDD``
 and a ``VSS`` strap every 100 um, ``VDD`` at y = 45 + 100 k um and ``VSS`` at
 y = 65 + 100 k um in block coordinates, and must drop a TopVia2 array at every
 crossing with a block strap of its net. The static IR analysis fed the block only
-at these crossings (741 for ``VDD``, 702 for ``VSS``), each an ideal 5 x 5 um
+at these crossings (684 for ``VDD``, 702 for ``VSS``), each an ideal 5 x 5 um
 source. A chip grid with another pitch or offset needs new feed points
 (``make power-sources``, after its pitch and offsets are changed) and a new IR
 analysis of the block.
@@ -381,12 +381,11 @@ rules, so one SPEF file serves every corner.
 Not checked
 -----------
 
-The views are of release 1.1, the 1.0 database with the cut-chain ECO
-(runs/eco_cut_1.rst). Its run of record, signoff_full_7, ended ``SIGNOFF PASS``
-for both the 1.0 and the 1.1 configuration with the project's own checks
-passing on both databases, and the release bars passed on the 1.1 database
-(release_2, runs/release_2.rst). The hand-off reports name the worst setup and
-hold path of each mode and corner (reports/worst_paths.csv).
+The views are of release 2.0, the clock-gated design built again from
+synthesis. Its run of record, signoff_full_9, ended ``SIGNOFF PASS`` with the
+project's own checks passing, and the release bars passed on the same database
+(release_3, runs/release_3.rst). The hand-off reports name the worst setup,
+hold and clock gating path of each mode and corner (reports/worst_paths.csv).
 
 The following were not run for this block:
 
@@ -396,4 +395,6 @@ The following were not run for this block:
 * metal density in DRC
 * LVS inside the SRAMs, which the check treats as the kit's black boxes
 * IR drop with the chip's real grid, dynamic IR drop and crosstalk
+* power at any corner but typical, and glitch power, which the activity of a
+  simulation without cell delays leaves out
 * the Liberty and LEF views against the flat netlist in a chip context

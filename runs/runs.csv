@@ -68,3 +68,5 @@ signoff_eco_5,signoff,74942,0.193,0.00,0.049,0,0,1756795,"signoff_full_8's route
 rebuild_2,final,74942,,,,,,,"two clean builds each of 5bc66b0 and 03d269b at THREADS=8: one final.odb per commit (735bb907, 0075c5b4); only 5_1_cts.odb differed before legalization"
 power_3,signoff,74942,,,,,,,"sign-off power of 2.0 against 1.1: 83.22 against 120.24 mW (clock 38.68 against 42.64, sequential 22.90 against 54.79, combinational 12.27 against 13.44, macros 9.37)"
 signoff_full_9,signoff,74942,0.193,0.00,0.049,0,0,1756795,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 03d269b (flow under nice, then the sign-off at 07b556d) in 2 h 54 min: SIGNOFF PASS mmr_frontend 29 passed, power 83.22 mW, IR 0.33%, drc 4584 s; own checks pass (rx_clk3 2.691 ns worst insertion); final.odb 0075c5b4 as signoff_eco_5"
+release_3,signoff,74942,0.193,0.00,0.049,,0,1756795,"signoff run --release at 8daaaec on signoff_full_9's build in 31 min: SIGNOFF PASS mmr_frontend 30 passed, record 17 of 17 equal; the kit's extra drc rules not run at release"
+handoff_6,handoff,,,,,,,,"make handoff at 8daaaec on signoff_full_9's database in 11 min: every view written and read back; sdc checks 0 misses in both modes at three corners; worst paths with gating rows"
