@@ -21,7 +21,7 @@ define run_tool
 	@$(FLOW_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn global-place place flow-ci check-floorplan flow-early FORCE
+.PHONY: synth synth-report-bad floorplan pdn global-place place flow-ci check-floorplan flow-early FORCE
 FORCE:
 
 # synthesis
@@ -35,6 +35,17 @@ $(BUILD)/synth.v: $(BUILD)/synth.sha
 	@cat $(BUILD)/reports/synth_units.txt
 
 synth: $(BUILD)/synth.v
+
+# the synthesis report must fail on a netlist in which two tie cells are merged into one
+SYNTH_BAD = build/checks/synth_bad
+synth-report-bad: $(BUILD)/synth.v
+	@mkdir -p $(SYNTH_BAD)/reports
+	@python3 scripts/merge_ties.py $(BUILD)/synth.v $(SYNTH_BAD)/synth.v
+	@if BUILD=$(SYNTH_BAD) NETLIST=$(SYNTH_BAD)/synth.v $(OPENROAD) flow/synth_report.tcl > $(SYNTH_BAD)/report.log 2>&1; then \
+	  echo "synth-report-bad: the merged tie net passed"; exit 1; fi
+	@grep -A1 '^tie cells' $(SYNTH_BAD)/reports/synth_units.txt
+	@grep -q 'drives 2 pins' $(SYNTH_BAD)/reports/synth_units.txt
+	@echo "synth-report-bad: the merged tie net failed, as it must"
 
 # floorplan, scan replacement, macros and pins
 $(BUILD)/floorplan.sha: $(BUILD)/synth.v flow/floorplan.tcl flow/common.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE

@@ -52,7 +52,8 @@ yosys rename -enumerate */t:*
 flatten
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+# one tie cell for each constant pin, so that a constant net with more loads shows in the report
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 setundef -zero
 opt_clean -purge
 

@@ -46,6 +46,38 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Constants must reach their logic at synthesis. Every tie cell drives one pin, and no cell takes
+# only constants at its inputs, since the timer sees no transition on such a net while the sign-off
+# times its slew.
+set constant_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set constant_nets [[$iterm getNet] getName] [$inst getName] }
+    }
+  }
+}
+set constant_faults {}
+dict for {name tie} $constant_nets {
+  set loads 0
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads > 1} { lappend constant_faults "$tie drives $loads pins on $name" }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
+  set inputs 0
+  set constant 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    incr inputs
+    if {[dict exists $constant_nets [[$iterm getNet] getName]]} { incr constant }
+  }
+  if {$inputs > 0 && $constant == $inputs} { lappend constant_faults "[$inst getName] ([$master getName]) takes only constants" }
+}
+
 set report [open $build/reports/synth_units.txt w]
 set columns {cells flops gates gated}
 puts $report [format "%-28s %8s %8s %8s %8s %12s" unit {*}$columns area_um2]
@@ -100,8 +132,11 @@ foreach {inst register slice} $gates {
 }
 puts $report "slice gates $slices, each on the flops of its own slice: [expr {[llength $faults] ? "FAIL" : "pass"}]"
 foreach fault [lrange $faults 0 9] { puts $report "  $fault" }
+puts $report "tie cells [dict size $constant_nets], constant nets with more than one load or cells on constants alone [llength $constant_faults]: [expr {[llength $constant_faults] ? "FAIL" : "pass"}]"
+foreach fault [lrange $constant_faults 0 9] { puts $report "  $fault" }
 close $report
 puts "logic_cells [dict get $totals cells] flops [dict get $totals flops] clock_gates [dict get $totals gates] gated_flops [dict get $totals gated] area_um2 [format %.1f [dict get $totals area]]"
 if {[llength $faults]} { error "[llength $faults] slice gates clock flops outside their slice" }
+if {[llength $constant_faults]} { error "[llength $constant_faults] constant nets with more than one load or cells on constants alone" }
 
 write_db $build/1_synth.odb

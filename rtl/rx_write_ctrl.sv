@@ -68,6 +68,14 @@ module rx_write_ctrl #(
     return (index < 9'd5) ? 3'(index) : 3'd7;
   endfunction
 
+  // Express frames are never continued or aborted between fragments, and their controller has both
+  // inputs tied low. Qualified by PREEMPT here, they take the logic behind them out of the express
+  // controller at synthesis, where 12 nets of up to 39 loads had hung on constants.
+  logic        continue_start;
+  logic        abort_request;
+  assign continue_start = PREEMPT && start_continue;
+  assign abort_request = PREEMPT && abort_open;
+
   // control state, cleared by reset and outside the run state
   logic        open;
   logic        writing;
@@ -214,7 +222,7 @@ module rx_write_ctrl #(
   assign current_active = writing && (continue_valid || end_valid);
   assign current_bytes = continue_valid ? 3'd4 : {1'b0, end_lane};
   assign continue_bytes = 3'd4 - start_offset;
-  assign merge_active = current_active || start_continue;
+  assign merge_active = current_active || continue_start;
   assign merge_bytes = current_active ? current_bytes : continue_bytes;
   assign rotated = rotate(word, current_active ? shift : start_shift);
 
@@ -255,7 +263,7 @@ module rx_write_ctrl #(
 
   // abort of an open frame between fragments
   assign open_free = word_free(word_pointer, read_pointer);
-  assign abort_write = abort_open && (fill != 2'd0) && open_free;
+  assign abort_write = abort_request && (fill != 2'd0) && open_free;
   assign abort_end = abort_write ? word_pointer + 10'd1 : word_pointer;
   assign abort_length = (fill == 2'd0 || open_free) ? count : {word_index, 2'b00};
   assign abort_status = (fill == 2'd0 || open_free) ? STATUS_ABORTED : STATUS_OVERFLOW;
@@ -311,7 +319,7 @@ module rx_write_ctrl #(
       close_end = early_end;
       close_length = early_length;
       close_status = early_status;
-    end else if (abort_open) begin
+    end else if (abort_request) begin
       close_end = abort_end;
       close_length = abort_length;
       close_status = abort_status;
@@ -365,7 +373,7 @@ module rx_write_ctrl #(
       floor_next = outcome_end;
     end else if (early_close) begin
       floor_next = early_end;
-    end else if (abort_open) begin
+    end else if (abort_request) begin
       floor_next = abort_end;
     end else if (completed) begin
       floor_next = word_pointer;
@@ -431,12 +439,12 @@ module rx_write_ctrl #(
         open <= 1'b1;
         writing <= 1'b1;
       end else begin
-        if (start_continue) begin
+        if (continue_start) begin
           writing <= 1'b1;
         end else if (early_close || packet_ends) begin
           writing <= 1'b0;
         end
-        if (early_close || abort_open || (outcome_close && snap_current)) begin
+        if (early_close || abort_request || (outcome_close && snap_current)) begin
           open <= 1'b0;
         end
       end
@@ -498,7 +506,7 @@ module rx_write_ctrl #(
       count <= count_after;
       word_pointer <= pointer_after;
       merge <= merge_after;
-      if (start_continue) begin
+      if (continue_start) begin
         shift <= start_shift;
       end
     end
