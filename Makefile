@@ -13,6 +13,7 @@ include $(wildcard flow/backend.mk)
 include $(wildcard flow/handoff.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard scripts/power.mk)
+include $(wildcard scripts/clock_tree.mk)
 include $(wildcard tb/bench.mk)
 include $(wildcard murphi/model.mk)
 

@@ -34,6 +34,9 @@ check with ``FAIL``.
    * - ``make clock-report-shift``
      - ``scripts/clock_report_shift.tcl``
      - ``final.odb`` or the database given as ``DB``, extracted where it is routed
+   * - ``make clock-tree-report``
+     - ``scripts/clock_tree_report.tcl``, ``scripts/clock_tree_summary.py``
+     - ``5_cts.odb`` or ``DB``, with ``SPEF_DIR`` and ``POWER`` of a sign-off run
    * - ``make worst-paths``
      - ``scripts/worst_paths.py``
      - the timing reports of the sign-off run in ``SIGNOFF_OUT``
@@ -250,6 +253,39 @@ alone, a domain without registers or a missing report fails the target.
 unless ``DB`` names another database, and fails if either does.
 ``make clock-report-shift-bad`` runs it with a skew limit of 0.1 ns and passes
 only when ``rx_clk0`` fails.
+
+Clock tree report
+-----------------
+
+``scripts/clock_tree_report.tcl`` measures the functional trees at slow, first
+on placement parasitics with clock wires on Metal4, as the tree stage estimates
+them, and again on the sign-off's slow SPEF where ``SPEF_DIR`` names a sign-off
+run's ``parasitics`` directory. For each domain it gives the arrival
+distribution at the flop and latch clock pins, and the branches that end
+latest. A domain's root is the first cell below its root mux, or below the
+``core_clk`` pin, whose net divides, and a branch is the cell below it on a
+register's path. The report follows the latest register's path from the root
+and names, at each cell, the latest register beside it. It also gives each
+register's arrival less the padding above it, by leaf.
+
+Padding cells are the tree stage's ``clock_trim`` and ``clock_pad`` buffers
+and any delay gate on a clock net. They are counted by master, domain and what
+they drive, by pass of the tree stage (from the order of their names against
+the pass counts in ``logs/cts.log`` beside the database, or ``CTS_LOG``), and
+as chains of cells in series with their delay. An estimate gives the fewest
+padding delay that the tree as built would need if every register had to
+arrive within a margin of a reference and the delay went as high up the tree as
+it can.
+
+With ``POWER`` naming a sign-off run's ``power/instances.tsv``,
+``scripts/clock_tree_summary.py`` sums the clock network's power by kind of
+cell and domain, and the hold buffers (``hold*`` and every delay gate off the
+clock network). A cell on the clock network that no kind names is listed under
+its own name. The total is compared with ``scripts/power_breakdown.py`` and with
+the sign-off's clock group in the run's ``report.json``. A missing database,
+log or table, a domain without registers, a line that does not parse or a
+clock network cell without power fails the target. The report is written to
+``reports/clock_tree_report.txt``.
 
 Worst paths
 -----------

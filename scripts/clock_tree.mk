@@ -1,0 +1,15 @@
+.PHONY: clock-tree-report
+
+# arrival distribution, latest branches, padding and power of the clock trees at slow; DB, SPEF_DIR
+# (a sign-off run's parasitics) and POWER (its power/instances.tsv) may be given
+clock-tree-report: DB ?= $(BUILD)/5_cts.odb
+clock-tree-report:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@rm -f $(BUILD)/reports/clock_tree_report.txt $(BUILD)/reports/clock_tree_*.tsv
+	@$(BACKEND_ENV) DB=$(DB) $(if $(SPEF_DIR),SPEF_DIR=$(SPEF_DIR)) $(if $(CTS_LOG),CTS_LOG=$(CTS_LOG)) \
+	  timeout 3600 $(BACKEND_OPENROAD) scripts/clock_tree_report.tcl > $(BUILD)/logs/clock_tree_report.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/clock_tree_report.log; exit 1; }
+	@set -o pipefail; python3 scripts/clock_tree_summary.py $(BUILD)/reports $(if $(POWER),--power $(POWER)) \
+	  | tee -a $(BUILD)/reports/clock_tree_report.txt > /dev/null \
+	  || { echo "clock-tree-report: the summary failed"; rm -f $(BUILD)/reports/clock_tree_report.txt; exit 1; }
+	@cat $(BUILD)/reports/clock_tree_report.txt
