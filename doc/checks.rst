@@ -210,6 +210,10 @@ Bad-input results
      - skew limit of 0.1 ns (``SKEW_LIMIT``)
      - ``rx_clk0``, ``rx_clk2``, ``rx_clk3`` and ``core_clk`` fail at slow and
        ``core_clk`` at fast; ``rx_clk1`` (0.099 ns) and ``axi_clk`` pass
+   * - ``clock-report``
+     - insertion limit of 2.0 ns (``LATENCY_LIMIT``)
+     - every domain and port 3's descriptor entries fail at slow, 11 misses;
+       typical and fast pass
 
 Clock report
 ------------
@@ -220,16 +224,24 @@ parasitics; on an earlier one it estimates them from placement, with clock
 wires on Metal4 as the tree was built. For each domain it takes the latest
 arrival at any flop, latch or SRAM clock pin as the insertion delay, which
 counts the root mux, and the spread between the earliest and the latest as the
-skew. A domain fails above 2.7 ns or 0.6 ns, and an SRAM fails where its
+skew. A domain fails above 2.6 ns or 0.6 ns, and an SRAM fails where its
 ``B_CLK`` arrives after the earliest flop that captures its read data.
 Every net of the trees, from each register clock pin up to its root, may drive
 at most 8 loads (``FANOUT_LIMIT``). An antenna diode is not counted, as in the
 sign-off's fanout rule, because the router places diodes on tree nets (four on
 one ``rx_clk0`` leaf net in signoff_full_8). ``make clock-report`` runs the
-slow and the fast corner and fails if either does. ``LATENCY_LIMIT=1.0 make
-clock-report`` shows it failing on a limit that the tree misses, and ``make
-clock-report-bad`` runs it with a fanout limit of 7 and passes only when tree
-nets fail.
+slow and the fast corner and fails if either does. ``make
+clock-report-latency-bad`` runs it with an insertion limit of 2.0 ns and passes
+only when every domain fails, and ``make clock-report-bad`` runs it with a
+fanout limit of 7 and passes only when tree nets fail.
+
+The limit of 2.6 ns keeps 0.1 ns of each tree's insertion under the
+specification's 2.7 ns and can be set with ``LATENCY_LIMIT``. Both clock
+reports also count the padding cells on the trees by master (``clock_trim``
+and ``clock_pad`` buffers and delay gates on clock nets) and name, for each
+domain, its latest register, the branch below the root on that register's path
+and its leaf, as ``make clock-tree-report`` takes them. These lines are not
+judged.
 
 Shift-mode clock report
 -----------------------
@@ -243,7 +255,7 @@ functional leg (``A0``) of a root mux to a clock port, which names the domain.
 For each domain it reports the latest ``scan_clk`` arrival as the insertion
 delay, counted from the ``core_clk`` pin through the root mux, the earliest
 arrival, their spread as the skew, and the arrival at the root mux output. A
-domain fails above 2.7 ns or 0.6 ns. The spread over all domains is reported
+domain fails above 2.6 ns or 0.6 ns. The spread over all domains is reported
 and not judged, because chains cross domains only through lockup latches
 (doc/plan.rst, Clocks).
 

@@ -1,6 +1,8 @@
 source flow/backend_common.tcl
+source scripts/clock_branches.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 2.7}]
+# 0.1 ns under the specification's 2.7 ns, as the margin that each tree keeps
+set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 2.6}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
 set slew_limit 0.150
 set fanout_limit [expr {[info exists ::env(FANOUT_LIMIT)] ? $::env(FANOUT_LIMIT) : 8}]
@@ -41,11 +43,13 @@ proc clock_of {pin} {
   return [get_name [lindex $clocks 0]]
 }
 set arrivals {}
+set register_pins {}
 set gated {}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
   set clock [clock_of $pin]
   dict lappend arrivals $clock [get_property $pin arrival_max_rise]
+  dict lappend register_pins $clock $pin
   if {[llength [clock_gates_above [[sta::sta_to_db_pin $pin] getNet]]]} { dict incr gated $clock }
 }
 set gates {}
@@ -175,6 +179,32 @@ if {$verdict eq "FAIL"} { incr misses }
 set line [format "tree nets %d, over a fanout of %d: %s %s" [dict size $tree_nets] $fanout_limit [expr {$over eq "" ? "none" : [join $over ", "]}] $verdict]
 puts $report $line
 puts $line
+
+# padding cells on the trees by master, and the branch below each root that ends latest
+set padding {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![padding_cell $inst]} continue
+  set output [[$inst findITerm X] getNet]
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ($output eq "NULL" || ![dict exists $tree_nets [$output getName]])} continue
+  dict incr padding [[$inst getMaster] getName]
+}
+set line "padding cells [tcl::mathop::+ 0 {*}[dict values $padding]]: [expr {[dict size $padding] ? [join [lmap {master count} $padding { list $master $count }] {, }] : {none}}]"
+puts $report $line
+puts $line
+foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk} {
+  set sink_paths {}
+  set last ""
+  foreach pin [dict get $register_pins $clock] {
+    lappend sink_paths [get_full_name $pin] [clock_path [[sta::sta_to_db_pin $pin] getNet]]
+    if {$last eq "" || [get_property $pin arrival_max_rise] > [get_property $last arrival_max_rise]} { set last $pin }
+  }
+  lassign [tree_branches $sink_paths] root branches
+  set leaf [lindex [clock_path [[sta::sta_to_db_pin $last] getNet]] 0]
+  set line [format "latest %-9s %-5s %.3f at %s, branch %s below %s, leaf %s" $clock $corner [get_property $last arrival_max_rise] \
+    [get_full_name $last] [dict get $branches [get_full_name $last]] [expr {$root eq "" ? "the $clock pin" : $root}] [plain_name [$leaf getName]]]
+  puts $report $line
+  puts $line
+}
 
 puts $report "limits: insertion $latency_limit ns, skew $skew_limit ns, clock slew $slew_limit ns at typ, fanout $fanout_limit; parasitics $parasitics; $database"
 close $report

@@ -1,6 +1,8 @@
 source flow/backend_common.tcl
+source scripts/clock_branches.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 2.7}]
+# 0.1 ns under the specification's 2.7 ns, as the margin that each tree keeps
+set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 2.6}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
 set database $::env(DB)
 set domains {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk}
@@ -67,6 +69,7 @@ proc domain_of {net} {
 # clock pins of every flop and latch under scan_clk, by domain, gated flops with the rest and the
 # gates apart
 set arrivals {}
+set register_pins {}
 set gated {}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
@@ -78,6 +81,7 @@ foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -
   set domain [domain_of $net]
   if {$domain ni $domains} { error "[get_full_name $pin] hangs from $domain, not from a clock port" }
   dict lappend arrivals $domain [get_property $pin arrival_max_rise]
+  dict lappend register_pins $domain $pin
   if {[llength [clock_gates_above $net]]} { dict incr gated $domain }
 }
 set gates {}
@@ -122,6 +126,27 @@ dict for {branch pins} [watched_branches] {
   lassign [branch_row $branch $domain $pins $corner $latency_limit] line pass
   if {!$pass} { incr misses }
   lappend rows $line
+}
+# padding cells on the trees by master, and the branch below each root that ends latest
+set padding {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![padding_cell $inst]} continue
+  set output [[$inst findITerm X] getNet]
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ($output eq "NULL" || ![dict exists $root_of [$output getName]])} continue
+  dict incr padding [[$inst getMaster] getName]
+}
+lappend rows "padding cells [tcl::mathop::+ 0 {*}[dict values $padding]]: [expr {[dict size $padding] ? [join [lmap {master count} $padding { list $master $count }] {, }] : {none}}]"
+foreach domain $domains {
+  set sink_paths {}
+  set last ""
+  foreach pin [dict get $register_pins $domain] {
+    lappend sink_paths [get_full_name $pin] [clock_path [[sta::sta_to_db_pin $pin] getNet]]
+    if {$last eq "" || [get_property $pin arrival_max_rise] > [get_property $last arrival_max_rise]} { set last $pin }
+  }
+  lassign [tree_branches $sink_paths] root branches
+  set leaf [lindex [clock_path [[sta::sta_to_db_pin $last] getNet]] 0]
+  lappend rows [format "latest %-9s %-5s %.3f at %s, branch %s below %s, leaf %s" $domain $corner [get_property $last arrival_max_rise] \
+    [get_full_name $last] [dict get $branches [get_full_name $last]] [expr {$root eq "" ? "the $domain pin" : $root}] [plain_name [$leaf getName]]]
 }
 lappend rows "limits: insertion $latency_limit ns, skew $skew_limit ns per domain under scan_clk, none across domains; parasitics $parasitics; $database"
 

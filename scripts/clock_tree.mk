@@ -1,4 +1,4 @@
-.PHONY: clock-tree-report
+.PHONY: clock-tree-report clock-report-latency-bad
 
 # arrival distribution, latest branches, padding and power of the clock trees at slow; DB, SPEF_DIR
 # (a sign-off run's parasitics) and POWER (its power/instances.tsv) may be given
@@ -13,3 +13,14 @@ clock-tree-report:
 	  | tee -a $(BUILD)/reports/clock_tree_report.txt > /dev/null \
 	  || { echo "clock-tree-report: the summary failed"; rm -f $(BUILD)/reports/clock_tree_report.txt; exit 1; }
 	@cat $(BUILD)/reports/clock_tree_report.txt
+
+# the insertion check still fails a tree over its limit: at 2.0 ns every domain must fail
+clock-report-latency-bad: DB ?= $(BUILD)/final.odb
+clock-report-latency-bad:
+	@mkdir -p $(CHECKS_DIR) $(BUILD)/reports $(BUILD)/logs
+	@set -o pipefail; if $(MAKE) --no-print-directory clock-check DB=$(DB) LATENCY_LIMIT=2.0 | tee $(CHECKS_DIR)/clock_report_latency_bad.log; then \
+	  echo "clock-report-latency-bad: an insertion limit of 2.0 ns passed"; exit 1; fi
+	@for domain in rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk axi_clk; do \
+	  grep -q "^$$domain .* FAIL" $(CHECKS_DIR)/clock_report_latency_bad.log || { echo "clock-report-latency-bad: $$domain did not fail"; exit 1; }; \
+	done
+	@echo "clock-report-latency-bad: every domain failed, as it must"
