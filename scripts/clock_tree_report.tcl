@@ -62,24 +62,38 @@ foreach pin [concat $gate_pins $sram_pins] {
   foreach inst [clock_path [[sta::sta_to_db_pin $pin] getNet]] { dict set tree_cells [$inst getName] [clock_of $pin] }
 }
 
-# cells that hang on the trees without clocking a register: dummy loads and the roots' test leg
+# the functional leg from each clock pin to its root mux
+foreach name [dict keys $tree_cells] {
+  set inst [$block findInst $name]
+  if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+  foreach leg [clock_path [[$inst findITerm A0] getNet]] { dict set tree_cells [$leg getName] [dict get $tree_cells $name] }
+}
+
 proc is_sink {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isBlock] || ([$master isSequential] && [[$iterm getMTerm] getName] in {CLK GATE_N GATE})}]
 }
+
+# Cells that hang on the trees without clocking a register: dummy loads, some of them with dummy
+# loads of their own, and the roots' test leg.
 set hanging {}
-set clock_nets {}
+set queue {}
 dict for {name domain} $tree_cells {
-  set output [[$block findInst $name] findITerm [expr {[string match sg13g2_slgcp_* [[[$block findInst $name] getMaster] getName]] ? "GCLK" : "X"}]]
-  dict set clock_nets [[$output getNet] getName] $domain
+  foreach output [[$block findInst $name] getITerms] {
+    if {[$output isOutputSignal]} { lappend queue [$output getNet] $domain }
+  }
 }
-foreach domain $domains { dict set clock_nets [[[$block findBTerm $domain] getNet] getName] $domain }
-dict for {net_name domain} $clock_nets {
-  foreach iterm [[$block findNet $net_name] getITerms] {
+foreach domain $domains { lappend queue [[$block findBTerm $domain] getNet] $domain }
+while {[llength $queue]} {
+  set queue [lassign $queue net domain]
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [is_sink $iterm]} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" || [dict exists $tree_cells [$inst getName]]} continue
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" || [dict exists $tree_cells [$inst getName]] || [dict exists $hanging [$inst getName]]} continue
     dict set hanging [$inst getName] $domain
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] $domain }
+    }
   }
 }
 

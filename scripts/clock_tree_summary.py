@@ -75,6 +75,7 @@ count = collections.Counter()
 by_domain = collections.defaultdict(float)
 padding_by_domain = collections.defaultdict(float)
 seen = set()
+off_network = []
 for row in rows:
     name, cell = row["instance"], row["cell"]
     group, item = kind(name, cell)
@@ -83,6 +84,8 @@ for row in rows:
     milliwatts = float(row["total_w"]) * 1e3
     power[group, item] += milliwatts
     count[group, item] += 1
+    if group != "hold buffers" and name not in network:
+        off_network.append(name)
     if name in network:
         seen.add(name)
         by_domain[network[name]["domain"], group] += milliwatts
@@ -112,6 +115,8 @@ for group in CLOCK_GROUPS:
 clock_total = sum(value for (group, item), value in power.items() if group in CLOCK_GROUPS)
 clock_cells = sum(value for (group, item), value in count.items() if group in CLOCK_GROUPS)
 print(f"{'clock network':<34} {clock_cells:>7} {clock_total:>8.2f}")
+if off_network:
+    print(f"{len(off_network)} of these cells are named as clock cells but found on no clock net: {' '.join(off_network[:5])}")
 print()
 print_group("hold buffers")
 
