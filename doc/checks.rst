@@ -212,7 +212,7 @@ Bad-input results
        ``core_clk`` at fast; ``rx_clk1`` (0.099 ns) and ``axi_clk`` pass
    * - ``clock-report``
      - insertion limit of 2.0 ns (``LATENCY_LIMIT``)
-     - every domain and port 3's descriptor entries fail at slow, 11 misses;
+     - every domain and the five watched branches fail at slow, 11 misses;
        typical and fast pass
 
 Clock report

@@ -70,3 +70,4 @@ power_3,signoff,74942,,,,,,,"sign-off power of 2.0 against 1.1: 83.22 against 12
 signoff_full_9,signoff,74942,0.193,0.00,0.049,0,0,1756795,"make signoff SIGNOFF_ARGS=--record from a clean checkout of 03d269b (flow under nice, then the sign-off at 07b556d) in 2 h 54 min: SIGNOFF PASS mmr_frontend 29 passed, power 83.22 mW, IR 0.33%, drc 4584 s; own checks pass (rx_clk3 2.691 ns worst insertion); final.odb 0075c5b4 as signoff_eco_5"
 release_3,signoff,74942,0.193,0.00,0.049,,0,1756795,"signoff run --release at 8daaaec on signoff_full_9's build in 31 min: SIGNOFF PASS mmr_frontend 30 passed, record 17 of 17 equal; the kit's extra drc rules not run at release"
 handoff_6,handoff,,,,,,,,"make handoff at 8daaaec on signoff_full_9's database in 11 min: every view written and read back; sdc checks 0 misses in both modes at three corners; worst paths with gating rows"
+clock_tree_1,final,74942,,,,,,,"make clock-tree-report on signoff_full_9's final.odb with its sign-off parasitics and power: clock network 38.68 mW, of which 3,677 buf_4 trims 14.57 mW and 542 ns of padding; rx_clk3 2.832 ns on the sign-off's slow SPEF (2.691 in the clock report); release 2.1 measures estimated at 25.99 mW clock and 70.53 mW workload"
