@@ -34,6 +34,9 @@ check with ``FAIL``.
    * - ``make clock-report-shift``
      - ``scripts/clock_report_shift.tcl``
      - ``final.odb`` or the database given as ``DB``, extracted where it is routed
+   * - ``make clock-tree-report``
+     - ``scripts/clock_tree_report.tcl``, ``scripts/clock_tree_summary.py``
+     - ``5_cts.odb`` or ``DB``, with ``SPEF_DIR`` and ``POWER`` of a sign-off run
    * - ``make worst-paths``
      - ``scripts/worst_paths.py``
      - the timing reports of the sign-off run in ``SIGNOFF_OUT``
@@ -207,6 +210,10 @@ Bad-input results
      - skew limit of 0.1 ns (``SKEW_LIMIT``)
      - ``rx_clk0``, ``rx_clk2``, ``rx_clk3`` and ``core_clk`` fail at slow and
        ``core_clk`` at fast; ``rx_clk1`` (0.099 ns) and ``axi_clk`` pass
+   * - ``clock-report``
+     - insertion limit of 2.0 ns (``LATENCY_LIMIT``)
+     - every domain and the five watched branches fail at slow, 11 misses;
+       typical and fast pass
 
 Clock report
 ------------
@@ -217,16 +224,24 @@ parasitics; on an earlier one it estimates them from placement, with clock
 wires on Metal4 as the tree was built. For each domain it takes the latest
 arrival at any flop, latch or SRAM clock pin as the insertion delay, which
 counts the root mux, and the spread between the earliest and the latest as the
-skew. A domain fails above 2.7 ns or 0.6 ns, and an SRAM fails where its
+skew. A domain fails above 2.6 ns or 0.6 ns, and an SRAM fails where its
 ``B_CLK`` arrives after the earliest flop that captures its read data.
 Every net of the trees, from each register clock pin up to its root, may drive
 at most 8 loads (``FANOUT_LIMIT``). An antenna diode is not counted, as in the
 sign-off's fanout rule, because the router places diodes on tree nets (four on
 one ``rx_clk0`` leaf net in signoff_full_8). ``make clock-report`` runs the
-slow and the fast corner and fails if either does. ``LATENCY_LIMIT=1.0 make
-clock-report`` shows it failing on a limit that the tree misses, and ``make
-clock-report-bad`` runs it with a fanout limit of 7 and passes only when tree
-nets fail.
+slow and the fast corner and fails if either does. ``make
+clock-report-latency-bad`` runs it with an insertion limit of 2.0 ns and passes
+only when every domain fails, and ``make clock-report-bad`` runs it with a
+fanout limit of 7 and passes only when tree nets fail.
+
+The limit of 2.6 ns keeps 0.1 ns of each tree's insertion under the
+specification's 2.7 ns and can be set with ``LATENCY_LIMIT``. Both clock
+reports also count the padding cells on the trees by master (``clock_trim``
+and ``clock_pad`` buffers and delay gates on clock nets) and name, for each
+domain, its latest register, the branch below the root on that register's path
+and its leaf, as ``make clock-tree-report`` takes them. These lines are not
+judged.
 
 Shift-mode clock report
 -----------------------
@@ -240,7 +255,7 @@ functional leg (``A0``) of a root mux to a clock port, which names the domain.
 For each domain it reports the latest ``scan_clk`` arrival as the insertion
 delay, counted from the ``core_clk`` pin through the root mux, the earliest
 arrival, their spread as the skew, and the arrival at the root mux output. A
-domain fails above 2.7 ns or 0.6 ns. The spread over all domains is reported
+domain fails above 2.6 ns or 0.6 ns. The spread over all domains is reported
 and not judged, because chains cross domains only through lockup latches
 (doc/plan.rst, Clocks).
 
@@ -250,6 +265,39 @@ alone, a domain without registers or a missing report fails the target.
 unless ``DB`` names another database, and fails if either does.
 ``make clock-report-shift-bad`` runs it with a skew limit of 0.1 ns and passes
 only when ``rx_clk0`` fails.
+
+Clock tree report
+-----------------
+
+``scripts/clock_tree_report.tcl`` measures the functional trees at slow, first
+on placement parasitics with clock wires on Metal4, as the tree stage estimates
+them, and again on the sign-off's slow SPEF where ``SPEF_DIR`` names a sign-off
+run's ``parasitics`` directory. For each domain it gives the arrival
+distribution at the flop and latch clock pins, and the branches that end
+latest. A domain's root is the first cell below its root mux, or below the
+``core_clk`` pin, whose net divides, and a branch is the cell below it on a
+register's path. The report follows the latest register's path from the root
+and names, at each cell, the latest register beside it. It also gives each
+register's arrival less the padding above it, by leaf.
+
+Padding cells are the tree stage's ``clock_trim`` and ``clock_pad`` buffers
+and any delay gate on a clock net. They are counted by master, domain and what
+they drive, by pass of the tree stage (from the order of their names against
+the pass counts in ``logs/cts.log`` beside the database, or ``CTS_LOG``), and
+as chains of cells in series with their delay. An estimate gives the fewest
+padding delay that the tree as built would need if every register had to
+arrive within a margin of a reference and the delay went as high up the tree as
+it can.
+
+With ``POWER`` naming a sign-off run's ``power/instances.tsv``,
+``scripts/clock_tree_summary.py`` sums the clock network's power by kind of
+cell and domain, and the hold buffers (``hold*`` and every delay gate off the
+clock network). A cell on the clock network that no kind names is listed under
+its own name. The total is compared with ``scripts/power_breakdown.py`` and with
+the sign-off's clock group in the run's ``report.json``. A missing database,
+log or table, a domain without registers, a line that does not parse or a
+clock network cell without power fails the target. The report is written to
+``reports/clock_tree_report.txt``.
 
 Worst paths
 -----------
