@@ -295,3 +295,15 @@ proc merged_cut_pairs {} {
   }
   return $pairs
 }
+
+# Slew, capacitance and fanout repair with the case on scan_en and test_mode lifted. Both ports are
+# constant in the functional constraints, so repair_design skips their nets, while the sign-off times
+# slew on constant nets too: scan_en reached a port-stop gate's SCE pin at 2.497 ns against 2.507 ns
+# once the gates had moved after its only repair. The functional case values return afterwards.
+proc repair_design_test_pins {args} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}

@@ -163,10 +163,15 @@ foreach inst $leaf_gates {
 }
 
 # Clusters of at most 8 sinks keep every leaf within the kit's fanout limit. Long segments between
-# buffers keep the trunks from the north-edge pins to the far lanes short in levels.
+# buffers keep the trunks from the north-edge pins to the far lanes short in levels. A buf_4 drives
+# each cluster of 8 within 60 um: the tree builder's buf_8 leaves drew most of the 12.1 mW of its
+# buf_8s in signoff_full_9. The trees are balanced by padding below, so the builder's dummy loads
+# (1.0 mW in signoff_full_9) are left out.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -dont_use_dummy_load \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -288,10 +293,19 @@ foreach {flop net} $stand_ins {
 # Each leaf gate drives its flops through a buf_8 beside it. Driving 8 flops itself, the size-1 gate
 # gave them 0.176 ns of clock slew at typical (median of 3,528 gated flops, up to 0.32 ns) against the
 # limit of 0.150 ns, and took 0.35 ns (up to 0.91 ns for the slices of a reader's pack words, whose
-# flops span up to 630 um); the gate and the buffer together are no slower.
+# flops span up to 630 um); the gate and the buffer together are no slower. A gate with a flop more
+# than 150 um away gets a buf_16: behind a buf_8 such flops needed a buffer of their own for slew,
+# and port 3's farthest descriptor flop then set rx_clk3's insertion (2.443 ns at the tree stage).
 foreach {inst parent} $gate_parents {
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$inst findITerm GCLK] getNet] getName]] \
+  set reach 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    set reach [expr {max($reach, abs($flop_x - $x) + abs($flop_y - $y))}]
+  }
+  set cell [expr {$reach > 150000 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  insert_buffer -buffer_cell $cell -net [get_nets [[[$inst findITerm GCLK] getNet] getName]] \
     -buffer_name gate_leaf_drive -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 3.78}]]
 }
 
@@ -485,6 +499,30 @@ foreach {iterm net} $sram_clocks {
     [clock_loads $hook] [$net getName]]
 }
 
+# Each clock enters at the north edge, and the receive clocks run up to 1.5 mm south from there to
+# their root muxes (0.94 ns from the pin to the mux of rx_clk3 at slow in signoff_full_9). A buf_16 at
+# the pin drives that leg in place of the neighbouring block's driver. It goes in after the tree, like the
+# root buffers below, since the tree builder skips a net that a buffer already drives.
+# Repeaters that the first repair put on the leg become buf_16s too.
+foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[[$block findBTerm $port] getNet] getName]] -buffer_name ${port}_pin_drive \
+    -net_name ${port}_pin_net -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 8.0}]]
+  set drive [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set net [[$drive findITerm X] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match wire* [$inst getName]]} continue
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      puts "[$inst getName] on the leg of $port is a buf_16"
+      set next [[$inst findITerm X] getNet]
+    }
+    set net $next
+  }
+}
+
 # Every domain is rooted at its own clock_mux (g_port[p].u_rx_clock_mux, u_axi_clock_mux) or at the
 # core_clk port. The mux2_2 reaches its tree's root buffers over up to a millimetre, 0.75 ns at the slow
 # corner, so a buf_16 beside each mux takes that wire. It goes in after the tree, because the tree
@@ -526,8 +564,13 @@ estimate_parasitics -placement
 
 # Each reader's gated tree also reaches the capture flops at both of its SRAMs, up to 1.4 mm west of
 # the reader, and arrives there 0.5 ns after the reader's own flops and the core registers. Branches
-# that end well before the latest sink of their clock get one buffer ahead of them per pass, from the
-# root down, which narrows the spread at the cost of some insertion.
+# that end more than the margin before the latest sink of their clock get one buf_1 ahead of them per
+# pass, from the root down. The margin is the 0.6 ns skew limit less the spread inside branches (up to
+# 0.18 ns at this stage), the route's growth (up to 0.10 ns) and a reserve of 0.07 ns, by which the
+# sign-off's slow parasitics widen the spread over the clock report's. Padded with buf_4 against
+# 0.2 ns, the trees took 3,677 of them for 14.57 mW of the 38.68 mW clock network (signoff_full_9); a
+# buf_1 gives 0.125 ns at slow for 11.1 fJ a cycle against 0.140 ns and 35.6 fJ. The kit's delay
+# gates are slower at slow than at fast by more than the tree's cells, so they stay out of the tree.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -544,9 +587,10 @@ proc tree_input {inst} {
   return $iterm
 }
 
-set trim_margin 0.2
+set pad_margin 0.25
+set pad_cell sg13g2_buf_1
 set on_spine {}
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   set latest {}
   set branch_latest {}
   set branch_clock {}
@@ -576,7 +620,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   set early {}
   dict for {inst arrival} $branch_latest {
     if {[dict exists $on_spine $inst]} continue
-    if {[dict get $latest [dict get $branch_clock $inst]] - $arrival > $trim_margin} { dict set early $inst 1 }
+    if {[dict get $latest [dict get $branch_clock $inst]] - $arrival > $pad_margin} { dict set early $inst 1 }
   }
   set delayed 0
   foreach inst [dict keys $early] {
@@ -585,8 +629,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {$parent ne "" && [dict exists $early $parent]} continue
     lassign [$inst getLocation] x y
     set load [get_pins [$inst getName]/[[$input getMTerm] getName]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $load] -load_pins $load \
-      -buffer_name clock_trim -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $load] -load_pins $load \
+      -buffer_name clock_pad -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr delayed
   }
   # A flop that hangs from a trunk net beside later branches cannot be delayed with a branch, so it
@@ -595,14 +639,17 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   foreach {pin arrival clock driver} $sinks {
     if {$driver eq "" || [dict exists $early $driver] || [dict exists $on_spine $driver]} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {[dict get $latest $clock] - $arrival <= $trim_margin && $slew <= 0.15} continue
+    if {[dict get $latest $clock] - $arrival <= $pad_margin && $slew <= 0.15} continue
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name clock_trim -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name clock_pad -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr delayed
   }
+  # Legalised before they are timed: stacked at their loads, the pads of a chain gave 0.125 ns each,
+  # and 0.17 ns once spread, so a chain of five at rx_clk0's input registers overshot its latest flop.
+  detailed_placement
   estimate_parasitics -placement
-  puts "clock trim pass $pass: $delayed branches delayed"
+  puts "clock pad pass $pass: $delayed branches delayed"
   if {$delayed == 0} break
 }
 
@@ -657,11 +704,15 @@ proc mean_arrival {clock} {
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   return [expr {$total / [llength $pins]}]
 }
+# Each stage is a buf_2 at a site of its own along the mux's row. Stacked at one point, the stages
+# were legalised in an order that differed between two builds of one commit.
+set axi_stages 0
 proc delay_axi_leg {} {
   set leg [get_pins u_axi_clock_mux.u_mux/A0]
   lassign [[sta::sta_to_db_inst [get_cells u_axi_clock_mux.u_mux]] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $leg] -load_pins $leg \
-    -buffer_name axi_clock_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 8.0}]]
+  incr ::axi_stages
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $leg] -load_pins $leg \
+    -buffer_name axi_clock_delay -location [list [expr {$x / 1000.0 - 4.8 * $::axi_stages}] [expr {$y / 1000.0 + 7.56}]]
 }
 set target [expr {[mean_arrival core_clk] - 0.1}]
 set before [mean_arrival axi_clk]
@@ -679,8 +730,9 @@ report_stage_timing cts_tree
 # the port budgets are taken again against the finished tree
 read_sdc constraints/mmr_frontend.func.sdc
 
-# the clock nets' own slew and fanout, and the data nets' with the margins that extraction needs
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+# the clock nets' own slew and fanout, and the data nets' with the margins that extraction needs,
+# scan_en's among them now that every gate stands in its final place
+repair_design_test_pins -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 
 # setup at slow, then hold at both corners with delay cells free

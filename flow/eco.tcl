@@ -30,47 +30,6 @@ proc worst_slack {label} {
   return [list $setup $hold]
 }
 
-# Nets that only constants drive keep their fanout through repair_design, since the timer sees no
-# transition on them, while the sign-off times their slew. The express write controllers' unused
-# continuation and abort inputs leave such nets of 11 to 39 loads, 3.7 ns at slow in signoff_full_8.
-# Their loads are split by height into groups of at most 8, each behind a buf_4.
-proc split_fanout {limit} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
-    set entries {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend entries [list $y $x $iterm]
-    }
-    if {[llength $entries] <= $limit} continue
-    if {[llength $entries] > $limit * $limit} { error "split_fanout: [$net getName] has [llength $entries] loads" }
-    set entries [lsort -integer -index 0 $entries]
-    for {set start 0} {$start < [llength $entries]} {incr start $limit} {
-      set group [lrange $entries $start [expr {$start + $limit - 1}]]
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach entry $group {
-        lassign $entry y x iterm
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        incr sum_x $x
-        incr sum_y $y
-      }
-      incr count
-      set size [expr {double([llength $group]) * $units}]
-      insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name fanout_split_$count -net_name fanout_split_net_$count \
-        -load_pins $pins -location [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
-    }
-  }
-  return $count
-}
-
 # The repair's own fanout buffer of B_MEN and B_REN on P1 was a buf_1 415 um from the pins, and gave
 # 0.714 ns of slew against the macro's 0.595 ns in signoff_full_8, while this session had no wire of
 # the new net to time. An SRAM pin behind a buf_1 farther than the pin reach gets a buf_4 at the pin.
@@ -120,8 +79,7 @@ puts $summary "buffers at sram pins [buffer_sram_inputs]"
 # scales capacitance by 1.12 at the slow corner and 0.88 at the fast one over this extraction, so the
 # electrical margins are 12% and hold keeps 0.05 ns.
 unset_dont_touch [clock_cells]
-repair_design -cap_margin 12 -slew_margin 12
-puts $summary "buffers on nets over a fanout of 8 [split_fanout 8]"
+repair_design_test_pins -cap_margin 12 -slew_margin 12
 puts $summary "buffers at sram pins behind a distant buf_1 [buffer_weak_sram_inputs]"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 set_dont_touch [clock_cells]

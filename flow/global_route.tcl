@@ -32,7 +32,7 @@ report_stage_timing global_route_before_repair
 
 # repairs on the global routes, each followed by legalisation and an incremental route of what moved
 unset_dont_touch [clock_cells]
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_design_test_pins -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -53,7 +53,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 repair_hold_margins 0
 puts $summary "buffers at sram pins [buffer_sram_inputs]"
 # slew and load again on what the timing repair left
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_design_test_pins -cap_margin $cap_margin -slew_margin $slew_margin
 set_dont_touch [clock_cells]
 global_route -start_incremental
 detailed_placement

@@ -150,7 +150,25 @@ foreach inst [get_cells *] {
     set group combinational
   }
   incr count($group)
-  set power($group) [lmap sum $power($group) part [sta::instance_power $inst $scene] { expr {$sum + $part * 1e3} }]
+  set instance_power [sta::instance_power $inst $scene]
+  set power($group) [lmap sum $power($group) part $instance_power { expr {$sum + $part * 1e3} }]
+
+  # tree cells by kind, and the hold buffers among the logic
+  set kind ""
+  if {$group eq "tree_buffers"} {
+    switch -glob $name {
+      clock_pad* - clock_trim* { set kind padding }
+      gate_leaf_drive* { set kind gate_drivers }
+      default { set kind trunk_and_leaves }
+    }
+  } elseif {$group eq "combinational" && [string match hold* $name]} {
+    set kind hold_buffers
+  }
+  if {$kind ne ""} {
+    if {![info exists kind_power($kind)]} { set kind_power($kind) 0.0; set kind_count($kind) 0 }
+    incr kind_count($kind)
+    set kind_power($kind) [expr {$kind_power($kind) + [lindex $instance_power 3] * 1e3}]
+  }
 }
 foreach group {clock_network total} { set power($group) {0.0 0.0 0.0 0.0}; set count($group) 0 }
 foreach group $groups {
@@ -171,6 +189,11 @@ foreach group {clock_network tree_buffers root_muxes clock_gates registers combi
   lassign $power($group) internal switching leakage sum
   set label [expr {$group in {tree_buffers root_muxes clock_gates} ? "  $group" : $group}]
   lappend lines [format "%-16s %9d %12.2f %12.2f %12.3f %10.2f %5.1f%%" $label $count($group) $internal $switching $leakage $sum [expr {100.0 * $sum / $total}]]
+}
+lappend lines ""
+foreach kind {trunk_and_leaves gate_drivers padding hold_buffers} {
+  if {![info exists kind_power($kind)]} { set kind_power($kind) 0.0; set kind_count($kind) 0 }
+  lappend lines [format "%-16s %9d %51.2f" $kind $kind_count($kind) $kind_power($kind)]
 }
 lappend lines ""
 lappend lines [format "register outputs from the dump: %d of %d (%.1f%%)" $register_annotated $register_outputs [expr {100.0 * $register_annotated / max($register_outputs, 1)}]]
