@@ -240,12 +240,20 @@ The receive period is 78.125 MHz plus 100 ppm. Mode ``func`` has
 receive domain and the AXI domain has a root ``clock_mux`` that selects
 ``core_clk`` in test mode. Each reader's datapath runs on a ``clock_gate``
 output whose enable is forced by ``scan_en``. Insertion delay including the root
-mux is at most 2.7 ns and skew at most 0.6 ns in every domain.
+mux is at most 2.7 ns and skew at most 0.6 ns in every domain, and the flow
+holds insertion to 2.6 ns.
 
-The trees are built by ``flow/cts.tcl`` around the tree builder. Each domain
-is rooted at its ``clock_mux``, with a ``buf_16`` beside it for the wire to the
-tree. The mux legs that carry ``core_clk`` in test mode are driven from a
-``buf_16`` beside the ``core_clk`` pin. Each reader's ``clock_gate`` is moved to
+The trees are built by ``flow/cts.tcl`` around the tree builder. Each clock
+pin drives its leg into the core through a ``buf_16`` beside the pin, and any
+repeater on that leg is a ``buf_16`` as well, since the receive legs run up to
+1.5 mm south to their root muxes. Each domain is rooted at its ``clock_mux``,
+with a ``buf_16`` beside it for the wire to the tree. The mux legs that carry
+``core_clk`` in test mode are driven from a ``buf_16`` beside the ``core_clk``
+pin. The tree builder makes clusters of at most 8 sinks within 60 um, each
+driven by a ``buf_4``, and adds no dummy loads. Every leaf gate is hung on the
+net of its tree that best brings its flops in with the rest of the domain,
+and drives its flops through a ``buf_8`` beside it, or a ``buf_16`` when one
+of its flops is more than 150 um away. Each reader's ``clock_gate`` is moved to
 the middle of the flops it clocks, which span from the reader in the core
 column to the capture flops of both SRAMs 2.5 mm to the west. The capture flops
 are kept out of the tree builder and get a spine of their own: a ``buf_16`` at
@@ -255,23 +263,63 @@ in a scan chain joins that flop's spine. ``B_CLK`` joins the spine one buffer
 ahead of its capture flops. ``A_CLK`` gets a buffer of its own at the pin, fed
 from the nearest leaf of the SRAM's write registers that has room. A tree
 buffer that the builder leaves with more than 8 loads gets one buffer for each
-half of them. Branches that end more than 0.2 ns ahead of their clock's latest
-register get a buffer in front, and ``axi_clk`` gets a chain of buffers that
-brings its mean arrival to that of ``core_clk``, with which it is timed.
+half of them. ``axi_clk`` gets a chain of ``buf_2`` cells ahead of its root mux
+that brings its mean arrival to that of ``core_clk``, with which it is timed.
+
+The trees are then balanced by padding. A branch whose latest register ends
+more than 0.25 ns before its clock's latest register gets one ``buf_1`` in
+front of it, from the root down, in up to eight passes, and so does a flop
+that hangs on a trunk beside later branches or sees more than 150 ps of clock
+slew. The pads are legalized before each pass is timed. Padding is judged
+against the latest register below the domain's root, so a leg above the root
+changes no padding, and only a faster latest branch saves any. The margin is
+taken from the skew limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - skew limit
+     - 0.60
+   * - spread inside a branch at the tree stage
+     - up to 0.18
+   * - growth from placement to extracted parasitics
+     - up to 0.10
+   * - reserve for the sign-off's slow parasitics over the clock report's
+     - 0.07
+   * - padding margin
+     - 0.25
+
+A ``buf_1`` gives about 0.125 ns at slow for 11 fJ a cycle, against 0.148 ns
+and 36 fJ for a ``buf_4``, and scales between corners like the rest of the
+tree. The kit's delay gates are kept out of clock paths, since they are about
+twice as slow at slow as at fast and would arrive early at fast.
 
 The clock tree stage fails unless its own database meets these rules at the
 slow, typical and fast corners (``scripts/clock_report.tcl``): every capture
 flop on its SRAM's spine, no tree net with more than 8 loads, clock slew at most
 150 ps at every register clock pin at the typical corner, every ``B_CLK`` no
-later than its earliest capture flop, and insertion and skew within 2.7 and
-0.6 ns in every domain.
+later than its earliest capture flop, insertion at most 2.6 ns and skew at
+most 0.6 ns in every domain. The 2.6 ns keeps 0.1 ns under the specification's
+2.7 ns for the growth of the route. The reports of both modes also count the
+padding cells by kind and name each domain's latest register and its branch
+below the root.
+
+``scan_en`` and ``test_mode`` are constant in both modes' constraints, so
+repair skips their nets unless the case is lifted. The tree stage lifts it
+before the tree to buffer ``scan_en``'s 14,600 loads, and lifts it again for
+the slew, capacitance and fanout repairs after the tree, at global route and
+in the ECO, because the gates move to the middle of their flops after the
+first repair (a reader's port-stop gate by up to 700 um) and the sign-off
+times slew on constant nets too.
 
 In shift mode ``scan_clk`` enters at the ``core_clk`` pin and reaches the
 receive and AXI trees through the test leg of their root muxes, so every tree
-hangs from that one pin. The limits of 2.7 ns and 0.6 ns then apply to each
+hangs from that one pin. The limits of 2.6 ns and 0.6 ns then apply to each
 functional domain on its own: the ``scan_clk`` arrival at every flop and latch
 of a domain, counted from the ``core_clk`` pin through the root mux, is at most
-2.7 ns, and the arrivals within the domain spread by at most 0.6 ns. Within a
+2.6 ns, and the arrivals within the domain spread by at most 0.6 ns. Within a
 domain a chain shifts from flop to flop with no latch between, so this skew
 counts against the hold of each shift step as it does in functional mode.
 

@@ -1,6 +1,6 @@
 CHECKS_DIR = build/checks
 
-.PHONY: checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad clock-report-bad clock-report-shift clock-report-shift-bad worst-paths
+.PHONY: scan-en-slew checks scan-sim scan-sim-bad xcheck xcheck-bad targets-check targets-check-bad clock-report-bad clock-report-shift clock-report-shift-bad worst-paths
 
 checks: scan-sim xcheck targets-check
 
@@ -66,3 +66,11 @@ clock-report-bad:
 # worst setup and hold path of each mode at slow and fast, from a sign-off run's timing reports
 worst-paths:
 	@python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT)
+
+# worst slew on the scan_en tree at slow, with its pin's limit; DB and SPEF may be given
+scan-en-slew: DB ?= $(BUILD)/final.odb
+scan-en-slew:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@$(BACKEND_ENV) DB=$(DB) SPEF=$(SPEF) timeout 1800 $(BACKEND_OPENROAD) scripts/scan_en_slew.tcl > $(BUILD)/logs/scan_en_slew.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/scan_en_slew.log; exit 1; }
+	@cat $(BUILD)/reports/scan_en_slew.txt
