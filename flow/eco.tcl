@@ -80,6 +80,13 @@ puts $summary "buffers at sram pins [buffer_sram_inputs]"
 # electrical margins are 12% and hold keeps 0.05 ns.
 unset_dont_touch [clock_cells]
 repair_design_test_pins -cap_margin 12 -slew_margin 12
+
+# Setup on the extracted wires. In the first build of release 2.1 one reader path, whose
+# synchronizer output and a buf_1 each drove about 0.2 pF of wire, ended at -0.008 ns after the
+# route while every other endpoint had more than 0.5 ns. The sign-off's slow extraction reads setup
+# up to about 0.37 ns below the flow's (0.566 against 0.193 ns in signoff_full_9), so endpoints are
+# repaired to 0.4 ns.
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_passes 5
 puts $summary "buffers at sram pins behind a distant buf_1 [buffer_weak_sram_inputs]"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 set_dont_touch [clock_cells]
