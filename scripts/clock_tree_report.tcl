@@ -442,20 +442,20 @@ foreach kind $kinds {
 set pass_counts {}
 set log [open $cts_log]
 foreach line [split [read $log] \n] {
-  if {![string match "clock trim pass*" $line]} continue
-  if {![regexp {^clock trim pass (\d+): (\d+) branches delayed$} $line -> pass count]} { error "$cts_log: unparsed line: $line" }
+  if {![string match "clock trim pass*" $line] && ![string match "clock pad pass*" $line]} continue
+  if {![regexp {^clock (?:trim|pad) pass (\d+): (\d+) branches delayed$} $line -> pass count]} { error "$cts_log: unparsed line: $line" }
   lappend pass_counts $pass $count
 }
 close $log
-if {$pass_counts eq ""} { error "$cts_log: no clock trim pass" }
+if {$pass_counts eq ""} { error "$cts_log: no clock trim or pad pass" }
 set trims {}
 foreach inst $padding {
-  if {[regexp {^clock_trim(\d+)$} [$inst getName] -> number]} { lappend trims [list $number $inst] }
+  if {[regexp {^clock_(?:trim|pad)(\d+)$} [$inst getName] -> number]} { lappend trims [list $number $inst] }
 }
 set logged [tcl::mathop::+ {*}[dict values $pass_counts]]
-lappend lines "" "trim buffers by pass of the tree stage ([file tail $cts_log]: [join [dict values $pass_counts] {, }])"
+lappend lines "" "padding cells by pass of the tree stage ([file tail $cts_log]: [join [dict values $pass_counts] {, }])"
 if {[llength $trims] != $logged} {
-  lappend lines "passes not recovered: [llength $trims] trim buffers against $logged in the log"
+  lappend lines "passes not recovered: [llength $trims] padding cells against $logged in the log"
 } else {
   lappend lines [format "%-5s %6s %8s %8s %8s %8s %8s %8s" pass cells gate ungated gated latch padding tree]
   set trims [lsort -integer -index 0 $trims]
