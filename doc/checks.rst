@@ -37,6 +37,12 @@ check with ``FAIL``.
    * - ``make clock-tree-report``
      - ``scripts/clock_tree_report.tcl``, ``scripts/clock_tree_summary.py``
      - ``5_cts.odb`` or ``DB``, with ``SPEF_DIR`` and ``POWER`` of a sign-off run
+   * - ``make scan-en-slew``
+     - ``scripts/scan_en_slew.tcl``
+     - ``final.odb`` or ``DB``, with the sign-off's slow SPEF as ``SPEF``
+   * - ``make synth-report-bad``
+     - ``flow/synth_report.tcl``, ``scripts/merge_ties.py``
+     - ``synth.v``
    * - ``make worst-paths``
      - ``scripts/worst_paths.py``
      - the timing reports of the sign-off run in ``SIGNOFF_OUT``
@@ -210,10 +216,37 @@ Bad-input results
      - skew limit of 0.1 ns (``SKEW_LIMIT``)
      - ``rx_clk0``, ``rx_clk2``, ``rx_clk3`` and ``core_clk`` fail at slow and
        ``core_clk`` at fast; ``rx_clk1`` (0.099 ns) and ``axi_clk`` pass
+   * - synthesis report
+     - ``synth.v`` with two tie cells merged into one
+     - ``tie cells 12347, constant nets with more than one load or cells on
+       constants alone 1: FAIL``, the merged tie drives 2 pins
    * - ``clock-report``
      - insertion limit of 2.0 ns (``LATENCY_LIMIT``)
      - every domain and the five watched branches fail at slow, 11 misses;
        typical and fast pass
+
+Synthesis report
+----------------
+
+``flow/synth_report.tcl`` runs in the synthesis stage on the new netlist and
+stops the stage on a fault. Besides the cell, flop and gate counts by unit and
+the slice check of the clock gates, it requires one tie cell for each constant
+pin and no logic cell whose inputs are all tied, because the timer sees no
+transition on a constant net while the sign-off times its slew. ``make
+synth-report-bad`` merges two tie cells of the netlist into one and passes
+only when the report fails on it.
+
+Slew on scan_en
+---------------
+
+``scripts/scan_en_slew.tcl`` follows ``scan_en`` from its port through the
+buffer tree to every load, lifts the case on ``scan_en`` and ``test_mode`` so
+that the nets carry a transition, and reports the worst slew at slow with that
+pin's ``max_transition`` from the slow Liberty file. It reads the sign-off's
+slow SPEF when ``SPEF`` names it and extracts the layout otherwise. The figure
+is reported, not judged; the sign-off's electrical check judges it. On the 2.0
+database with the sign-off's parasitics it gives 2.497 ns at the ``SCE`` pin of
+reader 0's port-stop gate against 2.507 ns.
 
 Clock report
 ------------

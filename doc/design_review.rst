@@ -234,3 +234,65 @@ from the requirements and the plan's power section alone.
        runs carry VLAN-tagged frames (121 of 689 frames in ``workload``, 435
        of 2,151 in ``backpressure``)
 
+
+Release 2.1 review
+------------------
+
+The plan for release 2.1 (power recovery in the clock trees) was reviewed in
+the same way, from the requirements and the plan's clock tree section alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Padding compares each branch with its domain's latest register, so
+       shortening the 0.94 ns leg from the ``rx_clk3`` pin to its root mux
+       moves all 1,626 registers alike and saves no padding, and a reader
+       spine made more than about 0.08 ns faster takes a new pad at its root.
+     - serious
+     - Power is sought at the branch that sets each domain's latest register
+       below its root (in every receive domain a descriptor-entry slice whose
+       far flops took pads for slew, now driven by a ``buf_16``); the legs get
+       a ``buf_16`` at the pin and on each repeater, counted as insertion
+       margin only.
+     - runs/clock_tree_1.rst names each domain's latest branch and the pads
+       by reason on 2.0; runs/clock_tree_2.rst the same on 2.1
+   * - T2
+     - ``scan_en`` was buffered before the gates moved to the middle of their
+       flops, and every later repair skipped the constant net, so reader 0's
+       port-stop gate saw 2.497 ns at ``SCE`` against 2.507 ns, while the
+       sign-off times slew on constant nets.
+     - serious
+     - The repairs after the tree, at global route and in the ECO lift the
+       case on ``scan_en`` and ``test_mode`` for slew, capacitance and fanout.
+     - ``make scan-en-slew`` on the sign-off's slow parasitics, 1.362 ns at
+       that pin against 2.507 ns; the sign-off's electrical check
+       (signoff_full_10, signoff_full_11)
+   * - T3
+     - Skews of 0.27 to 0.38 ns at the tree stage grow to 0.35 to 0.48 ns
+       extracted, mostly from the spread inside branches, so a margin of 0.6 ns
+       less the route's growth alone would let the extracted skew reach about
+       0.78 ns.
+     - minor
+     - The padding margin is the skew limit less the spread inside branches,
+       the route's growth and a reserve for the sign-off's slow parasitics:
+       0.25 ns.
+     - clock reports of both modes at slow, typical and fast on extracted
+       parasitics, worst skew 0.445 ns; 0.486 ns on the sign-off's slow
+       parasitics (signoff_full_10, runs/clock_tree_2.rst)
+   * - T4
+     - A delay gate is slower at slow than the ``buf_4`` chain of equal delay
+       is, by 47 ps more at fast than the 5% derate covers, so a padded branch
+       arrives early at fast and a hold path like 2.0's worst (+0.049 ns)
+       falls to about zero.
+     - minor
+     - Padding is ``buf_1`` only and delay gates stay out of clock paths;
+       each padded branch is checked at slow and fast.
+     - hold at fast in both modes, worst +0.055 ns, and the clock reports at
+       fast (signoff_full_10, signoff_full_11)

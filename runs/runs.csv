@@ -71,3 +71,10 @@ signoff_full_9,signoff,74942,0.193,0.00,0.049,0,0,1756795,"make signoff SIGNOFF_
 release_3,signoff,74942,0.193,0.00,0.049,,0,1756795,"signoff run --release at 8daaaec on signoff_full_9's build in 31 min: SIGNOFF PASS mmr_frontend 30 passed, record 17 of 17 equal; the kit's extra drc rules not run at release"
 handoff_6,handoff,,,,,,,,"make handoff at 8daaaec on signoff_full_9's database in 11 min: every view written and read back; sdc checks 0 misses in both modes at three corners; worst paths with gating rows"
 clock_tree_1,final,74942,,,,,,,"make clock-tree-report on signoff_full_9's final.odb with its sign-off parasitics and power: clock network 38.68 mW, of which 3,677 buf_4 trims 14.57 mW and 542 ns of padding; rx_clk3 2.832 ns on the sign-off's slow SPEF (2.691 in the clock report); release 2.1 measures estimated at 25.99 mW clock and 70.53 mW workload"
+cts21a,5_1_cts,74942,,,,,,,"tree stage on 2.0's placement with buf_1 pads against 0.3 ns, eight passes and a buf_16 at each clock pin: 3,730 pads, clock network 30.08 mW at the tree stage (2.0: 39.01 mW), rx_clk3 2.310 ns"
+cts21b,5_1_cts,73776,,,,,,,"2.1 placement, buf_4 leaves, no dummy loads: 3,277 pads, clock network 23.81 mW; a chain of five pads overshot at rx_clk0 (2.169 ns) and a slew pad at a far descriptor flop set rx_clk3 (2.459 ns)"
+cts21c,5_1_cts,73776,,,,,,,"pads legalized each pass, buf_16 behind gates with a flop over 150 um away, leg repeaters on buf_16: 3,097 pads, rx_clk3 2.307 ns, core_clk 2.487 ns"
+signoff_full_10,signoff,73776,0.357,0.00,0.055,0,0,1701777,"make signoff SIGNOFF_ARGS=--record from a clean checkout of dabd25d, moved to 8d63108 before the ECO (setup -0.008 ns after the route, repaired to +0.571): SIGNOFF FAIL, ir only (feed points of the 2.0 die); power 68.48 mW, clock 24.27 mW; own checks pass, rx_clk3 2.274 ns, core_clk 2.445 ns worst"
+rebuild_3,final,73776,,,,,,,"three builds of 8d63108, one from a clean checkout: every stage equal, 5_1_cts.odb included; final.odb a5b2c4c9"
+clock_tree_2,final,73776,,,,,,,"make clock-tree-report on signoff_full_10's final.odb: clock network 24.27 mW (38.68 in 2.0), 3,702 buf_1 pads 5.57 mW, 1,238 hold buffers 0.92 mW; rx_clk3 2.357 ns on the sign-off's slow SPEF (2.832 in 2.0)"
+release_4,signoff,73776,0.357,0.00,0.055,,0,1701777,"signoff run --release at 98da410 on signoff_full_10's build in 35 min: SIGNOFF PASS mmr_frontend 30 passed, record 17 of 17 equal, IR 0.31%; the kit's extra drc rules not run at release"
