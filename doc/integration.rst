@@ -24,9 +24,9 @@ Outline and layers
    * - Quantity
      - Value
    * - die (block outline)
-     - 2,923.20 x 1,837.08 um, 5.370 mm2, origin at the south-west corner
+     - 2,911.20 x 1,829.52 um, 5.326 mm2, origin at the south-west corner
    * - core
-     - 2,903.04 x 1,814.40 um, from (10.08, 11.34) um
+     - 2,891.04 x 1,806.84 um, from (10.08, 11.34) um
    * - macros
      - eight ``RM_IHPSG13_2P_512x32_c2_bm_bist``, in two columns in the west
 
@@ -56,7 +56,7 @@ Pins
 ----
 
 The 582 signal pins are Metal4 rectangles of 0.24 x 1.0 um whose north side lies
-on the die edge (y = 1,862.54 to 1,863.54 um). They sit on a pitch of 2.88 um,
+on the die edge (y = 1,828.52 to 1,829.52 um). They sit on a pitch of 2.88 um,
 six Metal4 tracks, in the order below from west to east. Each bus runs from
 bit 0 in the west.
 
@@ -381,10 +381,12 @@ rules, so one SPEF file serves every corner.
 Not checked
 -----------
 
-The views are of release 2.0, the clock-gated design built again from
-synthesis. Its run of record, signoff_full_9, ended ``SIGNOFF PASS`` with the
-project's own checks passing, and the release bars passed on the same database
-(release_3, runs/release_3.rst). The hand-off reports name the worst setup,
+The views are of release 2.1, the design of release 2.0 with its clock trees
+rebuilt for power and built again from synthesis. Its make signoff run
+(signoff_full_10) passed every check but the IR check, whose feed points were
+still those of the 2.0 die; with new feed points the sign-off on the same
+database (signoff_full_11) and the release bars (release_4, runs/release_4.rst)
+passed, and the project's own checks passed. The hand-off reports name the worst setup,
 hold and clock gating path of each mode and corner (reports/worst_paths.csv).
 
 The following were not run for this block:

@@ -538,12 +538,13 @@ Floorplan
 The outline is derived from synthesis. With A the synthesized cell area
 including scan flops and M = 8 x 685.49 x 219.77 um2 = 1.205 mm2 of macros, the
 core area is (A + M) / 0.52 and the core is 1.6 times as wide as it is high. At
-``DESC_DEPTH`` = 2 the gated RTL of release 2.0 synthesizes to A = 1.529 mm2, so
-the core is 2,903.04 x 1,814.40 um (51.91%) and the die, with a margin of
-10.08 um east and west and 11.34 um north and south, 2,923.20 x 1,837.08 um
-(5.370 mm2). The outline frozen for release 1.1 (A = 1.613 mm2, a core of
-2,944.32 x 1,840.86 um and a die of 5.524 mm2) is the ceiling: the floorplan
-script can only shrink it, and stops if a synthesis moves the starting
+``DESC_DEPTH`` = 2 the RTL of release 2.1 synthesizes to A = 1.517 mm2, so
+the core is 2,891.04 x 1,806.84 um (52.11%) and the die, with a margin of
+10.08 um east and west and 11.34 um north and south, 2,911.20 x 1,829.52 um
+(5.326 mm2). Release 2.0's die of 5.370 mm2 is the specification's ceiling
+from release 2.1 on, and the outline frozen for release 1.1 (A = 1.613 mm2, a
+core of 2,944.32 x 1,840.86 um and a die of 5.524 mm2) bounds the floorplan
+script, which can only shrink it and stops if a synthesis moves the starting
 utilization outside 50 to 54%. The plan's estimate of 0.95 mm2 was low
 because the flop count is 1.7 times the planned 7,800 (runs/sizing.rst).
 
