@@ -13,9 +13,9 @@ table, and on the tree stage's first database of the same build
    make clock-tree-report BUILD=build/mmr_frontend_20_tree THREADS=4 DB=.../mmr_frontend/5_1_cts.odb
 
 Every figure below is at slow in functional mode, except power, which is the
-sign-off's own figure at typical on the workload. The release 2.1 plan is the
-architecture's section "Release 2.1: clock tree power recovery", and the
-expected savings at the end are estimates for it.
+sign-off's own figure at typical on the workload. The expected savings at
+the end are estimates for the measures planned for release 2.1, whose tree is
+described in doc/plan.rst (Clocks and modes).
 
 Arrival at the registers
 ------------------------
