@@ -128,9 +128,9 @@ module rx_crc (
   // one result per class, so that each write control has its own start point
   always_ff @(posedge clock) begin
     express_crc_match <= field_express && !field_short && (difference == 32'h00000000);
-    express_mcrc_match <= field_express && !field_short && (difference == 32'hFFFF0000);
+    express_mcrc_match <= field_express && !field_short && (difference == 32'h0000FFFF);
     preempt_crc_match <= !field_express && !field_short && (difference == 32'h00000000);
-    preempt_mcrc_match <= !field_express && !field_short && (difference == 32'hFFFF0000);
+    preempt_mcrc_match <= !field_express && !field_short && (difference == 32'h0000FFFF);
   end
 
 endmodule

@@ -123,12 +123,12 @@ module rx_lane_align (
             scan_state = LINE_FRAGMENT;
             scan_frame = 2'd1;
           end
-          8'h2A: begin
+          8'h9E: begin
             found_start = 1'b0;
             scan_state = LINE_FRAGMENT;
             scan_frame = 2'd2;
           end
-          8'h9E: begin
+          8'h2A: begin
             found_start = 1'b0;
             scan_state = LINE_FRAGMENT;
             scan_frame = 2'd3;
