@@ -362,6 +362,7 @@ module mmr_frontend #(
   axi_slave u_axi (
     .clock             (axi_clock),
     .reset_n           (axi_reset_n),
+    .core_ready        (core_reset_n),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

@@ -192,6 +192,10 @@ module rx_write_ctrl #(
   logic [2:0]  header_slot;
   logic        header_shown;
   logic        header_update;
+  logic        write_request;
+  logic        write_wrap;
+  logic [9:0]  write_room;
+  logic [9:0]  write_ahead;
 
   // publish and descriptor
   logic [9:0]  floor_next;
@@ -416,7 +420,6 @@ module rx_write_ctrl #(
       skid_valid <= 1'b0;
       skid_fresh <= 1'b0;
       hold <= 1'b0;
-      store_pending <= 1'b0;
     end else if (!enable) begin
       open <= 1'b0;
       writing <= 1'b0;
@@ -429,7 +432,6 @@ module rx_write_ctrl #(
       skid_valid <= 1'b0;
       skid_fresh <= 1'b0;
       hold <= 1'b0;
-      store_pending <= 1'b0;
     end else begin
       snap_valid <= packet_ends;
       snap_current <= packet_ends && !start_frame;
@@ -451,7 +453,6 @@ module rx_write_ctrl #(
 
       // closing and waiting descriptors
       hold <= commit;
-      store_pending <= store;
       if (store) begin
         closing_stored <= 1'b1;
       end else if (commit || closing_load) begin
@@ -564,9 +565,17 @@ module rx_write_ctrl #(
     .value       ({skid_address, skid_data, skid_index})
   );
 
+  // The entry store and the sram write are decided one edge ahead in flops that the port
+  // reset does not clear, so a store or write decided before a reset completes whole at
+  // the next edge, where a pointer or count step that needs it may also land.
+  always_ff @(posedge clock) begin
+    store_pending <= enable && store;
+  end
+
   // sram write registers, never reset
   always_ff @(posedge clock) begin
-    write_enable <= enable && write_load;
+    write_request <= enable && write_load;
+    write_wrap <= load_address[9];
     write_address <= load_address[8:0];
     write_data <= load_data;
     header_slot <= load_index;
@@ -593,6 +602,13 @@ module rx_write_ctrl #(
 
   assign write_gray = publish_gray;
 
+  // A write whose address registers caught a port reset halfway can point anywhere, so the
+  // macro takes no write among the words published and not yet freed. Every write that the
+  // controller issues lies ahead of the published pointer and inside the free space.
+  assign write_room = read_pointer + 10'd512 - publish_pointer;
+  assign write_ahead = {write_wrap, write_address} - publish_pointer;
+  assign write_enable = write_request && (write_ahead < write_room);
+
   // a published word is never written again, and the skid never holds two words
   always @(posedge clock) begin
     if (enable && write_load) begin
@@ -600,6 +616,9 @@ module rx_write_ctrl #(
     end
     if (enable) begin
       assert (!(terminal_request && skid_valid && complete_request));
+    end
+    if (write_request) begin
+      assert (write_ahead < write_room);
     end
   end
 
