@@ -221,7 +221,7 @@ the mPacket's data, and it ends at ``/T/``. The last four data bytes before
 ``/T/`` are its CRC field. The first data byte after the SMD (or frag_count) is
 byte 0 of the mPacket.
 
-.. list-table:: Delimiters
+.. list-table:: Delimiters (IEEE 802.3br, Table 99-1)
    :header-rows: 1
 
    * - Code
@@ -234,23 +234,26 @@ byte 0 of the mPacket.
      - SMD-R, respond
    * - 0xE6, 0x4C, 0x7F, 0xB3
      - SMD-S with frame count 0, 1, 2, 3
-   * - 0x61, 0x52, 0x2A, 0x9E
+   * - 0x61, 0x52, 0x9E, 0x2A
      - SMD-C with frame count 0, 1, 2, 3
    * - 0xE6, 0x4C, 0x7F, 0xB3
      - frag_count 0, 1, 2, 3 (the byte after an SMD-C)
 
 Any other value in the SMD position is an erred SMD. A frag_count byte that is
-none of the four codes counts as a wrong frag_count. An mPacket that ends in the
-word that holds its SMD (or its frag_count), or before its SMD, is ignored and
-not counted. An mPacket with fewer than four data bytes matches neither CRC nor
-mCRC.
+none of the four codes counts as a wrong frag_count. An mPacket that ends, at
+``/T/`` or at any other control character, in the word that holds its SMD (or
+its frag_count), or before its SMD, is ignored and not counted. An mPacket with
+fewer than four data bytes matches neither CRC nor mCRC.
 
 The CRC is the Ethernet FCS: the CRC-32 of the bytes, complemented and sent
 least significant byte first (for the bytes 0x31 to 0x39 of "123456789" the
 field is 0x26, 0x39, 0xF4, 0xCB). The mCRC of the same bytes is the FCS with its
-last two bytes inverted (0x26, 0x39, 0x0B, 0x34). For a preemptable frame both
-are computed over all of the frame's data bytes received so far, across its
-fragments, excluding the mCRC fields.
+first two bytes on the line inverted (0xD9, 0xC6, 0xF4, 0xCB), as defined in
+the MAC Merge Frame Preemption Conformance Test Plan, Annex A. For the 60 zero
+bytes of a verify mPacket the FCS is 0x08, 0x89, 0x12, 0x04 and the mCRC 0xF7,
+0x76, 0x12, 0x04. For a preemptable frame both are computed over all of the
+frame's data bytes received so far, across its fragments, excluding the mCRC
+fields.
 
 Receive processing
 ------------------
