@@ -306,18 +306,22 @@ closes with a matching CRC but fewer than 64 bytes closes as undersize. The
 the rest of its mPacket is discarded. A byte counts as a frame byte once four
 more bytes of its mPacket have arrived, or at a ``/T/`` whose CRC field is kept,
 so an mCRC field never counts. A frame that closes with more than 2,000 bytes
-for any other reason also closes as oversize. A frame whose next word finds its SRAM full
-closes as overflow, holding the bytes of the words written before, and the rest
-of its mPacket is discarded. A frame closed as aborted holds every data byte
-received before the event that closed it. SMD-C mPackets that arrive after a
-preemptable frame closed early are counted as SMD-C without a frame.
+for any other reason also closes as oversize, holding its first 2,000 bytes. A
+frame whose next word finds its SRAM full closes as overflow, holding the bytes
+of the words written before, and the rest of its mPacket is discarded. A frame
+closed as aborted holds every data byte received before the event that closed
+it. SMD-C mPackets that arrive after a preemptable frame closed early are
+counted as SMD-C without a frame.
 
-Each class has a descriptor FIFO. A frame takes an entry when it closes. If the
-FIFO is full at the close, the descriptor waits in the receive side until an
-entry frees, and a new frame of that class that starts meanwhile is refused
-whole: nothing of it is written, it gets no descriptor, and it is counted as
-refused. Continuations of a refused preemptable frame are counted as SMD-C
-without a frame.
+Each class has a descriptor FIFO, of (``DESC_DEPTH`` + 1) / 2 entries for
+express and ``DESC_DEPTH`` / 2 for preemptable frames, where ``DESC_DEPTH`` is
+the build's descriptor entries per port (2 to 8). A frame takes an entry when
+it closes. If the FIFO is full at the close, the descriptor waits in the
+receive side until an entry frees, and a new frame of that class that starts
+meanwhile is refused whole: nothing of it is written, it gets no descriptor,
+and it is counted as refused. A frame is refused in no other case, at every
+``DESC_DEPTH``. Continuations of a refused preemptable frame are counted as
+SMD-C without a frame.
 
 A ``/S/`` that cuts a frame closes it before the mPacket that the ``/S/``
 starts begins. In a run of mPackets of one class, each cut by the next, every
@@ -325,10 +329,20 @@ cut frame therefore takes an entry, and once one of them waits, every later
 frame of the run is refused until an entry frees. A waiting frame keeps its own
 header vector.
 
-An entry frees when the descriptor that held it transfers on the descriptor
-bus. The receive side learns of it through a synchronizer, so a frame whose SMD
-is sampled within four receive cycles after that transfer may be accepted or
-refused. A frame whose SMD is sampled later is accepted.
+An entry frees when the frame's last beat is taken by the beat bus's output
+registers, which is no later than that beat's transfer. For a frame without
+beats it frees when the reader takes the descriptor. The reader then keeps the
+descriptor in its queue of two (see `Descriptor bus`_) until it transfers. The
+receive side learns of a freed entry through a synchronizer, so a frame whose
+SMD is sampled within four receive cycles after the entry frees may be accepted
+or refused. A frame whose SMD is sampled later is accepted.
+
+For example, at ``DESC_DEPTH`` 2 with ``desc_ready`` held at 0 and
+``out_ready`` at 1, five 64-byte express frames on one port, 60 idle lanes
+apart, give four frames and one refusal. The first two frames fill the reader's
+queue, the third keeps the entry because its last beat is held, the fourth
+waits in the receive side, and the fifth is refused. The four frames are
+delivered once ``desc_ready`` rises.
 
 Descriptor status
 -----------------
@@ -438,7 +452,8 @@ Receive events
 cycle for each valid verify or respond mPacket, starting at the third rising edge
 after the one that samples its ``/T/``. They pulse whenever the port is out of
 reset, but the events are counted only while the receive side is running. They
-are 0 while ``rx_rst_n<p>`` is low.
+are 0 while ``rx_rst_n<p>`` is low, and an event whose pulse has not started
+when ``rx_rst_n<p>`` asserts is neither pulsed nor counted.
 
 Registers
 ---------
@@ -461,7 +476,10 @@ return 0 and writes to it are ignored. Every access returns OKAY.
    * - 0x004
      - ``STATUS``
      - RO
-     - bit p: reader of port p is running; bit 4+p: ``flushed`` of port p
+     - bit p: reader of port p is running, 1 from the end of port p's restart
+       handshake until its core side sees the port go down; bit 4+p:
+       ``flushed`` of port p, 1 from the end of the flush, or from a core
+       reset, until the handshake ends. Both are 0 while the flush runs.
    * - 0x008
      - ``CLEAR``
      - WO
@@ -498,9 +516,16 @@ return 0 and writes to it are ignored. Every access returns OKAY.
    * - 13
      - refused frames
 
-Counters are 32 bits and wrap. A frame is counted in the core cycle after its
-descriptor transfers on the descriptor bus. Receive events are counted within 12 core cycles after
-their ``/T/`` is sampled plus three receive cycles.
+Counters are 32 bits and wrap. A frame's count is in its counter from the
+``core_clk`` edge that follows the one at which its descriptor transfers.
+Receive events are counted within 12 core cycles plus three receive cycles
+after their ``/T/`` is sampled. Erred SMDs, SMD-C without a frame and refused
+frames are counted within the same time after the word that holds the SMD (for
+an SMD-C, its frag_count) is sampled.
+
+A read of a counter returns its value just after the ``axi_clk`` edge that
+accepts the read. Outside a core reset, a write, ``CLEAR`` included, takes
+effect at the third ``core_clk`` edge after the edge that accepts it.
 
 Where requests meet
 -------------------
@@ -521,14 +546,17 @@ Where requests meet
    * - AXI read and write of one register accepted in the same cycle
      - The read returns the value before the write.
    * - AXI write address and write data
-     - Both are taken in the same cycle. ``s_axi_awready`` and
-       ``s_axi_wready`` rise together in the cycle after both valids are seen
-       with no write response pending, so writes are at least three cycles
-       apart. Read data follows two cycles after the read is accepted.
-   * - A counter increment and a read of that counter in one cycle
-     - The read returns the value before the increment; the increment is
-       kept.
-   * - A counter increment and ``CLEAR`` of its port in one cycle
+     - Both are taken in the same cycle. Outside a core reset,
+       ``s_axi_awready`` and ``s_axi_wready`` rise together in the cycle after
+       both valids are seen with no write response pending, so writes are at
+       least three cycles apart, and read data follows two cycles after the
+       read is accepted. During a core reset every access waits (see
+       `Clocks and resets`_).
+   * - A counter increment and a read of that counter
+     - The read returns the value just after its accept edge, so it includes
+       an increment at that edge and not a later one. The increment is kept.
+   * - A counter increment at the edge at which a ``CLEAR`` of its port takes
+       effect
      - The counter reads 0 after; that increment is lost.
    * - A port stop during a flush
      - The flush completes first; the port restarts through a new handshake.
@@ -553,25 +581,40 @@ reset.
      - Stops port p's receive side. The open frames of the port are closed as
        stopped by the core side. Frames whose descriptors were written before
        the reset are still delivered. No other port, and no counter of another
-       port, sees it.
+       port, sees it. The first word that the receive side takes after
+       ``rx_rst_n<p>`` rises is the one sampled at the second rising edge of
+       ``rx_clk<p>`` after the rise, or at the third when the rise falls within
+       a setup time of an edge.
    * - ``core_rst_n``
      - Clears the core side of every port, the arbiter, the output buses and
        every counter. ``out_valid`` and ``desc_valid`` are 0 during and after
        it until new frames arrive. Frames open or stored at the reset are lost
-       without a descriptor. Each receive side drops what it holds, refuses
-       frames until it has gone through the handshake again, and then
-       resumes.
+       without a descriptor. Each receive side drops what it holds and drops
+       every frame, without counting it, until it has gone through the
+       handshake again. The handshake ends at most 64 ``rx_clk<p>`` cycles
+       after the release of ``core_rst_n``. The AXI slave holds
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 from the
+       assertion until one ``axi_clk`` edge after the synchronized release, so
+       an access presented during the reset waits and completes after it. A
+       write or read accepted just before the assertion waits for the release
+       and then completes, and such a read returns the value after the
+       reset.
    * - ``axi_rst_n``
      - Resets only the AXI slave. Its ready outputs are 0 during the reset, and
        an access that starts in the first cycle after release completes
-       normally. Counters and ``SCRATCH`` keep their values.
+       normally. Counters and ``SCRATCH`` keep their values. A register write
+       that the reset meets is applied whole or not at all, because the
+       signals that carry it to the core side change only at ``axi_clk``
+       edges.
 
 A descriptor counts as written before an ``rx_rst_n<p>`` assertion when the
 ``/T/`` of its frame was sampled at least four ``rx_clk<p>`` rising edges
 before the assertion. Formally, if edge T samples the word with ``/T/``, the
 descriptor is written at edge T+4, and a reset that asserts after edge T+4 keeps
 the frame. The same holds for a frame closed early, counting from the sampled
-word that closed it.
+word that closed it. A frame whose descriptor still waits for an entry when
+``rx_rst_n<p>`` asserts is closed as stopped with the words that it had
+published, and the bytes of its last word past its end have no defined value.
 
 The write side publishes at most one word a cycle per class, and the first word
 of a frame at least two cycles after the class's previous descriptor. Where a
