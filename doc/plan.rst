@@ -124,12 +124,20 @@ pointer (154:145). The express FIFO has (``DESC_DEPTH`` + 1) / 2 entries and the
 preemptable FIFO ``DESC_DEPTH`` / 2. Both sides keep a binary entry index next to
 their Gray count, which runs modulo 16, so any depth up to four per class works.
 
-The write side's storage (SRAM write registers, descriptor entries, Gray
-pointers, event counts) is not on the asynchronous reset. Its update enables come
-from registers that reset to 0, each Gray count moves one step a cycle from its
-own register, and a word is published one cycle after it is written, so an
-asynchronous reset can only cancel an update and never leaves a count or an
-address half changed.
+Storage that outlives a port reset (SRAM words and descriptor FIFO entries) is
+written under decisions held one edge ahead in flops that the port reset does
+not clear. A store or write decided before the reset therefore completes whole
+at the next edge, where a pointer or count step that needs it may land too. The
+Gray write pointers, descriptor counts and event counts step one bit at a time,
+so a reset that meets a step leaves the old or the new value. The SRAM write
+port refuses any write whose address lies among the words published and not yet
+freed, so an address register that caught a reset halfway cannot reach a frame
+that will be delivered.
+
+The AXI slave's outputs to the core registers (``reg_write`` with its address,
+data and strobes) change only at ``axi_clk`` edges and are cleared
+synchronously, so an AXI reset applies a register write whole or not at all.
+The slave accepts nothing while the core side is in reset.
 
 The handshake has three receive states and four core states.
 

@@ -365,8 +365,9 @@ module core_reader #(
         frame_words <= frame_words + 9'd1;
     end
 
-    // the fifo entry is freed only when the descriptor leaves, because its
-    // vector is taken from the entry at that time
+    // the fifo entry frees when the frame's last beat leaves the reader, or when
+    // the reader takes the descriptor of a frame without beats. the descriptor
+    // queue copies the vector from the entry at that same edge
     assign desc_count_next = desc_count + 4'd1;
     assign class_desc_index[c] = desc_index;
     assign class_desc_read_gray[c] = desc_read_gray;
