@@ -34,7 +34,10 @@ read.
 The receive side of each port is modelled byte by byte with the receive rules,
 statuses, lengths and vectors of the specification. CRC and mCRC are computed
 with ``zlib.crc32``: the FCS bytes are the CRC-32 of the data in little-endian
-order, and the mCRC is the same value with its upper 16 bits inverted. The core
+order, and the mCRC is the same value with its lower 16 bits inverted, so that
+its first two bytes on the line differ from the FCS. The delimiters are those of
+the specification's table, with SMD-C 0x61, 0x52, 0x9E and 0x2A for frame
+counts 0 to 3. The core
 side is modelled at the rate of one word a core cycle per port with express
 words read first, which is enough to know when frames are delivered, when the
 receive side runs out of SRAM or descriptor entries, and when a flush ends.
@@ -171,8 +174,9 @@ When a run holds ``out_ready`` or ``desc_ready`` low, the model runs twice:
      - 16 words
      - 528
 
-The lower variant stands for ``DESC_DEPTH`` 2 and the upper one for 8 with
-every descriptor that a reader may hold. A frame present in one variant only is
+The lower variant stands for ``DESC_DEPTH`` 2 with each entry held until its
+descriptor transfers, which is later than the design frees it, and the upper
+one for 8 with every descriptor that a reader may hold. A frame present in one variant only is
 optional. An overflowed frame is a prefix of the upper variant's bytes. A
 status that differs between the variants is an error of the generator, which
 must then change the run.
@@ -182,7 +186,9 @@ Freed entries
 
 Every run is also evaluated with a late lower variant, in which the receive
 side sees each entry freed by a descriptor transfer four receive cycles after
-the transfer, the end of the window that the specification allows. A frame
+the transfer. The specification's window of four receive cycles starts when the
+frame's last beat is taken, no later than the transfer, so the late variant sees
+the entry free no earlier than the design may. A frame
 that one of the two lower variants accepts and the other refuses is optional.
 A run without backpressure therefore expects the refusals of ``DESC_DEPTH`` 2,
 one entry per class, exactly.
@@ -551,8 +557,9 @@ checked only within the bounds above.
 Two weaknesses of the model were found while the chains were written. A
 waiting frame of fewer than four bytes that a port stop ends leaves its partial
 word in the model's reader, and the model then stops with "core side does not
-drain", so no run stops a port while such a frame waits. The specification does
-not say whether that partial word counts as published. In runs evaluated with
+drain", so no run stops a port while such a frame waits. The specification
+closes such a frame as stopped with that word, whose bytes past the frame's end
+have no defined value. In runs evaluated with
 the upper variant, a frame that only the upper variant accepts can be listed
 ahead of a waiting frame of the lower one, so a build at ``DESC_DEPTH`` 8 could
 fail the order check; ``stop_cases`` ends each restart chain with a long frame
@@ -595,10 +602,12 @@ Three or more express mPackets in consecutive words, each cut by the ``/S/``
 of the next, were handled wrongly by the RTL of release 1.0. The descriptor of
 a middle frame carried the header vector of the frame after it, although its
 beats were correct, and the last frame was accepted where the specification
-refuses it. Release 1.1 refuses a start that brings a second close of its class while one
-entry is left, and the ECO eco_cut_1 put that correction into the routed 1.0
-database (runs/eco_cut_1.rst). The run ``cut_chain`` opens with the stimulus
-that showed the defect.
+refuses it. The design refuses a frame only while a descriptor of its class
+waits for an entry, at every ``DESC_DEPTH`` from 2 to 8, and a waiting frame
+keeps its own vector. The ECO eco_cut_1 put the correction of release 1.1 into
+the routed 1.0 database (runs/eco_cut_1.rst). The run ``cut_chain`` opens with
+the stimulus that showed the defect, and the bench run at ``DESC_DEPTH`` 8 of
+``make bench`` holds the refusal at the largest depth.
 
 ``cut_chain`` and the chains cut by a stop in ``stop_cases`` hold the case. Both
 pass on the corrected RTL, in ``make bench`` and in the bench and gate-level
