@@ -176,10 +176,10 @@ When a run holds ``out_ready`` or ``desc_ready`` low, the model runs twice:
 
 The lower variant stands for ``DESC_DEPTH`` 2 with each entry held until its
 descriptor transfers, which is later than the design frees it, and the upper
-one for 8 with every descriptor that a reader may hold. A frame present in one variant only is
-optional. An overflowed frame is a prefix of the upper variant's bytes. A
-status that differs between the variants is an error of the generator, which
-must then change the run.
+one for 8 with every descriptor that a reader may hold. A frame present in one
+variant only is optional. An overflowed frame is a prefix of the upper
+variant's bytes. A status that differs between the variants is an error of the
+generator, which must then change the run.
 
 Freed entries
 ~~~~~~~~~~~~~
@@ -187,11 +187,10 @@ Freed entries
 Every run is also evaluated with a late lower variant, in which the receive
 side sees each entry freed by a descriptor transfer four receive cycles after
 the transfer. The specification's window of four receive cycles starts when the
-frame's last beat is taken, no later than the transfer, so the late variant sees
-the entry free no earlier than the design may. A frame
-that one of the two lower variants accepts and the other refuses is optional.
-A run without backpressure therefore expects the refusals of ``DESC_DEPTH`` 2,
-one entry per class, exactly.
+frame's last beat is taken, which is no later than the transfer. A frame that
+one of the two lower variants accepts and the other refuses is optional. A run
+without backpressure therefore expects the refusals of ``DESC_DEPTH`` 2, one
+entry per class, exactly.
 
 The transfer itself is taken from the model's core side, which has no
 arbitration between ports and commits a descriptor that waited three core
