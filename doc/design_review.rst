@@ -52,9 +52,11 @@ First review
      - serious
      - An entry is taken only when a frame closes. A close that finds the FIFO
        full stays pending, and a new frame of that class is refused and
-       counted.
+       counted. A frame is refused only while a descriptor of its class waits
+       for an entry, at every ``DESC_DEPTH`` from 2 to 8.
      - bench run ``backpressure`` (bursts of 200 minimum express frames with a
-       preempted frame waiting)
+       preempted frame waiting); the bench run at ``DESC_DEPTH`` 8 with the
+       cut chains of ``cut_chain`` and ``stop_cases``
    * - R5
      - One descriptor FIFO in completion order blocks express frames behind a
        long preemptable frame and can merge two express frames.
@@ -80,8 +82,8 @@ First review
        pointers, so old words were replayed as frames.
      - serious
      - ``flushed`` is held high through a core reset. A running receive side
-       that sees it refuses frames, clears its pointers and comes up through
-       the handshake.
+       that sees it drops frames without counting them, clears its pointers
+       and comes up through the handshake.
      - bench run ``resets`` (``core_rst_n`` for 10 cycles at full load, AXI
        access in the first cycle after release); Murphi message model
    * - R8
@@ -131,14 +133,18 @@ Second review
        half-cleared descriptor, and the damaged frame is then delivered as
        good.
      - serious
-     - The SRAM write registers, descriptor storage, pointers and event counts
-       are not on the asynchronous reset. Their enables come from registers
-       that reset to 0, a Gray pointer moves one step a cycle from its own
-       register, and a word is published a cycle after it is written, so a
-       reset can only cancel a pending update. The core side waits four cycles
-       before it takes its copies.
-     - bench runs ``stop`` and ``stop_cases``; recovery and removal in timing
-       sign-off. Zero-delay simulation cannot show the hazard itself.
+     - The SRAM write registers, descriptor entries, pointers and event counts
+       are not on the asynchronous reset. An entry store or SRAM write is
+       decided one edge ahead in flops that the port reset does not clear, so
+       it completes whole at the next edge, where a pointer or count step that
+       needs it may land too. Gray pointers and counts step one bit at a
+       time, so a reset leaves the old or the new value. The SRAM write port
+       refuses any address among the words published and not yet freed. The
+       core side waits four cycles before it takes its copies.
+     - bench runs ``stop`` and ``stop_cases``; the directed reset and AXI
+       tests of ``make bench``; recovery and removal in timing sign-off.
+       Zero-delay simulation cannot place a reset inside an edge's setup
+       window.
    * - S2
      - After a one-cycle ``core_rst_n`` the core side could take the old high
        ``port_up`` as the end of the handshake and replay old SRAM data.
@@ -296,3 +302,84 @@ the same way, from the requirements and the plan's clock tree section alone.
        each padded branch is checked at slow and fast.
      - hold at fast in both modes, worst +0.055 ns, and the clock reports at
        fast (signoff_full_10, signoff_full_11)
+
+Release 2.1 defects
+-------------------
+
+Six defects of the release 2.1 RTL were found against IEEE 802.3br and the
+specification after its sign-off. They are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A standard verify mPacket (60 zero bytes and the mCRC 0xF7, 0x76,
+       0x12, 0x04) gave no ``rx_verify<p>`` pulse and no count, and a first
+       fragment ending in its mCRC closed as crc_error, because the last two
+       bytes on the line were inverted instead of the first two.
+     - serious
+     - The CRC unit takes as mCRC the FCS with its first two bytes on the
+       line inverted (MAC Merge Frame Preemption Conformance Test Plan,
+       Annex A). The specification, the model and the cases follow the same
+       definition.
+     - the bench's nine runs with the model's cases
+   * - D2
+     - A frame with frame count 2 sent as SMD-S2 and SMD-C2 (0x9E) closed as
+       aborted after its first fragment and lost its continuations, because
+       0x9E was decoded as SMD-C3 and 0x2A as SMD-C2.
+     - serious
+     - The aligner decodes SMD-C2 as 0x9E and SMD-C3 as 0x2A (IEEE 802.3br,
+       Table 99-1), as do the specification and the model.
+     - the bench's nine runs with the model's cases
+   * - D3
+     - At ``DESC_DEPTH`` 8, an express frame cut after 30 bytes by the
+       ``/S/`` of a second one, itself cut before its first data byte by the
+       ``/S/`` of a good 90-byte frame, left that third frame refused and lost
+       with at most two of four entries in use, because a close waiting for
+       its commit counted as a full FIFO.
+     - serious
+     - A frame is refused only while a descriptor of its class waits for an
+       entry, at every ``DESC_DEPTH`` from 2 to 8, and a waiting frame keeps
+       its own header vector.
+     - the bench run at ``DESC_DEPTH`` 8 of ``make bench``, with the cut
+       chains of ``cut_chain`` and ``stop_cases``
+   * - D4
+     - An ``rx_rst_n<p>`` assertion inside the setup window of the edge that
+       stores a descriptor entry and steps its count, or of the edge that
+       registers an SRAM write from the skid or terminal address, could
+       publish an entry mixed from two descriptors, after which the flush
+       never ended, or write a word of a frame delivered as good.
+     - serious
+     - Entry stores and SRAM writes are decided one edge ahead in flops that
+       the port reset does not clear, so they complete whole, and the SRAM
+       write port refuses any address among the words published and not yet
+       freed.
+     - the directed reset and AXI tests of ``make bench``; bench runs
+       ``stop`` and ``stop_cases``
+   * - D5
+     - A write of ``SCRATCH`` presented while ``core_rst_n`` was low was
+       accepted and answered OKAY but lost, and a read in the reset returned
+       data from registers being cleared.
+     - serious
+     - The AXI slave raises no ready from the assertion of ``core_rst_n``
+       until one ``axi_clk`` edge after its synchronized release, and holds
+       a write or read accepted just before the assertion until then.
+     - the directed reset and AXI tests of ``make bench``
+   * - D6
+     - An ``axi_rst_n`` assertion just before the ``core_clk`` edge that
+       applies a write of ``SCRATCH`` left each bit with the old value, the
+       new value or 0 (0xCAFEBABE written with 0x12345678 could read
+       0x1234BABE), and a ``CLEAR`` in flight cleared part of its port's
+       counters.
+     - serious
+     - ``reg_write`` and its address, data and strobes change only at
+       ``axi_clk`` edges and are cleared synchronously, so a write that an
+       AXI reset meets is applied whole or not at all.
+     - the directed reset and AXI tests of ``make bench``; the bound check
+       that ``reg_write`` and its data change only at ``axi_clk`` edges
