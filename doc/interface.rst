@@ -589,10 +589,10 @@ reset.
      - Clears the core side of every port, the arbiter, the output buses and
        every counter. ``out_valid`` and ``desc_valid`` are 0 during and after
        it until new frames arrive. Frames open or stored at the reset are lost
-       without a descriptor. Each receive side drops what it holds and drops
-       every frame, without counting it, until it has gone through the
-       handshake again. The handshake ends at most 64 ``rx_clk<p>`` cycles
-       after the release of ``core_rst_n``. The AXI slave holds
+       without a descriptor. Each receive side drops what it holds. Until it
+       has gone through the handshake again, at most 64 ``rx_clk<p>`` cycles
+       after the release of ``core_rst_n``, it also drops every frame that
+       starts, without counting it. The AXI slave holds
        ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 from the
        assertion until one ``axi_clk`` edge after the synchronized release, so
        an access presented during the reset waits and completes after it. A
