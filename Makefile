@@ -17,9 +17,11 @@ include $(wildcard scripts/clock_tree.mk)
 include $(wildcard tb/bench.mk)
 include $(wildcard murphi/model.mk)
 
-# reference model and generated cases
+# reference model and generated cases; gen_cases.py removes every folder it does not write,
+# tests/cases/depth8 among them, so the depth-8 generator runs after it
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_depth_cases.py
 
 model-check:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -71,3 +73,4 @@ clean:
 # the committed cases equal what the generator writes
 cases-check:
 	python3 model/gen_cases.py --check
+	python3 model/gen_depth_cases.py --check
