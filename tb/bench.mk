@@ -16,23 +16,87 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)/mmr_frontend_tb.sv $(BENCH_TB)/mmr_frontend_checks.sv > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/verilator.log; exit 1; }
 
-# every case folder is one run, passing only on a last line of BENCH PASS
-.PHONY: bench
-bench: $(BENCH_BINARY)
-	@mkdir -p $(BENCH_DIR)/logs
+# the locked testbench against a copy of mmr_frontend.sv whose DESC_DEPTH default is 8, for the
+# case folders under tests/cases/depth8 (model/gen_depth_cases.py)
+DEPTH_DIR := $(BUILD)/bench_depth
+DEPTH_TOP := $(DEPTH_DIR)/rtl/mmr_frontend.sv
+DEPTH_RTL := $(patsubst rtl/mmr_frontend.sv,$(DEPTH_TOP),$(BENCH_RTL))
+DEPTH_CASES ?= $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/depth8/*/config.txt)))))
+DEPTH_BINARY := $(DEPTH_DIR)/obj/mmr_frontend_tb
+
+$(DEPTH_TOP): rtl/mmr_frontend.sv
+	@mkdir -p $(dir $@)
+	@sed -E 's/^(  parameter int DESC_DEPTH = )2$$/\18/' $< > $@
+	@grep -q '^  parameter int DESC_DEPTH = 8$$' $@ || { echo "DESC_DEPTH default not found in $<"; rm -f $@; exit 1; }
+
+$(DEPTH_BINARY): $(DEPTH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(DEPTH_DIR)
+	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps -I$(BENCH_TB) --top-module mmr_frontend_tb \
+	  -Mdir $(DEPTH_DIR)/obj -o mmr_frontend_tb \
+	  $(BENCH_MODELS) $(DEPTH_RTL) $(BENCH_TB)/mmr_frontend_tb.sv $(BENCH_TB)/mmr_frontend_checks.sv > $(DEPTH_DIR)/verilator.log 2>&1 \
+	  || { tail -40 $(DEPTH_DIR)/verilator.log; exit 1; }
+
+# directed tests of the reset rules on their own testbench (tb/directed), passing only on a
+# last line of DIRECTED PASS
+DIRECTED_DIR := $(BUILD)/directed
+DIRECTED_RTL ?= $(BENCH_RTL)
+DIRECTED_SOURCES := $(wildcard $(BENCH_TB)/directed/*.sv)
+DIRECTED_BINARY := $(DIRECTED_DIR)/obj/mmr_frontend_directed
+
+$(DIRECTED_BINARY): $(DIRECTED_RTL) $(BENCH_MODELS) $(DIRECTED_SOURCES)
+	@mkdir -p $(DIRECTED_DIR)
+	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module mmr_frontend_directed \
+	  -Mdir $(DIRECTED_DIR)/obj -o mmr_frontend_directed \
+	  $(BENCH_MODELS) $(DIRECTED_RTL) $(DIRECTED_SOURCES) > $(DIRECTED_DIR)/verilator.log 2>&1 \
+	  || { tail -40 $(DIRECTED_DIR)/verilator.log; exit 1; }
+
+.PHONY: directed
+directed: $(DIRECTED_BINARY)
+	@timeout 120 $(DIRECTED_BINARY) > $(DIRECTED_DIR)/directed.log 2>&1; \
+	code=$$?; \
+	grep -v '^- ' $(DIRECTED_DIR)/directed.log; \
+	verdict=$$(grep -v '^- ' $(DIRECTED_DIR)/directed.log | tail -1); \
+	[ $$code -eq 0 ] && [ "$$verdict" = "DIRECTED PASS" ]
+
+# runs the given cases of one binary side by side, then prints one line each in order,
+# passing only on a last line of BENCH PASS: $(call bench_runs,binary,case prefix,cases,log folder)
+define bench_runs
+mkdir -p $(4); \
+for run in $(3); do \
+  ( begin=$$(date +%s.%N); \
+    timeout 300 $(1) +case=$(2)$$run +period_ns=8.0 > $(4)/$$run.log 2>&1; \
+    echo $$? $$begin $$(date +%s.%N) > $(4)/$$run.status ) & \
+done; \
+wait; \
+failed=0; \
+for run in $(3); do \
+  read code begin end < $(4)/$$run.status; \
+  verdict=$$(grep -v '^- ' $(4)/$$run.log | tail -1); \
+  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then verdict="BENCH FAIL"; failed=1; fi; \
+  printf '%-24s %s %6.1f s\n' $(2)$$run "$$verdict" $$(echo "$$end - $$begin" | bc); \
+done; \
+test $$failed -eq 0
+endef
+
+# every case folder is one run, then the depth-8 runs and the directed tests; the binaries
+# build side by side
+.PHONY: bench bench-depth bench-binaries
+bench-binaries:
+	@$(MAKE) --no-print-directory -j 3 $(BENCH_BINARY) $(DEPTH_BINARY) $(DIRECTED_BINARY)
+
+bench: bench-binaries
 	@test -n "$(BENCH_CASES)" || { echo "no case under tests/cases"; exit 1; }
-	@failed=0; \
-	for run in $(BENCH_CASES); do \
-	  log=$(BENCH_DIR)/logs/$$(basename $$run).log; \
-	  begin=$$(date +%s.%N); \
-	  timeout 300 $(BENCH_BINARY) +case=$$run +period_ns=8.0 > $$log 2>&1; \
-	  code=$$?; \
-	  end=$$(date +%s.%N); \
-	  verdict=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then verdict="BENCH FAIL"; failed=1; fi; \
-	  printf '%-24s %s %6.1f s\n' $$run "$$verdict" $$(echo "$$end - $$begin" | bc); \
-	done; \
-	exit $$failed
+	@status=0; \
+	{ $(call bench_runs,$(BENCH_BINARY),,$(BENCH_CASES),$(BENCH_DIR)/logs); } || status=1; \
+	$(MAKE) --no-print-directory bench-depth || status=1; \
+	$(MAKE) --no-print-directory directed || status=1; \
+	exit $$status
+
+bench-depth: $(DEPTH_BINARY)
+	@test -n "$(DEPTH_CASES)" || { echo "no case under tests/cases/depth8"; exit 1; }
+	@$(call bench_runs,$(DEPTH_BINARY),depth8/,$(DEPTH_CASES),$(DEPTH_DIR)/logs)
 
 # each check task must pass, and its fault task, which plants a known fault, must fail
 FORMAL_DIR := $(BUILD)/formal
