@@ -20,11 +20,12 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 # case folders under tests/cases/depth8 (model/gen_depth_cases.py)
 DEPTH_DIR := $(BUILD)/bench_depth
 DEPTH_TOP := $(DEPTH_DIR)/rtl/mmr_frontend.sv
-DEPTH_RTL := $(patsubst rtl/mmr_frontend.sv,$(DEPTH_TOP),$(BENCH_RTL))
+DEPTH_SOURCE := $(filter %mmr_frontend.sv,$(BENCH_RTL))
+DEPTH_RTL := $(foreach file,$(BENCH_RTL),$(if $(filter %mmr_frontend.sv,$(file)),$(DEPTH_TOP),$(file)))
 DEPTH_CASES ?= $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/depth8/*/config.txt)))))
 DEPTH_BINARY := $(DEPTH_DIR)/obj/mmr_frontend_tb
 
-$(DEPTH_TOP): rtl/mmr_frontend.sv
+$(DEPTH_TOP): $(DEPTH_SOURCE)
 	@mkdir -p $(dir $@)
 	@sed -E 's/^(  parameter int DESC_DEPTH = )2$$/\18/' $< > $@
 	@grep -q '^  parameter int DESC_DEPTH = 8$$' $@ || { echo "DESC_DEPTH default not found in $<"; rm -f $@; exit 1; }
