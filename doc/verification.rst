@@ -539,6 +539,61 @@ byte of ``rx2.txt`` changed must give frames that differ from its
 was seen to fail two of the checks, and ``gen_cases.py --check`` reports such a
 file by name.
 
+DESC_DEPTH 8 and directed tests
+-------------------------------
+
+``model/gen_depth_cases.py`` (run by ``make cases`` after ``gen_cases.py``,
+which removes every folder it does not write, and compared by ``make
+cases-check``) writes ``tests/cases/depth8/cut_refusal`` from the model at four
+entries per class, freed on the descriptor bus and four receive cycles late,
+merged as for the default runs. It imports ``mmr_model`` and ``gen_cases`` as
+libraries. Port 3 receives frame A cut after 30 data bytes by the ``/S/`` of an
+SMD-E mPacket B in lanes 2 and 3, B cut with no data byte by the ``/S/`` of C,
+and C, 90 bytes with a good FCS, while ports 0 to 2 carry full-rate traffic.
+With the express FIFO empty, A and B close as aborted, C is good and
+``COUNT[3][13]`` stays 0 (the generator checks this, and
+``model/test_depth_cases.py`` checks that one entry per class refuses C). The
+probe's chains and the chains of each class of ``cut_chain`` follow, chains of
+five and six only where every frame of the chain starts before its first entry
+frees. ``make bench-depth`` builds the locked testbench against a copy of
+``mmr_frontend.sv`` in the build folder whose ``DESC_DEPTH`` default is 8 and
+runs the folders under ``tests/cases/depth8``.
+
+``make directed`` builds ``tb/directed/mmr_frontend_directed.sv`` around the
+design and prints one line per test and ``DIRECTED PASS`` at the end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - Checks
+   * - ``store_before_port_reset``
+     - ``rx_rst_n0`` falls in the cycle after the edge that makes an express
+       entry store pending; the entry at the FIFO's write index holds the
+       decided descriptor after the next edge
+   * - ``sram_write_guard``
+     - with ``out_ready`` low, the write address register of port 1's express
+       controller is forced to the last published word in a cycle with a write
+       request; the SRAM word stays, and the writes after it land
+   * - ``axi_during_core_reset``
+     - a write of SCRATCH and reads of SCRATCH, ``COUNT[0][0]`` and ``ID``
+       made while ``core_rst_n`` is low for 150 cycles; nothing is accepted
+       before its release, all complete, SCRATCH reads 0x5555AAAA after
+   * - ``axi_first_cycle_after_core_reset``
+     - a write and a read that start in the first AXI cycle after
+       ``core_rst_n`` rises complete
+   * - ``axi_reset_during_write``
+     - ``axi_rst_n`` falls 1 ns before the third core edge after the accept of
+       a write of 0x12345678 over 0xCAFEBABE; SCRATCH reads one of the two,
+       and the register write signals change only at AXI clock edges
+
+``make bench`` builds the three binaries side by side, runs the default
+folders, then ``bench-depth`` and ``directed``. The bound checks of
+``tb/mmr_frontend_checks.sv`` also require that a descriptor FIFO steps its
+count only over an entry stored at that edge or earlier, and that the AXI
+slave's register write signals change only at its clock's rising edges.
+
 Not covered
 -----------
 
