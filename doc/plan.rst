@@ -502,11 +502,11 @@ through gated flops as through free ones.
      - 520
      - 72
      - mPacket ends
-   * - closing and waiting records, 24 bits each a class
+   * - last-close record, 24 bits a class
      - ``rx_write_ctrl``
-     - 384
-     - 48
-     - record taken
+     - 192
+     - 24
+     - a frame closes
    * - skid, 45 bits a class
      - ``rx_write_ctrl``
      - 360
@@ -514,8 +514,8 @@ through gated flops as through free ones.
      - word lost the write port
    * - **total**
      -
-     - **9,230**
-     - **1,175**
+     - **9,038**
+     - **1,151**
      -
 
 The gates of the pack slices and ready beats take the reader's port-stop enable

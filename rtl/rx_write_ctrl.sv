@@ -81,9 +81,8 @@ module rx_write_ctrl #(
   logic        writing;
   logic        snap_valid;
   logic        snap_current;
-  logic        closing_valid;
-  logic        closing_due;
-  logic        closing_stored;
+  logic [2:0]  ahead;
+  logic        close_fresh;
   logic        waiting_valid;
   logic        skid_valid;
   logic        skid_fresh;
@@ -110,13 +109,15 @@ module rx_write_ctrl #(
   logic [8:0]  snap_words;
   logic        after_partial;
 
-  // closed frames
-  logic [9:0]  closing_end;
-  logic [10:0] closing_length;
-  logic [2:0]  closing_status;
+  // closed frames: the last close, which a waiting frame keeps, and the oldest closed frame
+  // whose descriptor has not stepped the count
   logic [9:0]  waiting_end;
   logic [10:0] waiting_length;
   logic [2:0]  waiting_status;
+  logic        head_valid;
+  logic        head_due;
+  logic [9:0]  head_end;
+  logic [154:0] head_entry;
 
   // publishing
   logic [9:0]  publish_pointer;
@@ -202,7 +203,6 @@ module rx_write_ctrl #(
   logic        blocked;
   logic        publish;
   logic        commit;
-  logic        closing_load;
   logic        store;
   logic        store_space;
   logic        fifo_full;
@@ -388,23 +388,33 @@ module rx_write_ctrl #(
 
   assign blocked = (skid_valid && publish_pointer == skid_address)
                 || (write_load && publish_pointer == load_address)
-                || (closing_valid && publish_pointer == closing_end)
+                || (head_valid && publish_pointer == head_end)
                 || hold;
   assign publish = enable && (floor_next != publish_pointer) && !blocked;
 
-  assign commit = enable && closing_valid && closing_stored && closing_due
-               && ((publish_pointer == closing_end) || (publish && publish_pointer + 10'd1 == closing_end));
+  // The closed frames of the class whose descriptors have not stepped the count are, in order,
+  // the ahead entries already stored in the fifo from the commit index on, then at most one
+  // frame that found every entry taken and waits. The oldest of them is the head, whose end
+  // pointer the publish stops at until its descriptor commits.
+  assign head_valid = (ahead != 3'd0) || waiting_valid;
+  assign head_end = (ahead != 3'd0) ? head_entry[154:145] : waiting_end;
+  // a frame closed early or aborted commits two cycles after its close at the soonest
+  assign head_due = !close_fresh;
 
-  // the entry is taken when the frame closes, or once an entry frees, and written from the
-  // closing record one cycle later, at the latest together with its pointer step
-  assign closing_load = close_now && (!closing_valid || commit) && !(commit && waiting_valid);
-  assign store = enable && store_space && (closing_load || (closing_valid && !closing_stored && !commit));
+  assign commit = enable && (ahead != 3'd0) && head_due
+               && ((publish_pointer == head_end) || (publish && publish_pointer + 10'd1 == head_end));
+
+  // a frame takes an entry in the cycle it closes if one is free, else it waits until one
+  // frees; its entry is written from the last-close record one cycle later, at the latest
+  // together with its count step, while the header context still holds that frame
+  assign store = enable && store_space && (close_now || waiting_valid);
 
   // frame state for the sequencer
   assign frame_open = open && !writing && !(outcome_close && snap_current);
-  // a start that cuts the writing frame while an earlier frame closes from the snap stage
-  // brings two closes, and the second finds no entry when only one is left
-  assign refuse_start = waiting_valid || (closing_valid && !closing_stored) || ((fifo_full || closing_valid) && (outcome_close || writing || open))
+  // a start is refused while a frame of the class waits, or when the frame it cuts finds every
+  // entry taken; a start that cuts the writing frame while an earlier frame closes from the
+  // snap stage brings two closes, and the second finds no entry when only one is left
+  assign refuse_start = waiting_valid || (fifo_full && (outcome_close || writing || open))
                      || (outcome_close && writing && fifo_last);
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -413,9 +423,8 @@ module rx_write_ctrl #(
       writing <= 1'b0;
       snap_valid <= 1'b0;
       snap_current <= 1'b0;
-      closing_valid <= 1'b0;
-      closing_due <= 1'b0;
-      closing_stored <= 1'b0;
+      ahead <= 3'd0;
+      close_fresh <= 1'b0;
       waiting_valid <= 1'b0;
       skid_valid <= 1'b0;
       skid_fresh <= 1'b0;
@@ -425,9 +434,8 @@ module rx_write_ctrl #(
       writing <= 1'b0;
       snap_valid <= 1'b0;
       snap_current <= 1'b0;
-      closing_valid <= 1'b0;
-      closing_due <= 1'b0;
-      closing_stored <= 1'b0;
+      ahead <= 3'd0;
+      close_fresh <= 1'b0;
       waiting_valid <= 1'b0;
       skid_valid <= 1'b0;
       skid_fresh <= 1'b0;
@@ -451,27 +459,14 @@ module rx_write_ctrl #(
         end
       end
 
-      // closing and waiting descriptors
+      // stored and waiting descriptors
       hold <= commit;
+      ahead <= ahead + {2'd0, store} - {2'd0, commit};
+      close_fresh <= close_now && !outcome_close && store && (ahead == {2'd0, commit});
       if (store) begin
-        closing_stored <= 1'b1;
-      end else if (commit || closing_load) begin
-        closing_stored <= 1'b0;
-      end
-      if (commit) begin
-        closing_valid <= waiting_valid || close_now;
-        closing_due <= waiting_valid || outcome_close;
-        waiting_valid <= waiting_valid && close_now;
+        waiting_valid <= 1'b0;
       end else if (close_now) begin
-        if (closing_valid) begin
-          waiting_valid <= 1'b1;
-          closing_due <= 1'b1;
-        end else begin
-          closing_valid <= 1'b1;
-          closing_due <= outcome_close;
-        end
-      end else if (closing_valid) begin
-        closing_due <= 1'b1;
+        waiting_valid <= 1'b1;
       end
 
       // skid for a word that lost the write port
@@ -530,18 +525,7 @@ module rx_write_ctrl #(
     .value       ({snap_terminate, snap_count, snap_pointer, snap_start, terminal, snap_fits})
   );
 
-  // closed frame records
-  gated_register #(
-    .WIDTH (24)
-  ) u_closing (
-    .clock       (clock),
-    .reset_n     (1'b1),
-    .enable      ((commit && waiting_valid) || closing_load),
-    .test_enable (scan_enable),
-    .data        ((commit && waiting_valid) ? {waiting_end, waiting_length, waiting_status} : {close_end, close_length, close_status}),
-    .value       ({closing_end, closing_length, closing_status})
-  );
-
+  // record of the last close, written to the entry one cycle later or kept while it waits
   gated_register #(
     .WIDTH (24)
   ) u_waiting (
@@ -620,6 +604,10 @@ module rx_write_ctrl #(
     if (write_request) begin
       assert (write_ahead < write_room);
     end
+    // a waiting frame is the last close of its class until it takes an entry
+    if (enable) begin
+      assert (!(waiting_valid && close_now));
+    end
   end
 
   // read pointer from the core, already synchronized
@@ -639,12 +627,12 @@ module rx_write_ctrl #(
     .skid_valid   (skid_fresh),
     .skid_index   (skid_index),
     .skid_data    (skid_data),
-    .length       (closing_length),
+    .length       (waiting_length),
     .vector       (vector),
     .vlan_tagged  (vlan_tagged)
   );
 
-  assign entry = {closing_end, closing_length[1:0] - 2'd1, closing_length, vlan_tagged, closing_status, vector};
+  assign entry = {waiting_end, waiting_length[1:0] - 2'd1, waiting_length, vlan_tagged, waiting_status, vector};
 
   desc_fifo #(
     .DEPTH (DEPTH),
@@ -655,11 +643,13 @@ module rx_write_ctrl #(
     .clear       (clear),
     .store       (store_pending),
     .store_data  (entry),
+    .ahead       (ahead),
     .commit      (commit),
     .read_gray   (desc_read_gray),
     .read_index  (desc_index),
     .read_data   (desc_data),
     .write_gray  (desc_write_gray),
+    .head_data   (head_entry),
     .store_space (store_space),
     .full        (fifo_full),
     .last        (fifo_last)
