@@ -55,6 +55,7 @@ module desc_fifo_checks (
   input logic       clear,
   input logic       store,
   input logic       commit,
+  input logic [2:0] store_slot,
   input logic [2:0] write_index
 );
 
@@ -64,14 +65,14 @@ module desc_fifo_checks (
   always_comb begin
     stored_next = stored;
     if (store)
-      stored_next[write_index] = 1'b1;
+      stored_next[store_slot] = 1'b1;
     if (commit)
       stored_next[write_index] = 1'b0;
   end
 
   always @(posedge clock) begin
     if (commit && !clear)
-      assert (store || stored[write_index])
+      assert ((store && store_slot == write_index) || stored[write_index])
         else $error("descriptor count steps over entry %0d, which was not stored", write_index);
     stored <= clear ? 8'd0 : stored_next;
   end
@@ -128,6 +129,7 @@ bind desc_fifo desc_fifo_checks u_desc_fifo_checks (
   .clear       (clear),
   .store       (store),
   .commit      (commit),
+  .store_slot  (store_slot),
   .write_index (write_index)
 );
 
