@@ -18,10 +18,11 @@ include $(wildcard tb/bench.mk)
 include $(wildcard murphi/model.mk)
 
 # reference model and generated cases; gen_cases.py removes every folder it does not write,
-# tests/cases/depth8 among them, so the depth-8 generator runs after it
+# tests/cases/depth8 and tests/cases/boundaries among them, so the other generators run after it
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_depth_cases.py
+	python3 model/gen_own_cases.py
 
 model-check:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -74,3 +75,4 @@ clean:
 cases-check:
 	python3 model/gen_cases.py --check
 	python3 model/gen_depth_cases.py --check
+	python3 model/gen_own_cases.py --check

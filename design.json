@@ -110,7 +110,8 @@
       "+case=conformance",
       "+case=backpressure",
       "+case=errors",
-      "+case=cut_chain"
+      "+case=cut_chain",
+      "+case=boundaries"
     ]
   },
   "spec": "doc/interface.rst",

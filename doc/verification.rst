@@ -466,6 +466,17 @@ reads add about 2,500 cycles to each.
        keeps its own vector, later frames are refused until an entry frees,
        and continuations of a refused frame count as SMD-C without a frame
 
+A tenth run, ``boundaries`` (89,700 core cycles, written by
+``model/gen_own_cases.py`` after ``gen_cases.py`` in ``make cases`` and compared
+by ``make cases-check``), sends on every port frames of 1,999 to 2,005 bytes in
+both classes, whole and in three fragments and some with a bad FCS, express
+mPackets that end in an mCRC with 0 to 20 and 1,995 to 2,002 data bytes and
+their ``/T/`` in every lane, and mCRC ends of a multiple of 4 bytes after a
+1,518-byte frame with ``out_ready`` low, whose 108 frames that one variant
+keeps and the other closes as overflow are listed twice as in ``backpressure``
+and leave the express crc_error and overflow counters of the final reads
+uncompared.
+
 Marks and unchecked reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
