@@ -16,10 +16,10 @@ Both use the Python 3.11 standard library only and take about 15 s. The case
 files are never edited by hand, and each one starts with a comment line that
 says so.
 
-The RTL, model and generator carry the correction of release 1.1 (Corrected
-defects), and tests/cases/ holds nine runs, among them ``cut_chain``. Release
-1.0 and 1.1, in which that correction was a patch on a copy, are built from
-their release commit ed93485.
+tests/cases/ holds the nine runs that model/gen_cases.py writes, among them
+``cut_chain``, the boundary run that model/gen_own_cases.py writes, and under
+depth8/ the ``DESC_DEPTH`` 8 run that model/gen_depth_cases.py writes. ``make
+cases`` runs all three generators and ``make cases-check`` compares all three.
 
 Reference model
 ---------------
@@ -287,7 +287,7 @@ other frame's vector is compared whole.
 Runs
 ----
 
-The nine runs take about 330,000 core cycles of traffic together. The cycle
+The nine runs of model/gen_cases.py take about 330,000 core cycles of traffic together. The cycle
 counts below are the model's, up to the last descriptor; the final register
 reads add about 2,500 cycles to each.
 
@@ -700,63 +700,18 @@ others pass:
 Mutants not caught
 ~~~~~~~~~~~~~~~~~~
 
-On the gated RTL of release 2.0 the checks of ``make test`` (in the CI run of
-the commit that added the synthesis report's slice check) caught 29 of the 30
-mutants drawn over all modules and 19 of the 20 in control logic, with lines
-at 99.40% and branches at 98.71%. The survivors are the two of release 1.1
-below, at new numbers: 28 (the carry into bits 24 and up of ``COUNT[3][7]``,
-now inside the counter's gated register) and 100 (``capture_valid`` in
-``class_idle``); the reasons and the checks that stand in for them are
-unchanged. The nine runs took 32 s together in a run alone and 41 s in the CI
-run, beside a clock tree run and a power run: the gated clocks slow the
-simulation by about three times, and the bench is at the limit of 40 s.
+The checks of ``make test`` (lock, design, bench, coverage and mutants, run
+on the release 2.2 RTL and bench in build/signoff-test) caught 29 of the 30
+mutants drawn over all modules, with two more proved equivalent by the mutant
+check, and 18 of the 20 drawn in control logic. Lines are covered at 99.76% and
+branches at 98.98%. The ten runs took 60 s together beside a layout run, over
+the guideline of 40 s, because the gated clocks slow the simulation by about
+three times.
 
-On the corrected RTL and bench, the checks of ``make test`` (lock, design, bench,
-coverage, mutants of signoff/mmr_frontend_eco.toml, 4.6 min beside those of
-release 1.0) caught 29 of the 30 mutants drawn over all modules and 19 of the
-20 drawn in control logic, with lines at 99.05% and branches at 98.61%. The
-draw holds the same points as that of release 1.0 below. Survivors 30 and 100
-remain, for the reasons given in the table. Mutant 99 (``close_now`` stuck at 0
-in the ``waiting_valid`` term at a commit, in the express write controller of
-port 2) is proved equivalent by the mutant check on the corrected RTL: with the
-new refusal no frame of the class is open while a descriptor waits, so no close
-can meet that commit. The release 1.0 figures follow.
-
-Run signoff_mutants_1 (``signoff run signoff/mmr_frontend.toml --only
-bench,mutants -j 4``, 6.5 min) judged the runs above. The bench passed, and
-the mutant check caught 29 of the 30 mutants drawn over all modules and 18 of
-the 20 drawn in control logic. A later run of the checks of ``make test``
-(lock, design, bench, coverage, mutants, 7.3 min) passed with the same
-survivors.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - signoff_full_3
-     - signoff_mutants_1
-     - Bar
-   * - all modules
-     - 28 of 30
-     - 29 of 30
-     - 26 of 30
-   * - control logic
-     - 17 of 20
-     - 18 of 20
-     - 14 of 20
-
-Two mutants that survived signoff_full_3 are now caught. The ``core_clk``
-input of the receive clock mux of port 2 stuck at 1 stops that port in test
-mode, so the test-mode phase of ``resets`` never receives its frames. The
-terminal write at an express mCRC end (``outcome_write`` set to 1 there) was
-taken to be harmless, but when the SRAM is full up to the word that holds the
-last mCRC bytes, that word is the oldest one not yet read, and the write
-corrupts a stored frame. The rounds at the start of ``backpressure`` catch it
-on port 1. Both new phases were also run at gate level, outside the sign-off,
-on the final netlist of signoff_full_3: ``resets`` from a random start and from
-all ones, and ``backpressure`` from a random start, which now takes 103 s
-there against 38 s before. All three passed. The synthesized netlist was not
-tried.
+The boundary run (``boundaries``) was written for the terminal-write mutant in
+the table below. It places frames of 1,999 to 2,005 bytes and express mPackets
+that end in an mCRC at every byte count and lane, and it passes with that
+mutant applied, so the mutant survives.
 
 The three that survive are not caught by any run of the bench:
 
@@ -776,13 +731,18 @@ The three that survive are not caught by any run of the bench:
        mutated design and on netlists, which are flat
      - proof ``counter_step``: every counter steps by exactly its increment
        from any value
-   * - ``rx_write_ctrl`` (express), ``waiting_valid`` at a commit
-     - ``close_now`` stuck at 0
-     - the term needs an express frame to close in the cycle in which the
-       descriptor of the frame two closes earlier commits while the one
-       between waits. No run and no sequence tried at the ports reaches it,
-       but it is not shown to be unreachable (see below)
-     - assertion ``write_ctrl_checks``, which holds in every run
+   * - ``rx_write_ctrl`` (express), terminal write at an mCRC end
+     - ``outcome_write`` set to 1 where an express mPacket ends in a valid
+       mCRC
+     - the extra write goes to the word after the dropped frame's end. While
+       that word holds an unread word of an earlier frame, the SRAM write port
+       refuses the write.
+       Otherwise it lies outside every frame, or the next frame writes it
+       before it is published, and the header bytes it changes lie past the
+       dropped frame's length. The mutant check's proof of equivalence ends
+       without a result
+     - the boundary run, and the assertion that a published word is never
+       written again
    * - ``core_reader``, ``class_idle``
      - ``capture_valid`` stuck at 0
      - a word can be in capture with the class otherwise idle only in the two
