@@ -80,3 +80,4 @@ clock_tree_2,final,73776,,,,,,,"make clock-tree-report on signoff_full_10's fina
 release_4,signoff,73776,0.357,0.00,0.055,,0,1701777,"signoff run --release at 98da410 on signoff_full_10's build in 35 min: SIGNOFF PASS mmr_frontend 30 passed, record 17 of 17 equal, IR 0.31%; the kit's extra drc rules not run at release"
 signoff_full_11,signoff,73776,0.357,0.00,0.055,0,0,1701777,"make signoff SIGNOFF_ARGS=--record at 98da410 on signoff_full_10's build (new IR feed points, no stage rebuilt): SIGNOFF PASS mmr_frontend 29 passed, goals power 68.48, clock 24.27 mW, die 5.326 mm2; own checks pass; sign-off run 83 min beside release_4"
 handoff_7,handoff,,,,,,,,"make handoff at 98da410 on signoff_full_11's database in 10 min: every view written and read back; sdc checks 0 misses in both modes at three corners; integration figures written again"
+repairs_1,bench,,,,,,,,"make bench on the release 2.1 RTL with the model's new cases: 8 of 9 runs fail; after the repairs 10 runs, the DESC_DEPTH 8 run and 5 directed tests pass; latency 107.2 ns, drain 371"
