@@ -224,7 +224,10 @@ release. ``test_mode`` at 1 holds every synchronized reset inactive.
      - the second rising edge of ``axi_clk``
 
 Each reset may be asserted and released alone. What each one does is given in
-Interface specification, section Clocks and resets. The reset pins are
+Interface specification, section Clocks and resets. While ``core_rst_n`` holds the
+registers, the AXI slave keeps ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low, so a master's accesses wait for the release and then
+complete in the usual cycles. The reset pins are
 asynchronous to every clock, and their release paths inside the block are
 bounded to 8.0 ns, with at least 4.80 ns of slack in every mode and corner.
 
