@@ -7,7 +7,8 @@ and the core side share state across a clock crossing. The message model
 write controller, the descriptor FIFO, the core-side reader and the
 ``port_up``/``flushed`` handshake, with a port stop and a core reset allowed at
 any point. The pipeline model (``murphi/write_pipeline.m``) follows the write
-controller, CRC state and header context cycle by cycle on ``rx_clk``. Both run
+controller, CRC state, header context and the write side of the descriptor
+FIFOs cycle by cycle on ``rx_clk``. Both run
 with rumur and are sized at the smallest configuration in which requests
 collide.
 
@@ -34,9 +35,9 @@ that name.
      - 15,384,462
      - 38 to 49 s
    * - ``write_pipeline``
-     - 2,182,682
-     - 17,780,186
-     - 108 to 124 s
+     - 794,956
+     - 8,586,822
+     - 127 to 129 s
 
 Message model
 -------------
@@ -134,22 +135,54 @@ Left out of the message model:
 Pipeline model
 --------------
 
-One rule firing is one ``rx_clk`` cycle. The input is the aligned stream at the
-write controller: a delimiter, then body words of four bytes, then an end word
-of 0 to 3 bytes, so mPacket lengths of every residue modulo 4 occur. The next
-delimiter can follow in the cycle after an end word, which covers a ``/S/``
-inside an mPacket. Each mPacket ends with a CRC, an mCRC, a field that matches
-neither, or a control character that cuts it. Bytes are labelled with their
-index in the frame modulo 8, and the bytes of an mCRC field carry a label of
-their own.
+One firing of a cycle rule is one ``rx_clk`` cycle. The input is the aligned
+stream at the write controller: a delimiter, then at most one body word of four
+bytes, then an end word of 0 to 3 bytes, so mPacket lengths of every residue
+modulo 4 occur. The next delimiter can follow in the cycle after an end word,
+or share the end word of an mPacket that it cuts, as the lane aligner reports
+a ``/S/`` followed at once by its SMD. An mPacket ends with its CRC field kept
+(a CRC, or a field that matches neither, which the write controller treats
+alike), with an mCRC, or cut by a control character. Only a cut mPacket can be
+shorter than four bytes. Bytes are labelled with their index in the frame
+modulo 8, and the bytes of an mCRC field carry a label of their own.
 
 Per class the model keeps the byte offset, the partial word, the last four bytes
-of the mPacket, the words written and not yet published, the frame that waits
-for its descriptor, the count of cycles since the last descriptor, and the CRC
-state and header context as tokens of the frame that they belong to. The class
-select is registered in the cycle after the delimiter, the CRC compare of an
-end word takes one more cycle, and at most one word per class is published in a
-cycle.
+of the mPacket, the words written and not yet published, and the CRC state and
+header context as tokens of the frame that they belong to. The class select is
+registered in the cycle after the delimiter, the CRC compare of an end word
+takes one more cycle, and at most one word per class is published in a cycle.
+A frame's first word is written when its fourth byte arrives, or at its close
+for a shorter frame, and reaches the header context two edges later. An entry
+store sees a word written in the cycle before it through the write register.
+
+The descriptor side of each class follows ``rx_write_ctrl`` and ``desc_fifo``
+with two entries, which is ``DESC_DEPTH`` 4. It keeps the last-close record,
+``waiting_valid``, ``store_pending`` with ``store_slot``, ``ahead``, the write
+index, the entries counted and not yet freed, ``close_fresh``, the hold after a
+count step, and the two entries, each with the tag of its frame and the token of
+the header vector that it was written with. In every cycle, from the state at
+its start:
+
+* A frame that closes takes an entry if the entries counted and not freed plus
+  ``ahead`` are fewer than two. Otherwise it waits in the last-close record.
+  A waiting frame takes the first entry that frees.
+* The entry of a store decided in one cycle is written at the next edge, from
+  the last-close record and the header context, into slot (write index +
+  ``ahead``) mod 2 latched at the decision.
+* The head is the oldest closed frame without its count step: the entry at the
+  write index (or the record while that entry is being written), else the
+  waiting frame, else a frame closing in this cycle. Publication stops at the
+  head's last word.
+* ``commit`` steps the count for the head once all its words are published,
+  one cycle after its store decision at the soonest and two cycles after an
+  abort or early close.
+* ``refuse_start`` is ``waiting_valid || (full && (outcome_close || writing ||
+  open)) || (outcome_close && writing && last)``, where ``full`` and ``last``
+  count the entries stored ahead. A refused mPacket is ignored, and an SMD-S
+  still aborts the open preemptable frame.
+
+The preemptable reader frees the head entry at any point between two cycles.
+The express reader frees each entry at its count step.
 
 .. list-table::
    :header-rows: 1
@@ -158,34 +191,79 @@ cycle.
    * - Property
      - Check
    * - Bytes in order
-     - Every published word holds exactly the next bytes of its frame, in lane
-       order, including a continuation merged at any byte offset.
+     - Every word holds exactly the next bytes of its frame, in lane order,
+       including a continuation merged at any byte offset, and words are
+       published in frame order. Every byte of a closed frame is in a word.
    * - mCRC
      - No mCRC byte is ever committed to a word.
    * - Publication
-     - Each word is published once, at most one per class and cycle, from a
-       write queue of two words that never overflows.
+     - Each word is published once, at most one per class and cycle. A CRC
+       outcome writes at most two words of a class (write register and skid).
    * - Descriptor
-     - A frame's descriptor is written in the cycle of its last word's
-       publication or later, and by then all its bytes are published.
+     - A frame's count step comes in the cycle of its last word's publication
+       or later.
    * - Next frame
      - The first word of a frame is published at least two cycles after the
-       previous descriptor of its class.
+       previous count step of its class.
    * - Latency
-     - The descriptor is written at most two cycles after the end word reaches
-       the write controller, which is edge T+4 of the interface specification.
+     - The count step comes at most two cycles after the end word reaches the
+       write controller, which is edge T+4 of the interface specification. This
+       is checked for a close that finds no other closed frame of its class
+       without its count step, the previous count step at least two cycles
+       back and every earlier word published.
    * - State tables
-     - Every word folds into the CRC state and context of its own class and
-       frame, and the compare reads the state of the frame that ended.
+     - Every word folds into the CRC state and header context of its own class
+       and frame, and the compare reads the state of the frame that ended.
+   * - Entry ownership
+     - An entry is written only after the reader freed it, and the reader
+       takes only stored entries.
+   * - Stored before counted
+     - The entry at the write index is stored, or written at the same edge,
+       when the count steps.
+   * - Close order
+     - The reader sees the descriptors of a class in the order of their
+       closes.
+   * - Header vector
+     - Every descriptor carries the header vector of its own frame. A frame
+       without bytes is exempt, since its vector reads zero.
+   * - Waiting
+     - No frame of a class closes while another frame of that class waits.
+   * - Refusal
+     - A start is refused only while a frame of its class waits, or when the
+       close of this cycle and the close that the start causes find no free
+       entry.
+   * - Deadlock
+     - Liveness: from every reachable state, a state in which no closed frame
+       of either class waits or is stored ahead of the count is reachable.
+   * - Covers
+     - A continuation merged at byte offset 3, a first word held back by the
+       previous count step, a count step at the latency limit, an express
+       mPacket between two fragments, two entries stored ahead of the count, a
+       waiting frame, an mPacket ignored while a frame waits, and the head
+       entry read while it is being written are each reached.
 
-Sizes: bodies of up to two words, so mPackets of 4 to 11 bytes, and two
-classes.
+Sizes: two classes, bodies of at most one word, so mPackets of 0 to 7 bytes,
+two descriptor entries a class, and at most four unpublished words a class.
+Frame tags run modulo 4 and are renumbered at the end of every cycle, so that
+states that differ only in the numbering are one state.
 
-Left out of the pipeline model: SRAM space and the descriptor FIFO (the reader
-is assumed to keep up), the frame count and frag_count checks (an SMD-C
-continues the open frame or is ignored), verify and respond mPackets, the
-64-byte minimum (shorter mPackets only bring ends closer together), and the
-lane aligner and input register in front of the write controller.
+Left out of the pipeline model:
+
+* SRAM space (the reader keeps up with the words), the frame count and
+  frag_count checks (an SMD-C continues the open frame or is ignored), verify
+  and respond mPackets, the 64-byte minimum (shorter mPackets only bring ends
+  closer together), and the lane aligner and input register in front of the
+  write controller.
+* Express mPackets end only with their CRC field kept and are never cut, and
+  the express reader frees each entry at its count step. Only the preemptable
+  FIFO therefore fills, waits and refuses. Both classes use the same
+  ``rx_write_ctrl`` and ``desc_fifo``, and with both FIFOs filled by cut
+  frames the model passed 14 million states without finishing.
+* Bodies of two words. With them the model runs past five minutes.
+* A run of cut frames of a few bytes closes a frame every cycle, faster than
+  the count steps, so its unpublished words have no bound. Traces in which a
+  class holds more than four unpublished words are not followed (an
+  ``assume``). A real frame of 64 bytes or more never comes near that bound.
 
 Results
 -------
@@ -217,16 +295,23 @@ show that its checks fail. Each variant failed as listed.
      - liveness, port returns to running
      - 55 steps
    * - Continuation merged at lane 0 instead of the byte offset
-     - word does not hold the frame's bytes in order
-     - 6 cycles
+     - frame bytes that never reached a word
+     - 5 cycles
    * - Class select registered one cycle later
      - word folded with the other class's state
      - 2 cycles
-   * - No wait for the previous descriptor
+   * - No wait for the previous count step
      - first word less than two cycles after the previous descriptor
-     - 6 cycles
-   * - Write queue of one word
-     - write queue overflow
+     - 5 cycles
+   * - Write register without skid (one word at a CRC outcome)
+     - more words at a CRC outcome than the write port and skid take
+     - 4 cycles
+   * - ``refuse_start`` counts an entry stored ahead as a full FIFO
+       (``ahead != 0`` in place of ``full``)
+     - frame refused although its closes find an entry
+     - 4 cycles
+   * - Count step in the cycle of the close
+     - descriptor counted before its entry was stored
      - 4 cycles
 
 Decisions
@@ -270,6 +355,24 @@ These were left open and are fixed as follows. The models check them as stated.
    and gap, and only the first word of a following frame waits.
 #. The write side needs two write entries per class, because a CRC outcome can
    complete a full word and a final partial word in the same cycle.
+#. A frame takes its descriptor entry in the cycle of its close, and the entry
+   is written at the next edge from the last-close record and the header
+   context. The next frame's first word is written in the cycle after its
+   start at the earliest and reaches the context two edges later, so the entry
+   of a frame that a start cuts, whether at once (open frame) or one cycle
+   later through the CRC outcome (writing frame), is written from its own
+   context. A waiting frame keeps the record and the context because every
+   start of its class is refused while it waits.
+#. Count steps follow the close order from the FIFO's head, and an entry is
+   written no later than the edge at which its count steps. The head is read
+   from the record while its entry is being written.
+#. The latency limit holds for a close that finds no other closed frame of its
+   class without its count step, the previous count step at least two cycles
+   back and every earlier word published. Cut frames of a few bytes can break
+   it: after a preemptable frame of 3 bytes cut by ``/S/`` and
+   a frame of 5 bytes right behind it, the second frame's count step comes
+   three cycles after its end word, because its first word waits for the first
+   frame's count step. Frames of 64 bytes or more always meet the conditions.
 
 Counterexamples
 ---------------
@@ -303,3 +406,9 @@ expected outcome.
 #. Two words at one outcome. An express frame of 65 bytes (length 1 modulo 4)
    puts a full word and a one-byte word into the write queue at its CRC
    outcome. The frame arrives intact with its descriptor at T+4.
+#. Cut with an entry stored ahead. With ``DESC_DEPTH`` 4, send a preemptable
+   SMD-S mPacket of 3 bytes cut by ``/S/``, then an SMD-S mPacket whose SMD
+   ends a word and which is cut by a ``/S/`` at the start of the next word,
+   with the SMD-S of a 64-byte mPacket with a good CRC in that same word. The
+   first two frames close as aborted with 3 and 0 bytes, the third as good, and
+   the refused count stays 0.
