@@ -79,6 +79,53 @@ puts $summary "buffers at sram pins [buffer_sram_inputs]"
 # scales capacitance by 1.12 at the slow corner and 0.88 at the fast one over this extraction, so the
 # electrical margins are 12% and hold keeps 0.05 ns.
 unset_dont_touch [clock_cells]
+
+# Skew on the extracted wires. The tree stage pads for eight passes and may stop with branches still
+# early: in the first build of release 2.2 the eight flops of one reader queue slice reached core_clk
+# 0.609 ns before the domain's latest register (clock report, slow), 9 ps over the limit. A branch
+# whose registers all end more than 0.5 ns before their domain's latest one gets a buf_1 ahead of its
+# driver, about 0.12 ns at slow. Spines are left alone, since their two SRAMs share one clock.
+proc skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} { return [$iterm getInst] }
+  }
+  return ""
+}
+set domain_latest {}
+set branch_latest {}
+set branch_clock {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set clock [get_name [lindex $clocks 0]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![dict exists $domain_latest $clock] || $arrival > [dict get $domain_latest $clock]} { dict set domain_latest $clock $arrival }
+  set driver [skew_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq ""} continue
+  if {![dict exists $branch_latest $driver] || $arrival > [dict get $branch_latest $driver]} { dict set branch_latest $driver $arrival }
+  dict set branch_clock $driver $clock
+}
+set skew_pads 0
+dict for {driver arrival} $branch_latest {
+  if {[dict get $domain_latest [dict get $branch_clock $driver]] - $arrival <= 0.5} continue
+  if {[string match capture_clock_* [$driver getName]]} {
+    puts $summary "early spine left alone [$driver getName]"
+    continue
+  }
+  set input [$driver findITerm A]
+  if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+  set load [get_pins [$driver getName]/[[$input getMTerm] getName]]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects $load] -load_pins $load \
+    -buffer_name clock_skew_pad -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr skew_pads
+}
+puts $summary "clock pads for skew $skew_pads"
+
 repair_design_test_pins -cap_margin 12 -slew_margin 12
 
 # Setup on the extracted wires. In the first build of release 2.1 one reader path, whose
