@@ -715,9 +715,13 @@ extracted parasitics does the same before its own ``repair_design``, which in
 eco_3 had left those slews as they were.
 
 What the routed design still shows is repaired on its own extraction by
-``flow/eco.tcl``: slew, capacitance and fanout with margins of 12%, the
-sign-off's capacitance scaling at the slow corner, then functional hold with
-0.05 ns. Only the nets that the repair changed are routed again, together with
+``flow/eco.tcl``. A clock branch whose registers all end more than 0.5 ns
+before the latest register of their domain first gets a ``buf_1`` ahead of its
+driver, because the tree stage stops padding after eight passes and the route
+widens the spread (one reader queue slice of the first 2.2 build ended 0.609 ns
+early on ``core_clk``). Slew, capacitance and fanout follow with margins of
+12%, the sign-off's capacitance scaling at the slow corner, then setup to
+0.4 ns and functional hold with 0.05 ns. Only the nets that the repair changed are routed again, together with
 those on SRAM pins and ports, whose off-grid access the router cannot read
 back, and up to two antenna rounds follow. ``flow/final.tcl`` then extracts the
 repaired database. In eco_3 this met the one hold miss of signoff_full_4 in both
