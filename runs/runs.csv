@@ -81,3 +81,4 @@ release_4,signoff,73776,0.357,0.00,0.055,,0,1701777,"signoff run --release at 98
 signoff_full_11,signoff,73776,0.357,0.00,0.055,0,0,1701777,"make signoff SIGNOFF_ARGS=--record at 98da410 on signoff_full_10's build (new IR feed points, no stage rebuilt): SIGNOFF PASS mmr_frontend 29 passed, goals power 68.48, clock 24.27 mW, die 5.326 mm2; own checks pass; sign-off run 83 min beside release_4"
 handoff_7,handoff,,,,,,,,"make handoff at 98da410 on signoff_full_11's database in 10 min: every view written and read back; sdc checks 0 misses in both modes at three corners; integration figures written again"
 repairs_1,bench,,,,,,,,"make bench on the release 2.1 RTL with the model's new cases: 8 of 9 runs fail; after the repairs 10 runs, the DESC_DEPTH 8 run and 5 directed tests pass; latency 107.2 ns, drain 371"
+signoff_full_12,signoff,75356,0.125,0.00,0.057,0,0,1699960,"make signoff SIGNOFF_ARGS=--record from a clean clone of c7131c0, moved to ca6b8d2 before the sign-off: SIGNOFF PASS 28 passed (lock not applicable in the clone), power 68.01 mW, clock 23.67 mW, die 5.348 mm2; the clock report failed core_clk skew 0.609 ns at slow on one reader queue slice"
