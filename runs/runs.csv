@@ -84,3 +84,4 @@ repairs_1,bench,,,,,,,,"make bench on the release 2.1 RTL with the model's new c
 signoff_full_12,signoff,75356,0.125,0.00,0.057,0,0,1699960,"make signoff SIGNOFF_ARGS=--record from a clean clone of c7131c0, moved to ca6b8d2 before the sign-off: SIGNOFF PASS 28 passed (lock not applicable in the clone), power 68.01 mW, clock 23.67 mW, die 5.348 mm2; the clock report failed core_clk skew 0.609 ns at slow on one reader queue slice"
 signoff_full_13,signoff,75356,0.097,0.00,0.057,0,0,1699951,"make signoff SIGNOFF_ARGS=--record on signoff_full_12's build at ef10fa3, from the ECO stage (1 clock pad for skew): SIGNOFF PASS 28 passed, power 68.01 mW, clock 23.67 mW, die 5.348 mm2; every own check passes, core_clk skew 0.505 ns"
 handoff_8,handoff,,,,,,,,"make handoff at ef10fa3 on signoff_full_13's database: every view written and read back; sdc checks 0 misses in both modes at three corners; integration figures written again"
+release_5,signoff,75356,0.097,0.00,0.057,,0,1699951,"signoff run --release at eb13565 (tag v2.2) on signoff_full_13's build in 24 min: SIGNOFF PASS mmr_frontend 30 passed, lock and record 17 of 17 included"
