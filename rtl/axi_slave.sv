@@ -30,16 +30,17 @@ module axi_slave (
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
-  // core side out of reset, seen at axi_clk edges. no transfer is accepted
-  // while the registers behind the slave are in reset, and one accepted just
-  // before a core reset waits for its release.
+  // core side out of reset. core_ready clears it at once, so the readies and
+  // accept terms drop with the core reset's assertion, and it rises at the
+  // first axi_clk edge after the synchronized release. the axi reset leaves it
+  // alone, so the first access after an axi reset is taken at full speed.
   logic core_up;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n)
+  always_ff @(posedge clock or negedge core_ready) begin
+    if (!core_ready)
       core_up <= 1'b0;
     else
-      core_up <= core_ready;
+      core_up <= 1'b1;
   end
 
   // write channel
@@ -47,9 +48,9 @@ module axi_slave (
   logic write_accept;
   logic write_stage;
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign write_accept = write_ready && s_axi_awvalid && s_axi_wvalid;
+  assign s_axi_awready = write_ready && core_up;
+  assign s_axi_wready = write_ready && core_up;
+  assign write_accept = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -94,20 +95,22 @@ module axi_slave (
   end
 
   // read channel
+  logic read_ready;
   logic read_accept;
   logic read_capture;
 
+  assign s_axi_arready = read_ready && core_up;
   assign read_accept = s_axi_arready && s_axi_arvalid;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s_axi_arready <= 1'b0;
+      read_ready <= 1'b0;
       read_capture <= 1'b0;
       s_axi_rvalid <= 1'b0;
       reg_read_address <= 12'd0;
       s_axi_rdata <= 32'd0;
     end else begin
-      s_axi_arready <= core_up && !read_accept && !read_capture && !(s_axi_rvalid && !s_axi_rready);
+      read_ready <= core_up && !read_accept && !read_capture && !(s_axi_rvalid && !s_axi_rready);
       read_capture <= read_accept || (read_capture && !core_up);
       if (read_accept)
         reg_read_address <= s_axi_araddr;
