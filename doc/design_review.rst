@@ -365,11 +365,15 @@ specification after its sign-off. They are kept here in the same form.
    * - D5
      - A write of ``SCRATCH`` presented while ``core_rst_n`` was low was
        accepted and answered OKAY but lost, and a read in the reset returned
-       data from registers being cleared.
+       data from registers being cleared. A slave that saw the core reset
+       only at ``axi_clk`` edges still accepted at the first two edges after
+       the assertion.
      - serious
-     - The AXI slave raises no ready from the assertion of ``core_rst_n``
-       until one ``axi_clk`` edge after its synchronized release, and holds
-       a write or read accepted just before the assertion until then.
+     - The AXI slave's readies and accept terms are gated by a flop that
+       the synchronized core reset clears at its assertion and that is set
+       at the first ``axi_clk`` edge after the release. A write or read
+       accepted at the ``axi_clk`` edge before the assertion waits for the
+       release. The AXI reset does not clear that flop.
      - the directed reset and AXI tests of ``make bench``
    * - D6
      - An ``axi_rst_n`` assertion just before the ``core_clk`` edge that

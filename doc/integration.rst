@@ -224,12 +224,20 @@ release. ``test_mode`` at 1 holds every synchronized reset inactive.
      - the second rising edge of ``axi_clk``
 
 Each reset may be asserted and released alone. What each one does is given in
-Interface specification, section Clocks and resets. While ``core_rst_n`` holds the
-registers, the AXI slave keeps ``s_axi_awready``, ``s_axi_wready`` and
+Interface specification, section Clocks and resets. While ``core_rst_n`` holds
+the registers, the AXI slave keeps ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` low, so a master's accesses wait for the release and then
-complete in the usual cycles. The reset pins are
-asynchronous to every clock, and their release paths inside the block are
-bounded to 8.0 ns, with at least 4.80 ns of slack in every mode and corner.
+complete in the usual cycles. The readies fall with the assertion itself, not at
+an ``axi_clk`` edge, because a ready that is already high must not take a
+transfer into registers in reset. An assertion within a setup or hold time of an
+``axi_clk`` rising edge can therefore reach the master and the slave differently
+at that edge. The master can then count a transfer as accepted that the slave
+did not take, and wait for its response without end. A system that resets the
+core side while AXI accesses can be in flight should assert ``core_rst_n`` from
+a register on the falling edge of ``core_clk``, which is 4 ns away from every
+``axi_clk`` rising edge. The reset pins are asynchronous to every clock, and
+their release paths inside the block are bounded to 8.0 ns, with at least 4.80
+ns of slack in every mode and corner.
 
 A port is stopped and restarted in this order:
 

@@ -592,13 +592,22 @@ reset.
        without a descriptor. Each receive side drops what it holds. Until it
        has gone through the handshake again, at most 64 ``rx_clk<p>`` cycles
        after the release of ``core_rst_n``, it also drops every frame that
-       starts, without counting it. The AXI slave holds
-       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 from the
-       assertion until one ``axi_clk`` edge after the synchronized release, so
-       an access presented during the reset waits and completes after it. A
-       write or read accepted just before the assertion waits for the release
-       and then completes, and such a read returns the value after the
-       reset.
+       starts, without counting it. The AXI slave drops ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` to 0 at the assertion and
+       accepts no transfer until the synchronized release, which is the second
+       ``core_clk`` rising edge after ``core_rst_n`` rises. The readies rise
+       again at the second ``axi_clk`` edge after that release at the
+       earliest, so an access presented during the reset waits and then
+       completes. A write accepted at an ``axi_clk`` edge also waits and
+       completes after the release when ``core_rst_n`` asserts before the
+       next ``axi_clk`` edge. When it asserts later, the write reaches the
+       registers before or during the reset, and the reset clears it. A read
+       accepted at an edge returns the value after the reset when
+       ``core_rst_n`` asserts before the next ``axi_clk`` edge, and the value
+       before it otherwise. The readies fall asynchronously, so an assertion
+       within a setup or hold time of an ``axi_clk`` rising edge can be seen
+       differently by the master and the slave at that edge (see the
+       integration notes, section Resets).
    * - ``axi_rst_n``
      - Resets only the AXI slave. Its ready outputs are 0 during the reset, and
        an access that starts in the first cycle after release completes

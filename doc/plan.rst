@@ -137,7 +137,12 @@ that will be delivered.
 The AXI slave's outputs to the core registers (``reg_write`` with its address,
 data and strobes) change only at ``axi_clk`` edges and are cleared
 synchronously, so an AXI reset applies a register write whole or not at all.
-The slave accepts nothing while the core side is in reset.
+The slave accepts nothing while the core side is in reset. A flop on
+``axi_clk`` that the synchronized core reset clears asynchronously, and that is
+set at the first ``axi_clk`` edge after its release, gates the readies, the
+accept terms and the holds of writes and reads in flight. It drops with the
+assertion of ``core_rst_n`` and is not cleared by ``axi_rst_n``, so the first
+access after an AXI reset is taken at full speed.
 
 The handshake has three receive states and four core states.
 
