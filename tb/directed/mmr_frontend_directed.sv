@@ -269,6 +269,159 @@ module mmr_frontend_directed;
     end
   end
 
+  // core reset window, from a core_rst_n fall to the second core_clk edge after its rise
+  bit      core_reset_window = 1'b0;
+  int      release_edges = 0;
+  realtime core_release = -1.0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_window = 1'b1;
+    release_edges = 0;
+    core_release = -1.0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_window && core_rst_n) begin
+      release_edges++;
+      if (release_edges == 2) begin
+        core_reset_window = 1'b0;
+        core_release = $realtime;
+      end
+    end
+  end
+
+  // handshakes inside the window, sampled 0.5 ns before each axi rising edge
+  event    before_axi_edge;
+  bit      watch_reset_window = 1'b0;
+  int      accepted_in_window = 0;
+
+  initial begin
+    @(posedge axi_clk);
+    forever begin
+      string taken;
+      #(AXI_PERIOD - 0.5);
+      -> before_axi_edge;
+      taken = "";
+      if (watch_reset_window && core_reset_window) begin
+        if (s_axi_awvalid && s_axi_awready)
+          taken = {taken, " aw"};
+        if (s_axi_wvalid && s_axi_wready)
+          taken = {taken, " w"};
+        if (s_axi_arvalid && s_axi_arready)
+          taken = {taken, " ar"};
+      end
+      @(posedge axi_clk);
+      if (taken != "") begin
+        accepted_in_window++;
+        $display("  %0t ps:%s accepted inside the core reset window", $time, taken);
+      end
+    end
+  end
+
+  task automatic close_reset_window();
+    wait (!core_reset_window);
+    @(posedge axi_clk);
+    #1;
+    watch_reset_window = 1'b0;
+  endtask
+
+  // held accesses: valids rise at the call and stay until an edge takes them. readies are
+  // sampled just before each edge because a core reset may drop them between edges.
+  realtime taken_at = -1.0;
+
+  task automatic write_held(input logic [11:0] address, input logic [31:0] data,
+                            output realtime accepted, output realtime responded,
+                            input int limit = 40);
+    bit taken = 1'b0;
+    accepted = -1.0;
+    responded = -1.0;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    for (int n = 0; n < limit && !taken; n++) begin
+      @(before_axi_edge);
+      if (s_axi_awready !== s_axi_wready)
+        fail($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
+      taken = s_axi_awready && s_axi_wready;
+      @(posedge axi_clk);
+    end
+    if (taken) begin
+      accepted = $realtime;
+      taken_at = accepted;
+      @(negedge axi_clk);
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+
+    for (int n = 0; n < limit && taken && responded < 0.0; n++) begin
+      @(before_axi_edge);
+      if (s_axi_bvalid) begin
+        if (s_axi_bresp !== 2'b00)
+          fail($sformatf("write response %b, expected OKAY", s_axi_bresp));
+        @(posedge axi_clk);
+        responded = $realtime;
+      end else begin
+        @(posedge axi_clk);
+      end
+    end
+  endtask
+
+  task automatic read_held(input logic [11:0] address, output realtime accepted,
+                           output realtime returned, output logic [31:0] data,
+                           input int limit = 40);
+    bit taken = 1'b0;
+    accepted = -1.0;
+    returned = -1.0;
+    data = 32'hxxxxxxxx;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    for (int n = 0; n < limit && !taken; n++) begin
+      @(before_axi_edge);
+      taken = s_axi_arready;
+      @(posedge axi_clk);
+    end
+    if (taken) begin
+      accepted = $realtime;
+      taken_at = accepted;
+      @(negedge axi_clk);
+    end
+    s_axi_arvalid = 1'b0;
+
+    for (int n = 0; n < limit && taken && returned < 0.0; n++) begin
+      @(before_axi_edge);
+      if (s_axi_rvalid) begin
+        data = s_axi_rdata;
+        if (s_axi_rresp !== 2'b00)
+          fail($sformatf("read response %b, expected OKAY", s_axi_rresp));
+        @(posedge axi_clk);
+        returned = $realtime;
+      end else begin
+        @(posedge axi_clk);
+      end
+    end
+  endtask
+
+  task automatic set_scratch(input string name, input logic [31:0] value);
+    bit done;
+    axi_write(12'h00C, value, done);
+    if (!done)
+      fail($sformatf("%s: write of %08x to SCRATCH did not complete", name, value));
+    read_expect(name, 12'h00C, value);
+  endtask
+
+  task automatic window_checks(input string name, input realtime accepted);
+    if (accepted_in_window > 0)
+      fail($sformatf("%s: %0d axi edges took a transfer between the core_rst_n fall and the synchronized release",
+                     name, accepted_in_window));
+    if (accepted < 0.0)
+      fail($sformatf("%s: access not accepted", name));
+    else if (accepted <= core_release)
+      fail($sformatf("%s: accepted at %0t ps, synchronized release at %0t ps", name, accepted,
+                     core_release));
+  endtask
+
   // port 0: a descriptor store decided at the edge before rx_rst_n0 falls completes at the next
   // edge, into the entry at the fifo's write index
   task automatic test_store_reset();
@@ -537,6 +690,229 @@ module mmr_frontend_directed;
     verdict("axi_reset_during_write");
   endtask
 
+  // a write of SCRATCH raised after axi edge E0 and core_rst_n low for 20 core cycles from the
+  // given time after E0; with check_ready the readies must be up 2 ns after E1
+  task automatic core_reset_write(input string name, input realtime fall, input bit check_ready);
+    realtime accepted;
+    realtime responded;
+
+    set_scratch(name, 32'hA5000070);
+    accepted_in_window = 0;
+    watch_reset_window = 1'b1;
+    @(posedge axi_clk);
+    fork
+      begin
+        @(negedge axi_clk);
+        write_held(12'h00C, 32'h5A000070, accepted, responded);
+      end
+      begin
+        if (check_ready) begin
+          #(AXI_PERIOD + 2.0);
+          if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+            fail($sformatf("%s: awready %b wready %b after E1, expected both 1", name,
+                           s_axi_awready, s_axi_wready));
+          #(fall - AXI_PERIOD - 2.0);
+        end else begin
+          #(fall);
+        end
+        core_rst_n = 1'b0;
+        #(20 * CORE_PERIOD);
+        core_rst_n = 1'b1;
+      end
+    join
+    close_reset_window();
+
+    window_checks(name, accepted);
+    if (accepted >= 0.0 && responded < 0.0)
+      fail($sformatf("%s: no write response", name));
+    read_expect(name, 12'h00C, 32'h5A000070);
+  endtask
+
+  // case 1: aw and w seen at E1, readies up, core_rst_n falls one or two core cycles later
+  task automatic test_core_reset_ready_up();
+    core_reset_write("fall at E1+4 ns", AXI_PERIOD + 4.0, 1'b1);
+    core_reset_write("fall at E1+12 ns", AXI_PERIOD + 12.0, 1'b1);
+    verdict("core_reset_ready_up");
+  endtask
+
+  // case 2: core_rst_n falls in the core cycle before E1, after the valids rose
+  task automatic test_core_reset_valids_first();
+    core_reset_write("fall at E1-4 ns", AXI_PERIOD - 4.0, 1'b0);
+    verdict("core_reset_valids_first");
+  endtask
+
+  // case 3: a read raised after E0 with core_rst_n falling in the core cycle before E1
+  task automatic test_core_reset_read();
+    realtime     accepted;
+    realtime     returned;
+    logic [31:0] data;
+
+    set_scratch("read in core reset", 32'h3C3C0011);
+    accepted_in_window = 0;
+    watch_reset_window = 1'b1;
+    @(posedge axi_clk);
+    fork
+      begin
+        @(negedge axi_clk);
+        read_held(12'h00C, accepted, returned, data);
+      end
+      begin
+        #2.0;
+        if (s_axi_arready !== 1'b1)
+          fail($sformatf("arready %b while idle before the read", s_axi_arready));
+        #(AXI_PERIOD - 6.0);
+        core_rst_n = 1'b0;
+        #(20 * CORE_PERIOD);
+        core_rst_n = 1'b1;
+      end
+    join
+    close_reset_window();
+
+    window_checks("read in core reset", accepted);
+    if (accepted >= 0.0 && returned < 0.0)
+      fail("read of SCRATCH did not complete");
+    else if (returned >= 0.0 && data !== 32'h0)
+      fail($sformatf("read of SCRATCH gave %08x, expected 0 after the core reset", data));
+    verdict("core_reset_read");
+  endtask
+
+  // axi_rst_n low for six axi cycles and released 4 ns after an edge, so the slave's own
+  // reset ends at the second edge after the rise; returns that edge
+  task automatic pulse_axi_reset(output realtime second_edge);
+    @(posedge axi_clk);
+    #4.0;
+    axi_rst_n = 1'b0;
+    repeat (6)
+      @(posedge axi_clk);
+    #4.0;
+    axi_rst_n = 1'b1;
+    repeat (2)
+      @(posedge axi_clk);
+    second_edge = $realtime;
+  endtask
+
+  // valids raised after the second edge after axi_rst_n rises (R2): a write is taken at R4,
+  // a read at R3
+  task automatic test_first_access_after_axi_reset();
+    realtime     second_edge;
+    realtime     accepted;
+    realtime     responded;
+    realtime     returned;
+    logic [31:0] data;
+
+    set_scratch("first write after axi reset", 32'h11112222);
+    pulse_axi_reset(second_edge);
+    fork
+      begin
+        @(negedge axi_clk);
+        write_held(12'h00C, 32'h0F1E2D3C, accepted, responded);
+      end
+      begin
+        @(posedge axi_clk);
+        #2.0;
+        if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+          fail($sformatf("awready %b wready %b right after R3, expected both 1", s_axi_awready,
+                         s_axi_wready));
+      end
+    join
+    if (accepted < 0.0)
+      fail("write after the axi reset not accepted");
+    else if (accepted != second_edge + 2 * AXI_PERIOD)
+      fail($sformatf("write accepted %0.0f ns after R2, expected 32 ns (R4)",
+                     accepted - second_edge));
+    if (accepted >= 0.0 && responded < 0.0)
+      fail("no response to the write after the axi reset");
+    read_expect("first write after axi reset", 12'h00C, 32'h0F1E2D3C);
+    verdict("first_write_after_axi_reset");
+
+    pulse_axi_reset(second_edge);
+    @(negedge axi_clk);
+    read_held(12'h000, accepted, returned, data);
+    if (accepted < 0.0)
+      fail("read after the axi reset not accepted");
+    else if (accepted != second_edge + AXI_PERIOD)
+      fail($sformatf("read accepted %0.0f ns after R2, expected 16 ns (R3)", accepted - second_edge));
+    if (accepted >= 0.0 && returned < 0.0)
+      fail("read after the axi reset did not complete");
+    else if (returned >= 0.0 && data !== ID_VALUE)
+      fail($sformatf("ID read after the axi reset gave %08x", data));
+    verdict("first_read_after_axi_reset");
+  endtask
+
+  // core_rst_n falls the given time after the edge A that accepts an access
+  task automatic reset_after_accept(input bit write, input realtime delay, output realtime accepted,
+                                    output realtime finished, output logic [31:0] data);
+    bit master_done = 1'b0;
+
+    taken_at = -1.0;
+    accepted_in_window = 0;
+    watch_reset_window = 1'b1;
+    fork
+      begin
+        @(negedge axi_clk);
+        if (write)
+          write_held(12'h00C, 32'h5A000070, accepted, finished);
+        else
+          read_held(12'h00C, accepted, finished, data);
+        master_done = 1'b1;
+      end
+      begin
+        wait (taken_at >= 0.0 || master_done);
+        if (taken_at >= 0.0) begin
+          #(delay);
+          core_rst_n = 1'b0;
+          #(20 * CORE_PERIOD);
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+    if (taken_at >= 0.0)
+      close_reset_window();
+    watch_reset_window = 1'b0;
+    if (accepted_in_window > 0)
+      fail($sformatf("%0d axi edges took a transfer between the core_rst_n fall and the synchronized release",
+                     accepted_in_window));
+  endtask
+
+  // a write taken at A lands after the release when core_rst_n falls before A+16 ns and is
+  // lost after it; a read taken at A returns the value after the reset, once released
+  task automatic test_core_reset_after_accept();
+    realtime     accepted;
+    realtime     finished;
+    logic [31:0] data;
+    realtime     delays [3] = '{4.0, 12.0, 20.0};
+    string       name;
+
+    foreach (delays[i]) begin
+      name = $sformatf("write, fall at A+%0.0f ns", delays[i]);
+      set_scratch(name, 32'hA5000070);
+      reset_after_accept(1'b1, delays[i], accepted, finished, data);
+      if (accepted < 0.0)
+        fail($sformatf("%s: write not accepted", name));
+      else if (finished < 0.0)
+        fail($sformatf("%s: no write response", name));
+      read_expect(name, 12'h00C, (delays[i] < AXI_PERIOD) ? 32'h5A000070 : 32'h0);
+    end
+
+    foreach (delays[i]) begin
+      if (delays[i] >= AXI_PERIOD)
+        continue;
+      name = $sformatf("read, fall at A+%0.0f ns", delays[i]);
+      set_scratch(name, 32'h3C3C0011);
+      reset_after_accept(1'b0, delays[i], accepted, finished, data);
+      if (accepted < 0.0)
+        fail($sformatf("%s: read not accepted", name));
+      else if (finished < 0.0)
+        fail($sformatf("%s: read did not complete", name));
+      else if (finished <= core_release)
+        fail($sformatf("%s: read data returned at %0t ps, synchronized release at %0t ps", name,
+                       finished, core_release));
+      else if (data !== 32'h0)
+        fail($sformatf("%s: read of SCRATCH gave %08x, expected 0 after the core reset", name, data));
+    end
+    verdict("core_reset_after_write_accept");
+  endtask
+
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -578,6 +954,11 @@ module mmr_frontend_directed;
     test_write_guard();
     test_core_reset_access();
     test_axi_reset_write();
+    test_core_reset_ready_up();
+    test_core_reset_valids_first();
+    test_core_reset_read();
+    test_first_access_after_axi_reset();
+    test_core_reset_after_accept();
 
     if (failures == 0)
       $display("DIRECTED PASS");
