@@ -600,7 +600,8 @@ reset.
        earliest, so an access presented during the reset waits and then
        completes. A write accepted at an ``axi_clk`` edge also waits and
        completes after the release when ``core_rst_n`` asserts before the
-       next ``axi_clk`` edge. When it asserts later, the write reaches the
+       next ``axi_clk`` edge. Its OKAY response does not wait, and the
+       register takes the write after the release. When it asserts later, the write reaches the
        registers before or during the reset, and the reset clears it. A read
        accepted at an edge returns the value after the reset when
        ``core_rst_n`` asserts before the next ``axi_clk`` edge, and the value
@@ -611,7 +612,11 @@ reset.
    * - ``axi_rst_n``
      - Resets only the AXI slave. Its ready outputs are 0 during the reset, and
        an access that starts in the first cycle after release completes
-       normally. Counters and ``SCRATCH`` keep their values. A register write
+       normally. The slave's synchronized reset is released at the second
+       ``axi_clk`` rising edge after ``axi_rst_n`` rises. ``s_axi_arready``
+       rises at the next edge, and the write readies as the write row of
+       `Where requests meet`_ gives, so a read or a write whose valids rise
+       after the release is accepted at the second edge after it. Counters and ``SCRATCH`` keep their values. A register write
        that the reset meets is applied whole or not at all, because the
        signals that carry it to the core side change only at ``axi_clk``
        edges.

@@ -576,7 +576,12 @@ frees. ``make bench-depth`` builds the locked testbench against a copy of
 runs the folders under ``tests/cases/depth8``.
 
 ``make directed`` builds ``tb/directed/mmr_frontend_directed.sv`` around the
-design and prints one line per test and ``DIRECTED PASS`` at the end:
+design and prints one line per test and ``DIRECTED PASS`` at the end. In the
+AXI tests E0, E1 and E2 are consecutive ``axi_clk`` rising edges, and R1 to R4
+the first four after ``axi_rst_n`` rises. A monitor samples the handshakes
+0.5 ns before every ``axi_clk`` rising edge from each fall of ``core_rst_n`` to
+the second ``core_clk`` edge after its rise, and fails the test on any transfer
+in that window.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +608,31 @@ design and prints one line per test and ``DIRECTED PASS`` at the end:
      - ``axi_rst_n`` falls 1 ns before the third core edge after the accept of
        a write of 0x12345678 over 0xCAFEBABE; SCRATCH reads one of the two,
        and the register write signals change only at AXI clock edges
+   * - ``core_reset_ready_up``
+     - the write readies are up after E1 for a write of 0x5A000070 over
+       0xA5000070 when ``core_rst_n`` falls 4 ns after E1, and again 12 ns
+       after it; no transfer is taken from the fall to the synchronized
+       release, the write then completes with OKAY and SCRATCH reads
+       0x5A000070
+   * - ``core_reset_valids_first``
+     - the write valids rise after E0 and ``core_rst_n`` falls 4 ns before
+       E1; the same checks
+   * - ``core_reset_read``
+     - ``arvalid`` for SCRATCH (0x3C3C0011) rises after E0 and ``core_rst_n``
+       falls 4 ns before E1; the read is taken only after the synchronized
+       release and returns 0
+   * - ``first_write_after_axi_reset``
+     - ``axi_rst_n`` rises 4 ns after an edge and the write valids rise after
+       R2, the edge that releases the slave; the readies are 1 right after
+       R3, the write is taken at R4 and SCRATCH reads its value
+   * - ``first_read_after_axi_reset``
+     - the read form: ``arready`` is 1 right after R3, a read of ``ID`` is
+       taken at R4 and returns 0x4D4D5201
+   * - ``core_reset_after_write_accept``
+     - ``core_rst_n`` falls 4 and 12 ns after the edge A that accepts a write
+       of SCRATCH, which then reads 0x5A000070 after the release, and 20 ns
+       after A, which leaves 0; a read accepted at A with the fall 4 or 12 ns
+       later returns 0 after the release
 
 ``make bench`` builds the three binaries side by side, runs the default
 folders, then ``bench-depth`` and ``directed``. The bound checks of

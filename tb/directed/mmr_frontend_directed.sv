@@ -791,8 +791,8 @@ module mmr_frontend_directed;
     second_edge = $realtime;
   endtask
 
-  // valids raised after the second edge after axi_rst_n rises (R2): a write is taken at R4,
-  // a read at R3
+  // valids raised after the second edge after axi_rst_n rises (R2): the readies are up after
+  // R3, so a write and a read are each taken at R4
   task automatic test_first_access_after_axi_reset();
     realtime     second_edge;
     realtime     accepted;
@@ -826,12 +826,22 @@ module mmr_frontend_directed;
     verdict("first_write_after_axi_reset");
 
     pulse_axi_reset(second_edge);
-    @(negedge axi_clk);
-    read_held(12'h000, accepted, returned, data);
+    fork
+      begin
+        @(negedge axi_clk);
+        read_held(12'h000, accepted, returned, data);
+      end
+      begin
+        @(posedge axi_clk);
+        #2.0;
+        if (s_axi_arready !== 1'b1)
+          fail($sformatf("arready %b right after R3, expected 1", s_axi_arready));
+      end
+    join
     if (accepted < 0.0)
       fail("read after the axi reset not accepted");
-    else if (accepted != second_edge + AXI_PERIOD)
-      fail($sformatf("read accepted %0.0f ns after R2, expected 16 ns (R3)", accepted - second_edge));
+    else if (accepted != second_edge + 2 * AXI_PERIOD)
+      fail($sformatf("read accepted %0.0f ns after R2, expected 32 ns (R4)", accepted - second_edge));
     if (accepted >= 0.0 && returned < 0.0)
       fail("read after the axi reset did not complete");
     else if (returned >= 0.0 && data !== ID_VALUE)
