@@ -633,6 +633,12 @@ in that window.
        of SCRATCH, which then reads 0x5A000070 after the release, and 20 ns
        after A, which leaves 0; a read accepted at A with the fall 4 or 12 ns
        later returns 0 after the release
+   * - ``read_response_held``
+     - with ``s_axi_rready`` at 0, a read of SCRATCH (0x6C3A91E5) is answered
+       and a read of ``ID`` is then presented for six edges; at each of them
+       ``rvalid`` is 1, ``rdata`` holds the SCRATCH value and ``arready`` is
+       0. Once ``rready`` rises the response transfers with that value, and
+       the ``ID`` read is then taken and returns 0x4D4D5201
 
 ``make bench`` builds the three binaries side by side, runs the default
 folders, then ``bench-depth`` and ``directed``. The bound checks of
@@ -781,6 +787,12 @@ The three that survive are not caught by any run of the bench:
        early
      - assertion ``reader_checks``, which holds in every run, and the
        bounded check ``flush_idle``
+   * - ``axi_slave``, ``read_ready``
+     - the held-response term stuck at 0
+     - the bench's master presents a read only after the previous response
+       has transferred, so ``s_axi_arready`` is never sampled with a response
+       held
+     - directed test ``read_response_held``
 
 The two assertions are in ``tb/mmr_frontend_checks.sv``, which ``make bench``
 binds to the RTL modules. The sign-off does not compile that file, because it

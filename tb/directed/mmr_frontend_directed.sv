@@ -923,6 +923,99 @@ module mmr_frontend_directed;
     verdict("core_reset_after_write_accept");
   endtask
 
+  // a read response held by rready low: a second read presented meanwhile waits, and the held
+  // response keeps its data until it transfers
+  task automatic test_read_response_held();
+    logic [31:0] value = 32'h6C3A91E5;
+    logic [31:0] data;
+    bit          taken = 1'b0;
+    bit          held = 1'b0;
+    bit          returned = 1'b0;
+
+    set_scratch("read response held", value);
+
+    // first read, rready low
+    @(negedge axi_clk);
+    s_axi_rready = 1'b0;
+    s_axi_araddr = 12'h00C;
+    s_axi_arvalid = 1'b1;
+    for (int n = 0; n < 40 && !taken; n++) begin
+      @(before_axi_edge);
+      taken = s_axi_arready;
+      @(posedge axi_clk);
+    end
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    if (!taken)
+      fail("read of SCRATCH not accepted");
+
+    for (int n = 0; n < 40 && taken && !held; n++) begin
+      @(before_axi_edge);
+      held = s_axi_rvalid;
+      if (held && s_axi_rdata !== value)
+        fail($sformatf("read of SCRATCH presented %08x, expected %08x", s_axi_rdata, value));
+      @(posedge axi_clk);
+    end
+    if (taken && !held)
+      fail("no read response for SCRATCH");
+
+    // second read of ID while the response is held
+    if (held) begin
+      @(negedge axi_clk);
+      s_axi_araddr = 12'h000;
+      s_axi_arvalid = 1'b1;
+      for (int n = 1; n <= 6; n++) begin
+        @(before_axi_edge);
+        if (s_axi_rvalid !== 1'b1)
+          fail($sformatf("hold edge %0d: rvalid %b with rready low, expected 1", n, s_axi_rvalid));
+        if (s_axi_rdata !== value)
+          fail($sformatf("hold edge %0d: rdata %08x with rready low, expected %08x", n, s_axi_rdata,
+                         value));
+        if (s_axi_arready !== 1'b0)
+          fail($sformatf("hold edge %0d: arready %b with a response held, second read taken", n,
+                         s_axi_arready));
+        @(posedge axi_clk);
+      end
+
+      // rready up: the held response transfers, then the second read is taken
+      @(negedge axi_clk);
+      s_axi_rready = 1'b1;
+      @(before_axi_edge);
+      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== value)
+        fail($sformatf("transfer edge: rvalid %b rdata %08x, expected 1 and %08x", s_axi_rvalid,
+                       s_axi_rdata, value));
+      taken = s_axi_arready;
+      @(posedge axi_clk);
+      for (int n = 0; n < 40 && !taken; n++) begin
+        @(before_axi_edge);
+        taken = s_axi_arready;
+        @(posedge axi_clk);
+      end
+      @(negedge axi_clk);
+      s_axi_arvalid = 1'b0;
+      if (!taken)
+        fail("read of ID not accepted after the held response transferred");
+
+      for (int n = 0; n < 40 && taken && !returned; n++) begin
+        @(before_axi_edge);
+        if (s_axi_rvalid) begin
+          returned = 1'b1;
+          data = s_axi_rdata;
+        end
+        @(posedge axi_clk);
+      end
+      if (taken && !returned)
+        fail("no read response for ID");
+      else if (returned && data !== ID_VALUE)
+        fail($sformatf("read of ID gave %08x, expected %08x", data, ID_VALUE));
+    end
+
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    verdict("read_response_held");
+  endtask
+
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -969,6 +1062,7 @@ module mmr_frontend_directed;
     test_core_reset_read();
     test_first_access_after_axi_reset();
     test_core_reset_after_accept();
+    test_read_response_held();
 
     if (failures == 0)
       $display("DIRECTED PASS");
