@@ -38,7 +38,7 @@ $(DEPTH_BINARY): $(DEPTH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	  $(BENCH_MODELS) $(DEPTH_RTL) $(BENCH_TB)/mmr_frontend_tb.sv $(BENCH_TB)/mmr_frontend_checks.sv > $(DEPTH_DIR)/verilator.log 2>&1 \
 	  || { tail -40 $(DEPTH_DIR)/verilator.log; exit 1; }
 
-# directed tests of the reset rules on their own testbench (tb/directed), passing only on a
+# directed tests of the reset and AXI rules on their own testbench (tb/directed), passing only on a
 # last line of DIRECTED PASS
 DIRECTED_DIR := $(BUILD)/directed
 DIRECTED_RTL ?= $(BENCH_RTL)

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// directed tests of reset rules, each printing PASS or FAIL, then DIRECTED PASS or FAIL
+// directed tests of reset and AXI rules, each printing PASS or FAIL, then DIRECTED PASS or FAIL
 module mmr_frontend_directed;
 
   localparam real CORE_PERIOD = 8.0;
