@@ -737,19 +737,23 @@ Mutants not caught
 ~~~~~~~~~~~~~~~~~~
 
 The checks of ``make test`` (lock, design, bench, coverage and mutants, run
-on the release 2.2 RTL and bench in build/signoff-test) caught 29 of the 30
+on the release 2.3 RTL and bench in build/signoff-test) caught 29 of the 30
 mutants drawn over all modules, with two more proved equivalent by the mutant
 check, and 18 of the 20 drawn in control logic. Lines are covered at 99.76% and
-branches at 98.98%. The ten runs took 60 s together beside a layout run, over
+branches at 98.98%. The ten runs took 52 s together beside a layout run, over
 the guideline of 40 s, because the gated clocks slow the simulation by about
 three times.
 
-The boundary run (``boundaries``) was written for the terminal-write mutant in
-the table below. It places frames of 1,999 to 2,005 bytes and express mPackets
-that end in an mCRC at every byte count and lane, and it passes with that
-mutant applied, so the mutant survives.
+The mutants are drawn from the RTL, so a change of the RTL draws another set.
+Release 2.3's draw leaves three survivors: the counter carry, the held-response
+term of ``read_ready`` and ``class_idle``. The terminal-write mutant survived
+release 2.2's draw and is not in this one. Its row stays in the table, because
+no run of the bench catches it. The boundary run (``boundaries``) was written
+for it. It places frames of 1,999 to 2,005 bytes and express mPackets that end
+in an mCRC at every byte count and lane, and it passes with that mutant
+applied.
 
-The three that survive are not caught by any run of the bench:
+None of the four mutants below is caught by any run of the bench:
 
 .. list-table::
    :header-rows: 1
