@@ -19,7 +19,7 @@ define backend_tool
 	@$(BACKEND_ENV) $(3) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: cts clock-report clock-check global-route route eco cut-repair timing-routed gds route-picture backend signoff-full FORCE
+.PHONY: cts clock-report clock-check global-route route eco cut-repair open-repair timing-routed gds route-picture backend signoff-full FORCE
 FORCE:
 
 # clock trees and functional repair, shift-mode hold, both modes timed again, then the trees'
@@ -104,12 +104,25 @@ $(BUILD)/6_4_cuts.odb: $(BUILD)/cuts.sha
 
 cut-repair: $(BUILD)/6_4_cuts.odb
 
+# nets that the extraction splits into two resistor networks are routed again; with none the
+# database passes through
+$(BUILD)/opens.sha: $(BUILD)/6_4_cuts.odb flow/open_repair.tcl flow/split_nets.py $(BACKEND_COMMON) FORCE
+	$(backend_stamp)
+
+$(BUILD)/6_5_opens.odb: $(BUILD)/opens.sha
+	$(call backend_tool,open_extract,openroad,IN=6_4_cuts STEP=extract SPEF=$(BUILD)/6_4_cuts.spef timeout 3600 $(BACKEND_OPENROAD) flow/open_repair.tcl)
+	@python3 flow/split_nets.py $(BUILD)/6_4_cuts.spef > $(BUILD)/reports/split_nets.txt
+	$(call backend_tool,open_repair,openroad,IN=6_4_cuts STEP=route timeout 3600 $(BACKEND_OPENROAD) flow/open_repair.tcl)
+	@cat $(BUILD)/reports/opens.txt
+
+open-repair: $(BUILD)/6_5_opens.odb
+
 # extraction, the route's figures and the final database
-$(BUILD)/final.sha: $(BUILD)/6_4_cuts.odb flow/final.tcl $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
+$(BUILD)/final.sha: $(BUILD)/6_5_opens.odb flow/final.tcl flow/split_nets.py $(BACKEND_COMMON) $(BACKEND_SDC) FORCE
 	$(backend_stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	$(call backend_tool,final,openroad,ROUTED=6_4_cuts OUT=final DRC_REPORT=cuts_drc.rpt timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
+	$(call backend_tool,final,openroad,ROUTED=6_5_opens OUT=final DRC_REPORT=opens_drc.rpt timeout 3600 $(BACKEND_OPENROAD) flow/final.tcl)
 	@cat $(BUILD)/reports/final.txt $(BUILD)/reports/timing_final.txt
 
 route: $(BUILD)/final.odb

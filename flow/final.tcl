@@ -23,6 +23,8 @@ puts $summary "cut_pairs [llength $cut_pairs]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$out.spef
+set split_nets [split [string trim [exec python3 flow/split_nets.py $build/$out.spef 2>/dev/null]] \n]
+puts $summary "split_nets [llength $split_nets]"
 read_spef $build/$out.spef
 set ::clock_tree_built 1
 read_sdc constraints/mmr_frontend.func.sdc
@@ -38,4 +40,6 @@ foreach inst [$block getInsts] {
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 close $summary
 # the final database must hold no cuts that the sign-off's extraction would join (flow/cut_repair.tcl)
+# and no net that the extraction splits (flow/open_repair.tcl)
+if {$out eq "final" && [llength $split_nets] > 0} { error "final: [llength $split_nets] nets split by the extraction: $split_nets" }
 if {$out eq "final" && [llength $cut_pairs] > 0} { error "final: [llength $cut_pairs] cut pairs that the extraction would join: $cut_pairs" }
