@@ -104,8 +104,8 @@ $(BUILD)/6_4_cuts.odb: $(BUILD)/cuts.sha
 
 cut-repair: $(BUILD)/6_4_cuts.odb
 
-# nets that the extraction splits into two resistor networks are routed again; with none the
-# database passes through
+# nets that the extraction splits into two resistor networks get their wires written again as one
+# ordered tree of the same shapes; with none the database passes through
 $(BUILD)/opens.sha: $(BUILD)/6_4_cuts.odb flow/open_repair.tcl flow/split_nets.py $(BACKEND_COMMON) FORCE
 	$(backend_stamp)
 
