@@ -747,6 +747,17 @@ spacing to 0.23 um (0.43 um) in the session was tried first and showed no
 effect on the route, and a second round around a blockage on the cut layer
 left markers against the blockage; neither is in the flow.
 
+The router writes each net's wire as loose paths, and the extraction first
+orders them into a tree of the net's pins. In the first build of release 2.3
+that ordering left net31275, one net of 105,607, as two trees, although its
+metal is continuous and LVS passed, and the sign-off's parasitics check failed.
+A new route of the net gave the same shapes. ``flow/open_repair.tcl``, a stage
+after the cut repair, extracts the database, lists the nets whose resistor
+network leaves a pin apart (``flow/split_nets.py``) and writes each one's wire
+again as one ordered tree of the same segments and vias, which the extraction
+then takes as it is. No shape moves. ``flow/final.tcl`` stops the flow if its
+own extraction still splits a net.
+
 Sizing
 ------
 
