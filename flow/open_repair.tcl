@@ -82,15 +82,32 @@ proc reorder_wire {net} {
     lappend adjacent([lindex $edges $i 1]) $i
     lappend adjacent([lindex $edges $i 2]) $i
   }
+  # each pin at a Metal1 end of the wire inside its box, the tree starting at the driver's
+  array set pin {}
+  set start ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach node [array names adjacent] {
+      lassign $node layer x y
+      if {$layer eq "Metal1" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set pin($node) $iterm
+        if {[$iterm isOutputSignal]} { set start $node }
+        break
+      }
+    }
+  }
+  if {[array size pin] != [llength [$net getITerms]] || [llength [$net getBTerms]] > 0 || $start eq ""} {
+    error "reorder_wire: [$net getName] has a pin that no end of its wire meets"
+  }
   odb::dbWire_destroy [$net getWire]
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   array set junction {}
   array set used {}
-  set start [lindex $edges 0 1]
   lassign $start layer x y
   $encoder newPath [$tech findLayer $layer] ROUTED
   set junction($start) [$encoder addPoint $x $y]
+  $encoder addITerm $pin($start)
   set pending [list $start]
   set node $start
   while {1} {
@@ -115,7 +132,10 @@ proc reorder_wire {net} {
     } else {
       set id [$encoder addTechVia [$tech findVia $name]]
     }
-    if {![info exists junction($other)]} { set junction($other) $id }
+    if {![info exists junction($other)]} {
+      set junction($other) $id
+      if {[info exists pin($other)]} { $encoder addITerm $pin($other) }
+    }
     lappend pending $other
     set node $other
   }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# nets of a spef whose resistor network leaves a pin apart from the others
+# nets of a spef with fewer than two pins, or whose resistor network leaves a pin apart from the others
 import sys
 
 
@@ -37,10 +37,9 @@ def split_nets(path):
             elif keyword in ('*CONN', '*CAP', '*RES'):
                 section = keyword
             elif keyword == '*END':
-                if len(pins) > 1:
-                    roots = {find(parent, pin) for pin in pins}
-                    if resistors == 0 or len(roots) > 1:
-                        split.append(names.get(net, net))
+                roots = {find(parent, pin) for pin in pins}
+                if len(pins) < 2 or resistors == 0 or len(roots) > 1:
+                    split.append(names.get(net, net))
                 section = None
             elif section == 'map' and keyword.startswith('*') and len(fields) == 2:
                 names[keyword] = fields[1]
