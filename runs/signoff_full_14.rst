@@ -59,9 +59,8 @@ driver and one with four of the six loads. The flow's own extractions
 Fix
 ---
 
-A new stage after the cut repair (commit 43b4159) extracts the database,
-lists the nets whose resistor network leaves a pin apart (flow/split_nets.py),
-removes their wires and routes them again. flow/final.tcl checks its own
-extraction the same way and stops on any such net. flow/split_nets.py lists
-net31275 on this run's final.spef and no net on release 2.2's. The sign-off
-was run again on this build (signoff_full_15).
+A new stage after the cut repair finds the nets whose extracted resistor
+network leaves a pin apart (flow/split_nets.py, which lists net31275 on this
+run's final.spef and no net on release 2.2's), and flow/final.tcl stops on any
+that is left. Its first form routed such nets again, and its final form writes
+their wires again as one ordered tree (signoff_full_15).
