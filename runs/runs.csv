@@ -89,3 +89,4 @@ repairs_2,bench,,,,,,,,"make directed with release 2.2's AXI slave: the six new 
 signoff_full_14,signoff,75381,0.077,0.00,0.057,0,0,1701691,"make signoff SIGNOFF_ARGS=--record from a clean clone of 4c760b7: SIGNOFF FAIL, parasitics on net31275 (its wire ordered into two trees by the extraction); 28 other checks and every own check pass"
 signoff_full_15,signoff,75381,0.077,0.00,0.057,0,0,1701691,"make signoff SIGNOFF_ARGS=--record on signoff_full_14's build at ee7bfd3 (open repair orders net31275's wire): SIGNOFF PASS 29 passed with the lock, power 68.32 mW, clock 23.91 mW, die 5.348 mm2; every own check passes, core_clk skew 0.379 ns"
 release_6,signoff,75381,0.077,0.00,0.057,,0,1701691,"signoff run --release at b2d0a3e on signoff_full_15's build in 26 min: SIGNOFF PASS mmr_frontend 30 passed, lock and record 17 of 17 included"
+handoff_9,handoff,,,,,,,,"make handoff at 389fdef on signoff_full_15's database in 12 min: every view written and read back; sdc checks 0 misses in both modes at three corners; integration figures written again"
