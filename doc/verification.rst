@@ -640,8 +640,36 @@ in that window.
        0. Once ``rready`` rises the response transfers with that value, and
        the ``ID`` read is then taken and returns 0x4D4D5201
 
+Register reads in four-state simulation
+---------------------------------------
+
+``make registers`` builds ``tb/registers/mmr_frontend_registers.sv`` around
+the RTL in Icarus, with the kit's cell and SRAM models, and reads all 1,024
+word addresses over AXI twice. The first pass follows the reset with idle
+lines. The second follows a write of 0xA5C30F96 to ``SCRATCH`` and p + 1
+mPackets with the erred SMD 0xAB on port p. Every read must return exactly
+the specified value with no unknown bit: ``ID``, ``STATUS`` at 0x0000000F,
+``SCRATCH``, ``COUNT[p][9]`` at p + 1 in the second pass, and 0 at every other
+counter and at every unlisted address. The test ends with ``REGISTERS PASS``
+and takes about 12 s.
+
+It runs in four-state values because a fault can make a read unknown while a
+two-state simulator still reads the right value. A fifteenth counter per port
+(``COUNTERS`` set to 15 in ``core_regs``) has an increment that nothing
+drives. Verilator holds that increment at 0, so ``COUNT[p][14]`` (0x138 +
+0x40 p) reads 0, as an unlisted address must, and the bench, the directed
+tests and the sign-off's bench check all pass with it. Synthesis ties the
+increment to 0 (``setundef -zero``), so in a netlist the added counters also
+stay at 0. A synthesis of the fault in a scratch build kept them as 128 more
+flops in ``core_regs`` (2,093 against 1,965). In Icarus the
+increment is unknown, the counter's clock gate opens on it, and those four
+reads return xxxxxxxx. ``make registers-bad`` plants this fault in a copy of
+``core_regs.sv`` in the build folder and passes only when the read of
+``COUNT[0][14]`` fails. It was seen to fail 8 reads, four in each pass, while
+the design as it stands passes all 2,053 reads.
+
 ``make bench`` builds the three binaries side by side, runs the default
-folders, then ``bench-depth`` and ``directed``. The bound checks of
+folders, then ``bench-depth``, ``directed`` and ``registers``. The bound checks of
 ``tb/mmr_frontend_checks.sv`` also require that a descriptor FIFO steps its
 count only over an entry stored at that edge or earlier, and that the AXI
 slave's register write signals change only at its clock's rising edges.

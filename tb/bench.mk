@@ -61,6 +61,45 @@ directed: $(DIRECTED_BINARY)
 	verdict=$$(grep -v '^- ' $(DIRECTED_DIR)/directed.log | tail -1); \
 	[ $$code -eq 0 ] && [ "$$verdict" = "DIRECTED PASS" ]
 
+# every register word read over AXI in Icarus, so that an unknown bit fails as well as a wrong
+# value, passing only on a last line of REGISTERS PASS. the kit's cell and SRAM models are read in
+# place.
+REGISTERS_DIR ?= $(BUILD)/registers
+REGISTERS_RTL ?= $(BENCH_RTL)
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: registers registers-bad
+registers:
+	@mkdir -p $(REGISTERS_DIR)
+	@test -n "$(PDK_ROOT)" || { echo "registers: PDK_ROOT is not set"; exit 1; }
+	@timeout 300 iverilog -g2012 -DFUNCTIONAL -o $(REGISTERS_DIR)/registers.vvp -s mmr_frontend_registers \
+	  $(BENCH_TB)/registers/mmr_frontend_registers.sv $(REGISTERS_RTL) \
+	  $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  -l $(KIT_CELLS)/sg13g2_udp.v -l $(KIT_CELLS)/sg13g2_stdcell.v > $(REGISTERS_DIR)/iverilog.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(REGISTERS_DIR)/iverilog.log | tail -20; echo "REGISTERS FAIL (compile)"; exit 1; }
+	@timeout 600 vvp -n $(REGISTERS_DIR)/registers.vvp > $(REGISTERS_DIR)/registers.log 2>&1; \
+	code=$$?; \
+	grep -E '^(ERROR|after|[0-9]+ reads)' $(REGISTERS_DIR)/registers.log; \
+	verdict=$$(grep -v 'finish called' $(REGISTERS_DIR)/registers.log | tail -1); \
+	echo "$$verdict"; \
+	[ $$code -eq 0 ] && [ "$$verdict" = "REGISTERS PASS" ]
+
+# bad input: a copy of core_regs.sv with one counter more per port than the map lists, whose
+# increment nothing drives. the run passes only when the reads of COUNT[p][14] fail.
+REGISTERS_BAD_DIR := $(BUILD)/registers_bad
+REGISTERS_BAD_REGS := $(REGISTERS_BAD_DIR)/core_regs.sv
+
+registers-bad:
+	@mkdir -p $(REGISTERS_BAD_DIR)
+	@sed -E 's/^(  localparam int COUNTERS = )14;$$/\115;/' $(filter %core_regs.sv,$(BENCH_RTL)) > $(REGISTERS_BAD_REGS)
+	@grep -q '^  localparam int COUNTERS = 15;$$' $(REGISTERS_BAD_REGS) || { echo "registers-bad: COUNTERS not found"; exit 1; }
+	@set -o pipefail; if $(MAKE) --no-print-directory registers REGISTERS_DIR=$(REGISTERS_BAD_DIR) \
+	  REGISTERS_RTL="$(foreach file,$(BENCH_RTL),$(if $(filter %core_regs.sv,$(file)),$(REGISTERS_BAD_REGS),$(file)))" \
+	  | tee $(REGISTERS_BAD_DIR)/summary.log; then echo "registers-bad: the extra counter passed"; exit 1; fi
+	@grep -q 'read of 138 gave' $(REGISTERS_BAD_DIR)/summary.log
+	@echo "registers-bad: COUNT[0][14] read wrong, as it must"
+
 # runs the given cases of one binary side by side, then prints one line each in order,
 # passing only on a last line of BENCH PASS: $(call bench_runs,binary,case prefix,cases,log folder)
 define bench_runs
@@ -81,8 +120,8 @@ done; \
 test $$failed -eq 0
 endef
 
-# every case folder is one run, then the depth-8 runs and the directed tests; the binaries
-# build side by side
+# every case folder is one run, then the depth-8 runs, the directed tests and the register reads;
+# the binaries build side by side
 .PHONY: bench bench-depth bench-binaries
 bench-binaries:
 	@$(MAKE) --no-print-directory -j 3 $(BENCH_BINARY) $(DEPTH_BINARY) $(DIRECTED_BINARY)
@@ -93,6 +132,7 @@ bench: bench-binaries
 	{ $(call bench_runs,$(BENCH_BINARY),,$(BENCH_CASES),$(BENCH_DIR)/logs); } || status=1; \
 	$(MAKE) --no-print-directory bench-depth || status=1; \
 	$(MAKE) --no-print-directory directed || status=1; \
+	$(MAKE) --no-print-directory registers || status=1; \
 	exit $$status
 
 bench-depth: $(DEPTH_BINARY)
